@@ -91,3 +91,8 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 5
+
+# fixed outline from RTL freeze: core 239.436 x 159.570 um, a 3:2 rectangle at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41373
