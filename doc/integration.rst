@@ -205,9 +205,8 @@ Scan
 
 The block has 26 scan chains, ``scan_in[25:0]`` to ``scan_out[25:0]``, each of
 at most 500 flops, shifted at 100 MHz while ``scan_en`` is high.  While
-``scan_en`` is high the clock gates pass the clock and the macros are not
-enabled, so the macros are not covered by scan and are tested by BIST.
-``scan_en`` must be low in functional use.  The chains are stitched by
+``scan_en`` is high the macros are not enabled, so they are not covered by
+scan and are tested by BIST.  ``scan_en`` must be low in functional use.  The chains are stitched by
 location in the layout, so their order is read from the hand-off netlist.
 
 BIST

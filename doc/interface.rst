@@ -533,8 +533,7 @@ Scan
      - 26
      - chain outputs
 
-While ``scan_en`` is high every clock gate passes the clock and no macro is
-enabled.  The chains are inserted in the layout and are low in the RTL.
+While ``scan_en`` is high no macro is enabled.  The chains are inserted in the layout and are low in the RTL.
 
 Figures
 -------

@@ -441,7 +441,8 @@ location after global placement into K chains of at most 500 flops each.
 K = 24 was planned.  The synthesized netlist has 11,778 flops, of which
 213 are on ``cfg_clk``, so K = 26 (25 ``clk`` chains and one ``cfg_clk``
 chain) keeps every chain under 500 without a chain that crosses clocks.
-While ``scan_en`` is high the clock gates (``ICGx*``) pass the clock and the
+The block has no clock gates, so every register is clocked straight from a
+tree of ``clk`` or ``cfg_clk`` in every mode.  While ``scan_en`` is high the
 macro enables are held off.
 
 Floorplan
@@ -746,11 +747,64 @@ cycles, against a limit of 20,000.  The count of each run is in
 Scan chains
 ~~~~~~~~~~~
 
-Twenty-four chains of at most 500 flops hold up to 12,000 flops.  The plan
-counts about 10,000, about 420 a chain.  The number of chains is fixed by the
-port list, so a flop count above 12,000 after synthesis needs a change to
-*Orrville-HMB interface*.  A full load of 500 bits at 100 MHz takes 5 us.  The
-flop count and chain lengths are given in runs/.
+The synthesized netlist has 11,778 flops, 11,565 on ``clk`` and 213 on
+``cfg_clk``.  A chain never crosses clocks, so the ``cfg_clk`` flops form one
+chain of their own.  The ``clk`` flops need at least 24 chains of 500, since
+23 hold only 11,500.  The block uses 25 ``clk`` chains of 462 or 463 flops,
+which leaves about 7% of each chain for flops that an ECO adds, and 26 chains
+in all.  The port list carries the 26 chains (*Orrville-HMB interface*).  A
+full load of 463 bits at 100 MHz takes 4.63 us.  The chain lengths of each
+layout are given in runs/.
+
+Clock slew
+~~~~~~~~~~
+
+Sign-off allows 60 ps at the register clock pins at TT.  At equal load the
+kit's clock buffers switch 1.46 to 1.52 times slower at SS than at TT
+(BUFx4, BUFx6f and BUFx12f into 11 to 46 fF), so that bar alone would allow
+about 88 ps at SS.  The trees are held to 50 ps at SS instead, at every pin
+of both trees and in every mode.  A buffer's delay grows with its input edge
+(at SS a BUFx4 gains 0.29 ps for each ps of input slew between 20 and
+40 ps), so slow edges on the eight or so stages of the ``clk`` tree add
+insertion delay, and the 5% derates then cost more skew.  Note also that
+50 ps at SS is about 34 ps at TT, which leaves room under the sign-off bar
+for the difference between the layout's extraction and sign-off's.
+
+With a 40 ps input edge at SS, the tree cells reach a 50 ps rising edge at
+these loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - load for 50 ps (fF)
+     - 6% of its capacitance limit (fF)
+   * - BUFx4
+     - 14.4
+     - 11.1
+   * - BUFx6f
+     - 23.0
+     - 11.1
+   * - BUFx8
+     - 27.9
+     - 22.1
+   * - BUFx12
+     - 40.0
+     - 22.1
+   * - BUFx12f
+     - 42.2
+     - 22.1
+   * - BUFx16f
+     - 52.0
+     - 44.2
+
+Every cell of the tree drives at most 6% of its Liberty capacitance limit,
+which gives edges of about 30 ps at the driver and leaves the rest of the
+50 ps to the resistance of the longer wires.  The register pins are aimed at
+40 ps.  A macro clock pin is 25 fF, so each macro has a BUFx12 of its own,
+and no net of the tree feeds more than one of these.  The limit is set with
+``set_max_transition -clock_path`` in every mode, and ``make clock-report``
+reads the slew at every pin of both trees at SS, TT and FF.
 
 Clock skew allowance
 ~~~~~~~~~~~~~~~~~~~~

@@ -47,12 +47,15 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# the sink slew aim holds at the slow corner, which keeps clock pins well under 60 ps at typical
+# the constraints limit every clock pin to 50 ps at the slow corner. the sink limit holds register pins
+# near 40 ps, and each tree cell drives at most 6% of its capacitance limit (22 fF for a BUFx12f), which
+# keeps the inner nets of the tree under the limit too.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -max_sink_slew 60 -max_skew 30
+  -root_buf BUFx16f_ASAP7_75t_L -max_sink_slew 50 -sink_buffer_max_cap_derate 0.06 -max_skew 30
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
-export MACRO_CLOCK_CELL = BUFx6f_ASAP7_75t_L
+# a BUFx12 drives the 25 fF macro pin as hard as a BUFx12f from half its input capacitance
+export MACRO_CLOCK_CELL = BUFx12_ASAP7_75t_L
 
 # timing repair after the tree runs in the hook, once the port delays follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1

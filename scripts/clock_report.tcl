@@ -132,38 +132,71 @@ foreach clock $clocks {
   puts [format "%-8s port registers %5d  farthest from the mean %+6.1f ps at %s" $clock $count $worst $worst_pin]
 }
 
-# slew at every pin of the clock network
-set worst 0.0
-set worst_pin ""
-set pins 0
-set over 0
-foreach pin [get_pins -hierarchical *] {
-  if {![sta::is_clock $pin]} {
-    continue
+# slew at every pin of both clock networks, by kind of pin
+proc pin_kind {pin} {
+  switch -glob -- [get_property [$pin instance] ref_name] {
+    fakeram_* { return macro }
+    ICG* { return gate }
+    BUF* - INV* - CKINV* - HB* { return buffer }
+    DFF* - SDF* - ASYNC* - DHL* - DLL* { return register }
+    default { return logic }
   }
-  incr pins
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
+}
+
+set kinds {port buffer gate logic register macro}
+foreach kind $kinds {
+  dict set counts $kind 0
+  dict set worsts $kind [list 0.0 ""]
+}
+set slews {}
+foreach port [get_ports $clocks] {
+  dict set slews [get_full_name $port] [list port [expr {max([get_property $port slew_max_rise], \
+    [get_property $port slew_max_fall])}]]
+}
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::is_clock $pin]} {
+    dict set slews [get_full_name $pin] [list [pin_kind $pin] \
+      [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+  }
+}
+
+set over {}
+dict for {name entry} $slews {
+  lassign $entry kind slew
+  dict incr counts $kind
+  if {$slew > [lindex [dict get $worsts $kind] 0]} {
+    dict set worsts $kind [list $slew $name]
   }
   if {$limit ne "" && $slew > $limit} {
-    incr over
-    if {$over <= 20} {
-      puts [format "FAIL clock slew %.1f ps over %.1f ps at %s" $slew $limit [get_full_name $pin]]
-    }
+    lappend over [list $slew $name $kind]
   }
 }
-if {$pins == 0} {
-  puts "FAIL no pin of a clock network found"
-  exit 1
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+  lassign $entry slew name kind
+  puts [format "FAIL clock slew %.1f ps over %.1f ps at %s (%s)" $slew $limit $name $kind]
 }
-puts [format "clock network pins %d  worst slew %.1f ps at %s" $pins $worst $worst_pin]
+foreach kind $kinds {
+  lassign [dict get $worsts $kind] slew name
+  if {[dict get $counts $kind]} {
+    puts [format "slew %-9s pins %6d  worst %5.1f ps at %s" $kind [dict get $counts $kind] $slew $name]
+  } else {
+    puts [format "slew %-9s pins %6d" $kind 0]
+  }
+}
+
+# both trees have ports, buffers and registers, and clk reaches the macros, so an empty kind means a broken
+# trace. the block has no clock gate or clock mux, and a gate or logic pin is read like any other.
+foreach kind {port buffer register macro} {
+  if {[dict get $counts $kind] == 0} {
+    puts "FAIL no $kind pin found on the clock networks"
+    exit 1
+  }
+}
 if {$limit eq ""} {
-  puts "no clock-path slew limit in the constraints"
-} elseif {$over > 0} {
-  puts "FAIL $over clock network pins over the $limit ps limit"
+  puts "FAIL no clock-path slew limit in the constraints"
   exit 1
-} else {
-  puts "clock slew within the $limit ps limit"
+} elseif {[llength $over]} {
+  puts "FAIL [llength $over] clock network pins over the $limit ps limit"
+  exit 1
 }
+puts [format "clock slew within the %s ps limit at %d pins" $limit [dict size $slews]]

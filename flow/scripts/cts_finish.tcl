@@ -74,7 +74,8 @@ if {![llength $leaves]} {
 
 # macro clock pins
 # each macro gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest leaf
-# buffer, so it is clocked about as late as the registers and its 25 fF pin does not slow their edges
+# buffer, so it is clocked about as late as the registers and its 25 fF pin does not slow their edges.
+# a net feeds one macro at most, because two taps and their wires on one net broke the clock slew limit.
 proc fence_at {block x y} {
   foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -91,6 +92,7 @@ proc fence_at {block x y} {
 }
 
 set hung 0
+set tapped {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -105,6 +107,9 @@ foreach inst [$block getInsts] {
   set nearest ""
   set distance 0
   foreach leaf $leaves {
+    if {[dict exists $tapped [[[$leaf findITerm A] getNet] getName]]} {
+      continue
+    }
     lassign [$leaf getLocation] x y
     set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $d < $distance} {
@@ -112,7 +117,9 @@ foreach inst [$block getInsts] {
       set distance $d
     }
   }
-  $pin connect [[$nearest findITerm A] getNet]
+  set tap [[$nearest findITerm A] getNet]
+  dict set tapped [$tap getName] 1
+  $pin connect $tap
 
   set macro [$inst getBBox]
   set side [expr {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax]) ? -1 : 1}]
