@@ -75,7 +75,7 @@ $(FLOW_WORK)/finish.stamp: $(FLOW_WORK)/route.stamp
 
 # clock latency, skew and slew on the routed layout, one session for each mode and corner
 CLOCK_DIR = build/backend/clock
-CLOCK_RUNS = func:slow func:fast mbist:slow mbist:fast shift:slow shift:fast
+CLOCK_RUNS = func:slow func:typical func:fast mbist:slow mbist:typical mbist:fast shift:slow shift:typical shift:fast
 CLOCK_REPORT = FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_DEF=$(FLOW_WORK)/orrville_hmb_routed.def \
 	CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef openroad -threads 2 -exit scripts/clock_report.tcl
 
@@ -88,15 +88,22 @@ clock-report: $(FLOW_WORK)/finish.stamp
 	for run in $(subst :,_,$(CLOCK_RUNS)); do sed -n '/^clock report:/,$$p' $(CLOCK_DIR)/$$run.log; done \
 	  | tee $(CLOCK_DIR)/summary.txt
 
-# the report must fail on constraints that add a clock-path slew limit under the tree's own slew
+# the report must fail on a layout whose widest clk buffer is swapped for the smallest one
 clock-report-selftest: $(FLOW_WORK)/finish.stamp
+	rm -rf $(CLOCK_DIR)-selftest
 	mkdir -p $(CLOCK_DIR)-selftest
-	printf '%s\n' 'source $(CURDIR)/flow/constraints/func.sdc' 'set_max_transition -clock_path 20 [all_clocks]' \
-	  > $(CLOCK_DIR)-selftest/tight.sdc
-	if CLOCK_SDC=$(CLOCK_DIR)-selftest/tight.sdc CLOCK_MODE=func CLOCK_CORNER=slow $(CLOCK_REPORT) \
-	  > $(CLOCK_DIR)-selftest/tight.log 2>&1; then echo 'the clock report passed a 20 ps clock slew limit'; exit 1; fi
-	grep -m 3 'FAIL clock slew' $(CLOCK_DIR)-selftest/tight.log
-	tail -n 1 $(CLOCK_DIR)-selftest/tight.log
+	buffer=$$(grep -m 1 -o -E '^ +- clkbuf_[0-9_]+_clk BUFx1[26]f_ASAP7_75t_L' $(FLOW_WORK)/orrville_hmb_routed.def | awk '{print $$2}'); \
+	test -n "$$buffer" || { echo 'no clock buffer to damage'; exit 1; }; \
+	sed -E "s/^( +- $$buffer )BUFx1[26]f_ASAP7_75t_L /\1BUFx2_ASAP7_75t_L /" $(FLOW_WORK)/orrville_hmb_routed.def \
+	  > $(CLOCK_DIR)-selftest/damaged.def; \
+	cmp -s $(FLOW_WORK)/orrville_hmb_routed.def $(CLOCK_DIR)-selftest/damaged.def && { echo 'the damaged layout is unchanged'; exit 1; }; \
+	if CLOCK_DEF=$(CLOCK_DIR)-selftest/damaged.def CLOCK_MODE=func CLOCK_CORNER=slow \
+	  FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef openroad -threads 2 -exit scripts/clock_report.tcl \
+	  > $(CLOCK_DIR)-selftest/damaged.log 2>&1; then echo "the clock report passed $$buffer as BUFx2"; exit 1; fi; \
+	grep -q "FAIL clock slew .* at $$buffer/Y" $(CLOCK_DIR)-selftest/damaged.log \
+	  || { tail -n 5 $(CLOCK_DIR)-selftest/damaged.log; echo "the failure does not name $$buffer"; exit 1; }
+	grep -m 3 'FAIL clock slew' $(CLOCK_DIR)-selftest/damaged.log
+	tail -n 1 $(CLOCK_DIR)-selftest/damaged.log
 
 flow-ci: $(FLOW_WORK)/place.stamp
 	FLOW_STAGE=3_3_place_gp FLOW_SDC=$(FLOW_SDC) $(FLOW_RUN) flow/scripts/ci_checks.tcl > $(FLOW_WORK)/ci_checks.log \
