@@ -117,3 +117,82 @@ xcheck-selftest:
 	if $(POPPY_BENCH) -f $(BENCH_DIR)/xcheck-selftest/unreset.f --top xcheck_tb \
 	  > $(BENCH_DIR)/xcheck-selftest/unreset.log 2>&1; then echo 'xcheck passed a design that is never reset'; exit 1; fi
 	grep -m 1 'is [01]*x' $(BENCH_DIR)/xcheck-selftest/unreset.log
+
+# memory BIST with one stuck macro a run, every macro in turn. each entry is
+# index:plusarg:instance, the index being the macro's bit in bist_fail.
+# stuck-at-1 goes on indices with an even count of ones and stuck-at-0 on the
+# others, so that each kind falls on every collar position of a ring and on
+# one journal macro.
+BIST_MACROS := \
+  0:sram_stuck:u_ring0.u_collar_b0h0 1:sram_stuck0:u_ring0.u_collar_b0h1 \
+  2:sram_stuck0:u_ring0.u_collar_b1h0 3:sram_stuck:u_ring0.u_collar_b1h1 \
+  4:sram_stuck0:u_ring1.u_collar_b0h0 5:sram_stuck:u_ring1.u_collar_b0h1 \
+  6:sram_stuck:u_ring1.u_collar_b1h0 7:sram_stuck0:u_ring1.u_collar_b1h1 \
+  8:sram_stuck0:u_ring2.u_collar_b0h0 9:sram_stuck:u_ring2.u_collar_b0h1 \
+  10:sram_stuck:u_ring2.u_collar_b1h0 11:sram_stuck0:u_ring2.u_collar_b1h1 \
+  12:sram_stuck:u_ring3.u_collar_b0h0 13:sram_stuck0:u_ring3.u_collar_b0h1 \
+  14:sram_stuck0:u_ring3.u_collar_b1h0 15:sram_stuck:u_ring3.u_collar_b1h1 \
+  16:sram_stuck0:u_journal.u_collar_0 17:sram_stuck:u_journal.u_collar_1
+BIST_DIR ?= $(BENCH_DIR)/bist-macros
+BIST_SELFTEST_DIR ?= $(BENCH_DIR)/bist-macros-selftest
+
+# one run: pass needs BENCH PASS and the bench's own line naming the macro
+# and fault. a miss is a bench that ran to its end and failed. anything else,
+# a compile error included, is an error.
+BIST_MACRO_ONE = index=$${0%%:*}; plusarg=$${0\#*:}; plusarg=$${plusarg%%:*}; instance=$${0\#\#*:}; \
+  log=$$1/macro_$$index.log; shift; \
+  fault=stuck-at-1; kind="bit 0 stuck at 1"; \
+  if [ $$plusarg != sram_stuck ]; then fault=stuck-at-0; kind="bit 1 stuck at 0"; fi; \
+  "$$@" +test=bist +$$plusarg=$$instance +period_ns=1 > $$log 2>&1; \
+  last=$$(grep -v "^- " $$log | tail -n 1); \
+  port=$$(grep -m 1 -o "bist: bist_fail [0-9a-fxz]*" $$log); \
+  register=$$(grep -m 1 -o "BIST_FAIL after a run: register 044 reads [0-9a-fxz]*" $$log); \
+  result="$$index $$instance $$fault"; \
+  if ! grep -qx "bist: macro $$index $$kind" $$log; then \
+    echo "error $$result $$(grep -m 1 rror $$log || echo no line naming macro $$index $$kind)"; \
+  elif [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+    echo "pass $$result bist_fail $$(printf "%05x" $$((1 << index)))"; \
+  elif grep -q "^test bist ended" $$log && grep -q "BENCH FAIL" $$log; then \
+    echo "miss $$result bist_fail $${port\#\#* } BIST_FAIL $${register\#\#* }"; \
+  else echo "error $$result $$(grep -m 1 -e "BENCH FAIL" -e rror $$log)"; fi
+
+# all runs of one build folder, sorted by index into results.txt
+bist_macro_runs = printf '%s\n' $(BIST_MACROS) | xargs -P $(BENCH_THREADS) -I RUN sh -c '$(BIST_MACRO_ONE)' RUN \
+  $(1) $(POPPY_BENCH) -f $(1)/files.f --top orrville_hmb_tb | sort -k 2,2n > $(1)/results.txt
+
+.PHONY: bist-macros bist-macros-selftest
+
+bist-macros:
+	rm -rf $(BIST_DIR)
+	mkdir -p $(BIST_DIR)
+	printf '%s\n' $(BENCH_SOURCES) > $(BIST_DIR)/files.f
+	printf -- '-v %s\n' $(BENCH_KIT) >> $(BIST_DIR)/files.f
+	start=$$(date +%s); $(call bist_macro_runs,$(BIST_DIR)); \
+	cat $(BIST_DIR)/results.txt; \
+	passed=$$(grep -c '^pass' $(BIST_DIR)/results.txt); \
+	echo "$$passed of $(words $(BIST_MACROS)) macros report on their own bit, $$(( $$(date +%s) - start )) s"; \
+	test $$passed -eq $(words $(BIST_MACROS))
+
+# the same runs on a copy of the RTL in which macro 7 reports on bit 9 and
+# macro 9 on bit 7. exactly those two runs must miss, each with the other's
+# bit, and every other run must pass.
+BIST_SWAP := -e 's/\.bist_fail(bist_fail\[7:4\])/.bist_fail({bist_fail[9], bist_fail[6:4]})/' \
+  -e 's/\.bist_fail(bist_fail\[11:8\])/.bist_fail({bist_fail[11:10], bist_fail[7], bist_fail[8]})/'
+
+bist-macros-selftest:
+	rm -rf $(BIST_SELFTEST_DIR)
+	mkdir -p $(BIST_SELFTEST_DIR)/rtl
+	cp $(BENCH_RTL) $(BIST_SELFTEST_DIR)/rtl/
+	sed -i $(BIST_SWAP) $(BIST_SELFTEST_DIR)/rtl/orrville_hmb.v
+	test $$(diff rtl/orrville_hmb.v $(BIST_SELFTEST_DIR)/rtl/orrville_hmb.v | grep -c '^>') -eq 2 \
+	  || { echo 'the swap did not change two lines'; exit 1; }
+	printf '%s\n' $(BENCH_TB) $(BIST_SELFTEST_DIR)/rtl/*.v tb/fakeram_256x64.v > $(BIST_SELFTEST_DIR)/files.f
+	printf -- '-v %s\n' $(BENCH_KIT) >> $(BIST_SELFTEST_DIR)/files.f
+	start=$$(date +%s); $(call bist_macro_runs,$(BIST_SELFTEST_DIR)); \
+	cat $(BIST_SELFTEST_DIR)/results.txt; \
+	echo "$$(grep -c '^miss' $(BIST_SELFTEST_DIR)/results.txt) misses, $$(( $$(date +%s) - start )) s"
+	if grep -q '^error' $(BIST_SELFTEST_DIR)/results.txt; then echo 'a run on the copy did not build or did not finish'; exit 1; fi
+	test $$(grep -c '^pass' $(BIST_SELFTEST_DIR)/results.txt) -eq $$(( $(words $(BIST_MACROS)) - 2 ))
+	test "$$(grep '^miss' $(BIST_SELFTEST_DIR)/results.txt | cut -d ' ' -f 2 | tr '\n' ' ')" = '7 9 '
+	grep -x 'miss 7 u_ring1.u_collar_b1h1 stuck-at-0 bist_fail 00200 BIST_FAIL 00000200' $(BIST_SELFTEST_DIR)/results.txt
+	grep -x 'miss 9 u_ring2.u_collar_b0h1 stuck-at-1 bist_fail 00080 BIST_FAIL 00000080' $(BIST_SELFTEST_DIR)/results.txt
