@@ -30,7 +30,7 @@ function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
-	check-vt-selftest flow-ci-selftest
+	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
@@ -39,7 +39,7 @@ early: place
 signoff: finish
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/orrville_hmb || status=1; \
-	make --no-print-directory scan-shift clock-report check-floorplan check-vt xcheck || status=1; \
+	make --no-print-directory scan-shift clock-report clock-report-selftest check-floorplan check-vt xcheck || status=1; \
 	exit $$status
 
 # SLVT share of the logic cells on the routed layout

@@ -190,7 +190,8 @@ after an edge at which ``ce_in`` was low, an unknown address or write enable
 with ``ce_in`` high spoils the whole array, and the array powers up unknown.
 For fault tests the plusarg ``+sram_stuck=TEXT`` makes bit 0 of every word
 read as 1 in each instance whose hierarchical name contains ``TEXT`` (for
-example ``+sram_stuck=u_ring2.u_collar_b1h0``).
+example ``+sram_stuck=u_ring2.u_collar_b1h0``), and ``+sram_stuck0=TEXT``
+makes bit 1 read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +209,14 @@ example ``+sram_stuck=u_ring2.u_collar_b1h0``).
    * - ``unit-mbist``
      - the controller with 18 collars, once clean and once each with macro 0,
        6 and 17 stuck
+   * - ``bist-macros``
+     - the top-level testbench's ``test=bist`` once for each of the 18
+       macros, with a stuck bit in that macro alone (stuck at 1 on indices
+       0, 3, 5, 6, 9, 10, 12, 15 and 17, stuck at 0 on the others); each run
+       must end with ``bist_fail`` and ``BIST_FAIL`` equal to that macro's bit
+   * - ``bist-macros-selftest``
+     - the same 18 runs on a copy of the RTL in which macros 7 and 9 report
+       on each other's bit; exactly those two runs must fail
 
 The unit bench compares every operation that reaches the macros with a March C-
 sequence built in the bench, checks that ``bist_cmp`` and ``bist_expect`` fall
