@@ -31,8 +31,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# the macro's own view carries its power (2.85 mW a macro on the workload), so nothing is added to it
 [power]
-macro_mw = { fakeram_256x64 = 2.5 }
 workload = "test=workload"
 
 [[allow]]
