@@ -20,6 +20,7 @@ include tools/scan.mk
 include tools/eq.mk
 include tools/handoff.mk
 include mk/model.mk
+include mk/formal.mk
 
 .PHONY: test function selftests early signoff doc-pictures check-vt check-vt-selftest clean
 
@@ -30,7 +31,7 @@ function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
-	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest
+	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early

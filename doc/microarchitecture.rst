@@ -206,9 +206,8 @@ checks may be stale.  A later hit moves the window instead.
 A hit never moves base past a chunk of its window that is still in flight.
 When a slot between base and the hit chunk is INFLIGHT, or holds the prefetch
 candidate, the hit leaves base where it is.  The candidate counts because it
-is held for a cycle before it can be taken.  A chunk in flight therefore stays
-inside its window until its fill ends, and no other stream can claim or fetch
-it meanwhile.  With this rule the DRAINING state is kept only as a guard.
+is held for a cycle before it can be taken.  A hit therefore never releases a
+chunk in flight.
 
 The limit grows through a scan that visits one candidate a cycle over seven
 phases: the other three bases, the chunk of a pending claim and the map end
@@ -242,6 +241,18 @@ is registered, which is safe because no prefetch of the victim is taken while
 its claim is pending.  A claim is never applied to a chunk that another window
 holds or has in flight, since the chunk is checked against every other window
 at the miss and again before the apply.
+
+A chunk in flight can still leave its window through a claim.  The claim
+start is checked against spans one cycle old, so a scan load in the cycle
+before the claim becomes pending can widen a window over the claimed chunk.
+That window may then prefetch the chunk, and the next scan load, which
+includes the pending claim, clips the window below it while the read is
+still in flight.  The slot turns DRAINING, and its fill is dropped when it
+returns, which leaves the slot EMPTY.  While the chunk drains the claim is
+not applied, and the prefetch head of every other stream holds at that slot,
+so the chunk is never read twice at once and never becomes resident in two
+windows.  The formal cover in ``formal/`` (``make formal-drain``) reaches
+DRAINING 45 cycles after reset on the stream table alone.
 
 Prefetch
 ~~~~~~~~
