@@ -74,7 +74,7 @@ bench:
 	printf '%s\n' $(BENCH_RUNS) | xargs -P $(BENCH_THREADS) -I RUN sh -c '$(BENCH_RUN_ONE)' RUN \
 	  $(BENCH_DIR)/sim $(POPPY_BENCH) -f $(BENCH_DIR)/sim/files.f --top orrville_hmb_tb
 
-$(BENCH_DIR)/verilator/Vorrville_hmb_tb: $(BENCH_SOURCES) tb/orrville_hmb_tests.svh
+$(BENCH_DIR)/verilator/Vorrville_hmb_tb: $(BENCH_SOURCES) $(wildcard tb/*.svh)
 	rm -rf $(BENCH_DIR)/verilator
 	mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb \
