@@ -122,4 +122,16 @@ package hmb_bench_pkg;
   int stray_beats = 0;
   int stray_b = 0;
 
+  // reads that start in [hold_low, hold_high] send no beat while hold_reads
+  // is set, and hold_last_beat keeps the edge of the last beat taken of any
+  // read in that range, held or not
+  bit hold_reads = 0;
+  longint unsigned hold_low = 0;
+  longint unsigned hold_high = 0;
+  longint hold_last_beat = -1;
+
+  function automatic bit in_hold_range(longint unsigned address);
+    return address >= hold_low && address <= hold_high;
+  endfunction
+
 endpackage

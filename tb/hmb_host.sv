@@ -145,7 +145,7 @@ module hmb_host (
     int choice;
     presented = -1;
     foreach (reads[index])
-      if (reads[index].due <= cycle)
+      if (reads[index].due <= cycle && !(hold_reads && in_hold_range(reads[index].address)))
         candidates.push_back(index);
     if (candidates.size() == 0 || chance(beat_gap_percent))
       return;
@@ -218,6 +218,8 @@ module hmb_host (
         stray_presented = 0;
         stray_beats--;
       end else if (r_taken) begin
+        if (in_hold_range(reads[presented].address))
+          hold_last_beat = cycle;
         reads[presented].next++;
         if (reads[presented].next == reads[presented].beats)
           reads.delete(presented);

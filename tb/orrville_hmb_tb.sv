@@ -707,21 +707,25 @@ module orrville_hmb_tb;
     return (current_base + 4 * longint'(lpn)) & ~longint'(511);
   endfunction
 
-  // 512-byte reads seen at the AR port, by chunk
+  // 512-byte reads seen at the AR port, by chunk, and the edge of the first
   int chunk_fetches[longint unsigned];
+  longint chunk_first_edge[longint unsigned];
 
   always begin
     @(posedge clk);
     #(period_ns * 0.75);
     if (rst_n === 1'b1 && m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && m_axi_arlen == 8'd31) begin
-      if (chunk_fetches.exists(m_axi_araddr))
+      if (chunk_fetches.exists(m_axi_araddr)) begin
         chunk_fetches[m_axi_araddr]++;
-      else
+      end else begin
         chunk_fetches[m_axi_araddr] = 1;
+        chunk_first_edge[m_axi_araddr] = cycle + 1;
+      end
     end
   end
 
   `include "orrville_hmb_tests.svh"
+  `include "drain_case.svh"
 
   // watchdog
   initial begin

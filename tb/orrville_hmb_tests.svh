@@ -463,6 +463,7 @@
     journal_limits();
     updates_into_fills();
     updates_during_bursts();
+    write_through_meets_fill();
     map_across_carry();
     map_high_entries();
     disable_engine();
@@ -556,6 +557,73 @@
         for (int entry = 0; entry < 128; entry++)
           lookup(start + 128 * (17 + round) + entry);
         wait_responses();
+      end
+    end
+    read_interleave = 1;
+    beat_gap_percent = 20;
+    arready_percent = 70;
+    read_latency_min = 40;
+    read_latency_max = 120;
+  endtask
+
+  // each ring in turn, each macro of it in turn: the window moves by one
+  // chunk, and while that chunk arrives in back-to-back beats, updates write
+  // through to one macro of the same ring every nine cycles or so, so that
+  // merge cycles of both parities fall on fill halves offered to that macro.
+  // the updated words and every entry of the new chunk are then read
+  task automatic write_through_meets_fill();
+    int unsigned start[4];
+    int unsigned head[4];
+    int unsigned target;
+    int unsigned targets[$];
+    longint unsigned fetched;
+
+    disable_engine();
+    settle();
+    enable(current_base, current_size);
+    read_interleave = 0;
+    beat_gap_percent = 0;
+    arready_percent = 100;
+    read_latency_min = 40;
+    read_latency_max = 40;
+
+    // a fresh enable leaves every stream free, so the four streams are
+    // claimed into rings 0 to 3 in this order
+    for (int s = 0; s < 4; s++) begin
+      start[s] = 32'h000F_0000 + 32'h0000_3000 * s;
+      build_stream(start[s], 256);
+      head[s] = 1;
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      for (int macro = 0; macro < 4; macro++) begin
+        fetched = chunk_address(start[s] + 128 * (head[s] + 16));
+        lookup(start[s] + 128 * (head[s] + 1) + 1);
+        for (int wait_count = 0; wait_count < 2000 && !chunk_fetches.exists(fetched); wait_count++)
+          wait_sample();
+        if (!chunk_fetches.exists(fetched))
+          fail($sformatf("hazards: chunk at %h not prefetched after the window moved", fetched));
+
+        // lpn[2] selects the bank and lpn[1] the half, so the words below
+        // all lie in one macro. their chunks rise, so that the lookups
+        // after them never fall behind the window they move
+        targets.delete();
+        for (int index = 0; index < 12; index++) begin
+          target = start[s] + 128 * (head[s] + 2 + index / 2) + 8 * random_range(0, 15)
+                   + 2 * macro + random_range(0, 1);
+          targets.push_back(target);
+          update(target, random32());
+        end
+        wait_accepted();
+        foreach (targets[index]) begin
+          lookup(targets[index], 2);
+          lookup(targets[index] ^ 1, 2);
+        end
+        for (int entry = 0; entry < 128; entry++)
+          lookup(start[s] + 128 * (head[s] + 16) + entry, 2);
+        wait_responses();
+        wait_reads_done(16, 10000);
+        head[s] += 16;
       end
     end
     read_interleave = 1;
@@ -1252,6 +1320,9 @@
     if (refetched > 0)
       fail($sformatf("streams: %0d chunks fetched again", refetched));
     aged_claim();
+    claim_with_reads_in_flight();
+    claim_far_above_window();
+    drain_race();
     set_drain(1);
     wait_journal_empty();
     set_drain(0);
@@ -1293,6 +1364,146 @@
     $display("streams: %0d chunks fetched for a stream started after two others aged", chunk_reads);
     if (chunk_reads == 0)
       fail("streams: no stream claimed while two streams had no hit for CLAIM_AGE cycles");
+  endtask
+
+  // a stream is claimed while its victim still has prefetches in flight,
+  // which the host holds back. the new window must issue no 512-byte read
+  // before the last beat of the held reads, and the ring slots that those
+  // reads were bound for must then answer with the new window's entries
+  task automatic claim_with_reads_in_flight();
+    int unsigned first[4];
+    int unsigned fresh;
+    longint unsigned fresh_low;
+    longint unsigned fresh_high;
+    longint first_fresh_read;
+    longint limit;
+    int held;
+    int early;
+
+    disable_engine();
+    settle();
+    quiet_host();
+    read_latency_min = 40;
+    read_latency_max = 80;
+    enable(current_base, current_size, 256);
+
+    // streams 0 to 3 take rings 0 to 3, each with a full window
+    for (int s = 0; s < 4; s++) begin
+      first[s] = 32'h0030_0000 + 32'h0001_0000 * s;
+      build_stream(first[s], 256);
+    end
+
+    // stream 0 moves its window by four chunks, and the host keeps back the
+    // four prefetches that follow, bound for ring slots 1 to 4
+    hold_low = chunk_address(first[0]);
+    hold_high = chunk_address(first[0] + 32'h0000_FFFF);
+    hold_last_beat = -1;
+    hold_reads = 1;
+    lookup(first[0] + 128 * 5 + 3);
+    wait_responses();
+    limit = cycle + 2000;
+    held = 0;
+    while (held < 4 && cycle < limit) begin
+      wait_sample();
+      held = 0;
+      for (int chunk = 17; chunk <= 20; chunk++)
+        held += chunk_fetches.exists(chunk_address(first[0] + 128 * chunk));
+    end
+    if (held < 4)
+      fail($sformatf("streams: %0d of 4 prefetches issued after the window of stream 0 moved", held));
+
+    // the other three streams are hit after it, so stream 0 is the least
+    // recently hit one once all four are older than CLAIM_AGE
+    for (int s = 1; s < 4; s++)
+      lookup(first[s] + 128 + 7);
+    wait_responses();
+    wait_cycles(300);
+
+    // two misses in one chunk confirm a new stream, with stream 0 as victim
+    fresh = 32'h0038_0000;
+    fresh_low = chunk_address(fresh);
+    fresh_high = fresh_low + 512 * 32 - 1;
+    lookup(fresh + 10);
+    lookup(fresh + 20);
+    wait_responses();
+    wait_cycles(1500);
+
+    held = 0;
+    foreach (u_model.reads[id])
+      if (in_hold_range(u_model.reads[id].address))
+        held++;
+    early = 0;
+    foreach (chunk_fetches[address])
+      if (address >= fresh_low && address <= fresh_high)
+        early++;
+    if (held != 4)
+      fail($sformatf("streams: %0d reads of stream 0 held back, expected 4", held));
+    if (early != 0)
+      fail($sformatf("streams: %0d chunks of the new window read while the victim had reads in flight", early));
+
+    // release the held reads, then the claim may take stream 0
+    hold_reads = 0;
+    wait_reads_done(32, 10000);
+    first_fresh_read = -1;
+    foreach (chunk_first_edge[address])
+      if (address >= fresh_low && address <= fresh_high
+          && (first_fresh_read < 0 || chunk_first_edge[address] < first_fresh_read))
+        first_fresh_read = chunk_first_edge[address];
+    $display("streams: claim_with_reads_in_flight: last held beat at edge %0d, first read of the new window at edge %0d",
+             hold_last_beat, first_fresh_read);
+    if (first_fresh_read < 0)
+      fail("streams: no stream claimed after the victim's reads returned");
+    else if (hold_last_beat < 0 || first_fresh_read <= hold_last_beat)
+      fail("streams: the new window was read before the victim's last beat");
+
+    // every ring slot of the new window, read after the held data landed
+    for (int index = 0; index < 16 * 128; index += 3)
+      lookup(fresh + index, 2);
+    wait_responses();
+    hold_low = 0;
+    hold_high = 0;
+  endtask
+
+  // a new stream 2^13 chunks above the base of each window in turn, so that
+  // its chunk number differs from that base in bit 13 alone. the window
+  // check must not take it for a chunk of that window, and the stream of
+  // that window, left the oldest, is the one claimed
+  task automatic claim_far_above_window();
+    int unsigned first[4];
+    int unsigned live[4];
+    int unsigned fresh;
+
+    disable_engine();
+    settle();
+    quiet_host();
+    read_latency_min = 40;
+    read_latency_max = 80;
+    enable(current_base, current_size, 256);
+    for (int s = 0; s < 4; s++) begin
+      first[s] = 32'h0002_0000 * (s + 1);
+      build_stream(first[s], 256);
+      live[s] = first[s] + 128 + 7;
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      for (int other = 0; other < 4; other++)
+        if (other != s)
+          lookup(live[other]);
+      wait_responses();
+      wait_cycles(300);
+      fresh = first[s] + 128 + 32'h0010_0000;
+      lookup(fresh + 3);
+      lookup(fresh + 9);
+      wait_responses();
+      for (int wait_count = 0; wait_count < 3000 && !chunk_fetches.exists(chunk_address(fresh)); wait_count++)
+        wait_sample();
+      if (!chunk_fetches.exists(chunk_address(fresh)))
+        fail($sformatf("streams: no stream claimed at %h, 2^20 entries above the window of stream %0d", fresh, s));
+      for (int index = 0; index < 128; index += 2)
+        lookup(fresh + index, 2);
+      wait_responses();
+      live[s] = fresh + 7;
+    end
   endtask
 
   task automatic test_registers();
