@@ -143,8 +143,13 @@ runs named there passed in the sign-off run on layout run 005 (runs/).
        with the old window's data.
      - minor
      - A claim waits until the replaced stream's reads have returned.
-     - ``+test=streams``
-     - partly: ``+test=streams`` claims a stream after ``CLAIM_AGE``; no directed case holds a claim while the victim has reads in flight
+     - ``+test=streams`` (``claim_with_reads_in_flight``)
+     - covered: the host holds four prefetches of the victim, the claim
+       waits, and the first read of the new window follows the last held
+       beat (edge 38,082 after 38,069 in the simulator); lookups in the ring
+       slots those reads were bound for return the new window's entries.
+       The case fails on a copy of the RTL without the victim wait in
+       ``claim_ready``
 
    * - R13
      - After a configuration reset alone, BIST could start in mid-traffic,
