@@ -128,8 +128,9 @@ Power
 -----
 
 The supply pins are the M9 straps of the mesh, and the top level
-connects its grid to them.  Each macro takes 2.5 mW at full activity, and the
-block draws about 95 mW in all (see *Orrville-HMB specification*, Power).
+connects its grid to them.  The block draws 76.1 mW at TT on the workload
+run of its sign-off (run 007), 51.3 mW of it in the 18 macros, against about
+95 mW planned (see *Orrville-HMB specification*, Power).
 
 The block holds its static IR drop to 3% of the supply on each rail, measured
 from its M9 pins.  The drop of the chip's grid down to those pins adds to it,

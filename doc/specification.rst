@@ -80,7 +80,9 @@ Units
      -
 
 The cell counts are planning estimates.  ``READ_WINDOW`` is the parameter
-that moves the size most, at roughly 220 cells an entry (see Read window).
+that moves the size most, planned at roughly 220 cells an entry and measured
+at about 141 (see Read window).  The ``clock_gate`` wrapper is not
+instantiated in the frozen RTL, which has no clock gates.
 
 Clocks and modes
 ----------------
@@ -497,10 +499,13 @@ first synthesis ``READ_WINDOW`` is set within 34 to 48 to bring the cell count
 nearest 52,000.  If the count is still off, the planned size is corrected,
 and nothing is padded or cut.
 
-The first synthesis of the full RTL gave 56,482 cells at 34 entries, and a
-trial at 48 entries gave 59,442, about 125 cells an entry.  Every allowed
-window therefore lies above 52,000, so ``READ_WINDOW`` stays at the floor of
-34 and the planned size is corrected to 57,000 cells.  The ring banks (about
+The frozen RTL gives 57,076 cells at 34 entries, of which 6,806 are in the
+tracker.  The same RTL synthesized at 48 entries gives 59,048 cells, 9,012
+in the tracker, so an entry costs about 158 tracker cells (38 flops) and
+about 141 cells of the block, against the 220 of the planning estimate in
+the table below (the synthesis at 48 entries is recorded with run 007).  Every allowed window therefore lies above 52,000, so
+``READ_WINDOW`` stays at the floor of 34 and the planned size is corrected to
+57,000 cells.  The ring banks (about
 7,000 cells each, against 2,500 planned, mostly the 8-line fill buffers) and
 the stream table (about 9,000 against 4,500) make up the difference.  In the
 tracker as built, an entry's next AR leaves about one cycle later than
@@ -515,7 +520,7 @@ workload run measures the rate itself (README).
      - window rate (B/cycle)
      - sustained rate (B/cycle)
      - margin (cycles)
-     - tracker cells (estimate)
+     - tracker cells (planning estimate)
    * - 34
      - 17,408
      - 16.79
@@ -707,8 +712,18 @@ Power
 
 The 18 macros take 2.5 mW each at full activity, 45 mW in all, and the logic
 takes about 50 mW.  The block draws about 95 mW.  Static IR drop is held to
-3% of the supply on each rail (21 mV at 0.7 V).  The power from the workload
-run's activity and the drop from the grid check are given in runs/.
+3% of the supply on each rail (21 mV at 0.7 V).
+
+On the workload run's activity, sign-off of run 007 gives 76.1 mW at TT.
+The macros take 51.3 mW from their own view (2.85 mW each, 1.35 mW of it on
+the clock pin), the flops 14.7 mW, the clock tree 6.6 mW and the other logic
+3.4 mW.  The macros thus draw a little more than planned and the logic half
+of the estimate, since most of the logic's power is the clock at the flops
+and in the tree, and the data paths switch less than the estimate assumed.
+Run 006 reported 121.5 mW because its sign-off configuration added the
+planned 2.5 mW to each macro on top of the view's own figure.  Nothing is
+added from run 007 on.  The static IR drop of run 007 is 0.71% on VDD and
+0.60% on VSS.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -800,8 +815,8 @@ these loads:
 
 Every cell of the tree drives at most 6% of its Liberty capacitance limit,
 which gives edges of about 30 ps at the driver and leaves the rest of the
-50 ps to the resistance of the longer wires.  The register pins are aimed at
-40 ps.  A macro clock pin is 25 fF, so each macro has a BUFx12 of its own,
+50 ps to the resistance of the longer wires.  The tree builder aims the register
+pins at 38.5 ps under this limit.  A macro clock pin is 25 fF, so each macro has a BUFx12 of its own,
 and no net of the tree feeds more than one of these.  The limit is set with
 ``set_max_transition -clock_path`` in every mode, and ``make clock-report``
 reads the slew at every pin of both trees at SS, TT and FF.

@@ -10,7 +10,7 @@ orrville_hmb,excepted_endpoints,0
 orrville_hmb,exceptions,5
 orrville_hmb,hold_slack_ns,0.007524
 orrville_hmb,period_ns,1
-orrville_hmb,power_mw,121.529
+orrville_hmb,power_mw,76.0701
 orrville_hmb,setup_slack_ns,0.045443
 orrville_hmb,synth_cells,57076
 orrville_hmb,timed_endpoints,75891
