@@ -42,7 +42,8 @@
       read_latency_max = 40;
       enable(current_base, current_size, 256);
 
-      first = 32'h003A_0000 + 32'h0000_2000 * offset;
+      // chunk 17 of each trial falls in slot 0
+      first = 32'h0039_FF80 + 32'h0000_2000 * offset;
       contested = first + 17 * 128;
       contested_address = chunk_address(contested);
       fetches_before = fetch_count(contested_address);
