@@ -8,7 +8,9 @@ reading the plan against its own ordering and clocking rules.  Each was fixed
 in the plan, and the fix is part of *Orrville-HMB specification*.
 
 The last column gives the result of the covering test or run.  The bench
-runs named there passed in the sign-off run on layout run 005 (runs/).
+runs named there passed in the whole sign-off of run 007 and in the
+sign-off's bench check at the commit named in tb/README.rst (Coverage and
+mutants).
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +109,7 @@ runs named there passed in the sign-off run on layout run 005 (runs/).
        24 um gap between the macro rows.  Channels widen to 12 um and hold
        only collars, address registers and hold buffers.
      - placement density map of the flow, first global route
-     - run 006: global route 54 gcell edges over by one track, all with free tracks; 0 router markers; density map in doc/density.png
+     - run 007: global route 58 gcell edges over by 61 tracks, all with free tracks; 0 router markers; density map in doc/density.png
 
    * - R9
      - ``READ_WINDOW`` chosen by cell count could fall below the prefetch
@@ -203,7 +205,7 @@ runs named there passed in the sign-off run on layout run 005 (runs/).
      - The ``cfg_clk`` tree is built to the insertion delay of the ``clk``
        tree, and the skew is read at SS and FF.
      - ``flow/constraints``, skew after clock tree synthesis
-     - ``cfg_clk`` insertion 19.6 ps over ``clk`` at SS and 7.2 ps at FF, hold met at FF, run 006
+     - ``cfg_clk`` insertion 12.0 ps over ``clk`` at SS and 4.0 ps at FF, hold met at FF, run 007 (19.6 ps and 7.2 ps in run 006)
 
    * - R19
      - The prefetch figure cannot be sustained at stride 1, where lookups

@@ -100,6 +100,12 @@ cannot hold the skew must not be used.
 In scan shift both pins carry the 100 MHz shift clock with the same waveform,
 and the same 20 ps allowance applies.
 
+The constraints limit the slew at every pin of both clock trees to 50 ps at
+SS in every mode (*Orrville-HMB specification*, Clock slew), and the two
+clock pins are part of the trees.  The chip's clock must therefore reach
+``clk`` and ``cfg_clk`` with edges of at most 50 ps at SS.  Behind the
+driving cell of the SDC the block reads 17.4 ps at ``clk`` (run 007).
+
 Pins and routing over the block
 -------------------------------
 
@@ -179,7 +185,9 @@ files carry the same wiring and differ only in rounding.  The port delays in
 the SDC files are taken from a register clock pin near the mean clock arrival
 (``-reference_pin``), so the files read without the sign-off scripts.  The
 timing models leave out the driving cell, which ``write_timing_model`` would
-otherwise count into every arc.  The SDC files keep it.
+otherwise count into every arc.  The SDC files keep it.  Each timing model is written
+in a session of its own, because with several corners loaded the fast model
+would take the slow corner's delays and hide hold misses at the top.
 
 Ports that hold a constant or drive no logic have no arc in the timing models.
 These are the outputs ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wlast``,

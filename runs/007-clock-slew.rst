@@ -30,6 +30,22 @@ which rewrote runs/signoff.csv (``power_mw`` 76.07).  ``lock`` was not
 applicable because the clone stood outside the project's folder, and CI
 compares the lock.  Every other check passed.
 
+A second ``make signoff`` in a fresh clone at commit 9175eab, with the
+renewed record and the bench cases added since, again from an empty build
+folder, took 37 minutes.  It rebuilt a routed DEF identical to the first
+(same SHA-256) and ended as follows.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1675 s
+   PASS  clocks       24 of 24 items passed, 1688 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS orrville_hmb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The figures below hold for both runs, except the mutant counts, which the
+second run gives as 28 of 30 and 17 of 20.
+
 The flow's own report gave +46.2 ps of setup slack at SS and +11.0 ps of
 hold slack at FF, 58 gcell edges over by 61 tracks at global route and no
 router marker.  The project's own scripts passed: scan shift on all 26
@@ -169,18 +185,21 @@ Other figures
      - 0.71% and 0.60%
    * - mutants caught, all modules and control
      - 26 of 30, 16 of 20
-     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20 (first run); 28 of 30, 17 of 20 (second run)
    * - coverage, lines and branches
      - 98.7%, 97.7%
-     - 98.7%, 97.7%
+     - 98.7%, 97.7% (first run); 98.9%, 97.9% (second run)
 
 A trial synthesis of the same RTL at 48 read-window entries
 (``make synth READ_WINDOW=48 SYNTH_DIR=build/synth-w48``) gave 59,048 cells
 and 12,310 flops, 9,012 cells in the tracker, against 57,076, 11,778 and
 6,806 at 34 entries (*Orrville-HMB specification*, Read window).
 
-The bench at commit aa205eb is the one of run 006.  The cases added after
-it are counted in the function run of the README, not here.
+The bench at commit aa205eb is the one of run 006.  The second run has
+``write_through_meets_fill``, ``claim_with_reads_in_flight``,
+``claim_far_above_window`` and the first form of ``drain_race``.  The
+change that kills mutant 26 came after it and is counted by
+``make function`` (tb/README.rst).
 
 Not judged: the DRC deck ran on 85 of the die's 425 windows, as the command
 samples a large die, and 41,170 markers in 13 rules that stock blocks break
