@@ -242,9 +242,11 @@ its claim is pending.  A claim is never applied to a chunk that another window
 holds or has in flight, since the chunk is checked against every other window
 at the miss and again before the apply.
 
-A chunk in flight can still leave its window through a claim.  The claim
-start is checked against spans one cycle old, so a scan load in the cycle
-before the claim becomes pending can widen a window over the claimed chunk.
+A chunk in flight can still leave its window through a claim.  The rule
+that a scan started before a claim became pending does not load covers only
+later loads, so a scan load in the edge at which the claim becomes pending,
+or in the cycle before, can widen a window over the claimed chunk after the
+claim start was checked against that window.
 That window may then prefetch the chunk, and the next scan load, which
 includes the pending claim, clips the window below it while the read is
 still in flight.  The slot turns DRAINING, and its fill is dropped when it
@@ -252,7 +254,8 @@ returns, which leaves the slot EMPTY.  While the chunk drains the claim is
 not applied, and the prefetch head of every other stream holds at that slot,
 so the chunk is never read twice at once and never becomes resident in two
 windows.  The formal cover in ``formal/`` (``make formal-drain``) reaches
-DRAINING 45 cycles after reset on the stream table alone.
+DRAINING 45 cycles after reset on the stream table alone, and the bench case
+``drain_race`` reaches it from the ports.
 
 Prefetch
 ~~~~~~~~
