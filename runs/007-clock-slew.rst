@@ -27,8 +27,9 @@ one (die 249.156 x 166.050 um, 41,372 um2, against the goal of at most
 The drop is the 45 mW that run 006 had added to the macros, so the figure
 was renewed with ``signoff run --only power --record`` on the same build,
 which rewrote runs/signoff.csv (``power_mw`` 76.07).  ``lock`` was not
-applicable because the clone stood outside the project's folder, and CI
-compares the lock.  Every other check passed.
+applicable because the clone stood outside the project's folder; it passed
+in ``make function`` in the project's own checkout.  Every other check
+passed.
 
 A second ``make signoff`` in a fresh clone at commit 9175eab, with the
 renewed record and the bench cases added since, again from an empty build
