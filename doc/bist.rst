@@ -5,50 +5,148 @@ Each of the 18 ``fakeram_256x64`` macros sits in a collar (``mbist_collar``)
 that places a multiplexer in front of the macro and compares its read data.
 One controller (``mbist_ctrl``, instance ``u_mbist``) drives every collar over
 shared wires, so all macros run the same operation in the same cycle.  The
-controller runs on ``clk`` and is reset by the core reset.  Macro indices are
-listed in Orrville-HMB interface, section BIST.
+controller runs on ``clk`` and is reset by the core reset.  Firmware starts a
+run and reads its result through the AXI4-Lite slave, and the result is also
+presented on two output ports.
 
-Registers and ports
--------------------
+Registers
+---------
 
-Firmware starts a run with ``CTRL.BIST_START`` and reads the result from the
-core-domain registers below.  Offsets are those of the AXI4-Lite slave.
+The BIST registers and ``STATUS`` belong to the core domain and are reset by
+``rst_n``.  ``CTRL`` and ``CONFIG`` belong to the configuration domain and are
+reset by ``cfg_rst_n``.  Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
 
-   * - offset
+   * - address
      - register
+     - field
      - bits
+     - access
+     - reset
      - meaning
    * - 0x004
      - ``CTRL``
-     - [2] BIST_START
-     - starts a run when written as 1
+     - ENABLE
+     - [0]
+     - W1 pulse, reads 0
+     - 0
+     - enables the engine, refused while BIST runs
    * - 0x004
      - ``CTRL``
-     - [3] CLEAR
-     - clears ``STATUS.BIST_REFUSED`` (and ``ENABLE_REFUSED``)
+     - DISABLE
+     - [1]
+     - W1 pulse, reads 0
+     - 0
+     - disables the engine, which BIST requires
+   * - 0x004
+     - ``CTRL``
+     - BIST_START
+     - [2]
+     - W1 pulse, reads 0
+     - 0
+     - starts a run if the engine is ready for it
+   * - 0x004
+     - ``CTRL``
+     - CLEAR
+     - [3]
+     - W1 pulse, reads 0
+     - 0
+     - clears ``BIST_REFUSED`` and ``ENABLE_REFUSED``
+   * - 0x008
+     - ``CONFIG``
+     - DRAIN
+     - [0]
+     - RW
+     - 0
+     - holds updates back so that the journal can empty before BIST
    * - 0x00C
      - ``STATUS``
-     - [3] BIST_RUNNING
+     - ENABLED
+     - [0]
+     - RO
+     - 0
+     - the engine is enabled
+   * - 0x00C
+     - ``STATUS``
+     - IDLE
+     - [1]
+     - RO
+     - 1
+     - no read or write is outstanding, the fill buffers and the pipeline are
+       empty
+   * - 0x00C
+     - ``STATUS``
+     - JOURNAL_EMPTY
+     - [2]
+     - RO
+     - 1
+     - the journal holds no delta
+   * - 0x00C
+     - ``STATUS``
+     - BIST_RUNNING
+     - [3]
+     - RO
+     - 0
      - a run is in progress
    * - 0x00C
      - ``STATUS``
-     - [5] BIST_REFUSED
-     - a BIST_START arrived while the engine was not ready for it
+     - ENABLE_REFUSED
+     - [4]
+     - RO, sticky
+     - 0
+     - an ENABLE was refused
+   * - 0x00C
+     - ``STATUS``
+     - BIST_REFUSED
+     - [5]
+     - RO, sticky
+     - 0
+     - a BIST_START was refused
    * - 0x040
      - ``BIST_STATUS``
-     - [0] RUNNING, [1] DONE, [2] PASS
-     - state and result of the last run
+     - RUNNING
+     - [0]
+     - RO
+     - 0
+     - a run is in progress, same as ``STATUS.BIST_RUNNING``
+   * - 0x040
+     - ``BIST_STATUS``
+     - DONE
+     - [1]
+     - RO
+     - 0
+     - the last run has ended
+   * - 0x040
+     - ``BIST_STATUS``
+     - PASS
+     - [2]
+     - RO
+     - 0
+     - set with DONE when no bit of ``BIST_FAIL`` is set
    * - 0x044
      - ``BIST_FAIL``
+     - FAIL
      - [17:0]
-     - one bit a macro, set when any read of that macro differed
+     - RO
+     - 0
+     - one bit a macro (see Macro map), set when a read of that macro
+       differed from the expected word
    * - 0x048
      - ``BIST_CYCLES``
+     - CYCLES
      - [15:0]
-     - ``clk`` cycles from the start edge to the done edge of the last run
+     - RO
+     - 0
+     - ``clk`` cycles from the edge that takes the start to the edge that
+       sets DONE
+
+A ``CTRL`` bit acts only when byte strobe 0 of the write is set.  The command
+is taken by the engine once, within four ``clk`` cycles after the write's B
+response is presented, so a status read accepted before then can still show
+the state from before the command.  ``BIST_CYCLES`` and ``BIST_FAIL`` follow the
+run while it is in progress, and both are cleared when a start is taken.
 
 .. list-table::
    :header-rows: 1
@@ -66,16 +164,69 @@ core-domain registers below.  Offsets are those of the AXI4-Lite slave.
      - 18
      - same as ``BIST_FAIL``
 
-BIST_START reaches the controller as a one-cycle pulse in the ``clk`` domain.
-The controller takes it only when the engine reports that it is disabled, idle
-and its journal is empty.  Otherwise the engine sets ``BIST_REFUSED`` and the
-controller ignores the pulse.  A start taken during a run abandons that run
-and begins a new one.  While a run is in progress the engine refuses ENABLE.
+Procedure
+---------
 
-DONE stays high from the end of a run until the next start is taken or the
-core is reset.  PASS is high with DONE when no fail bit is set.  A start
-clears DONE, PASS, the cycle count and every collar's fail bit.  A core reset
-clears the same state and stops a run.
+BIST_START is taken only while the engine is disabled, idle and its journal is
+empty, and no run is in progress.  These are states of the engine, not of the
+configuration registers, so the reads, fills and write-backs that the engine
+began must all have finished.  The sequence from the configuration bus is:
+
+1. Set ``CONFIG.DRAIN`` and poll ``STATUS`` until ``JOURNAL_EMPTY`` is set.  A
+   poisoned slot keeps its deltas, so it must be released through ``RELEASE``
+   first.  After a core reset the journal is already empty.
+2. Write ``CTRL.DISABLE`` and poll until ``ENABLED`` is clear and ``IDLE`` is
+   set.
+3. If either refused bit is set, write ``CTRL.CLEAR`` alone.
+4. Write ``CTRL`` = 0x4, with BIST_START as the only bit set.
+5. Read ``STATUS``.  ``BIST_RUNNING`` set and ``BIST_REFUSED`` clear show that
+   the run has begun.  If ``BIST_REFUSED`` is set the engine was not ready, and
+   the registers still hold the previous result.
+6. Poll ``BIST_STATUS`` until DONE is set, or wait for ``bist_done``.
+7. Read ``BIST_STATUS`` (0x6 when all macros passed, 0x2 otherwise),
+   ``BIST_FAIL`` and ``BIST_CYCLES``.
+8. Clear ``CONFIG.DRAIN`` and write ``CTRL.ENABLE`` to resume.
+
+A start clears the engine's stream windows and chunk states, as ENABLE does.
+Because the journal was empty and the engine accepts no update while it is
+disabled, all chunks and page slots are empty when the run ends.  The
+macros then hold the checkerboard background, which no chunk refers to.  The
+result stays in the registers and on the ports until the next start is taken or
+the core is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - BIST_START while the engine is enabled, not idle or holds a delta
+     - refused, ``BIST_REFUSED`` set, the previous result kept
+   * - BIST_START during a run
+     - refused, ``BIST_REFUSED`` set, the run goes on
+   * - ENABLE during a run
+     - refused, ``ENABLE_REFUSED`` set
+   * - ENABLE and BIST_START in one ``CTRL`` write while the engine is ready
+     - BIST_START taken, ENABLE refused and ``ENABLE_REFUSED`` set
+   * - CLEAR and a refused command in one ``CTRL`` write
+     - the refusal is not recorded
+   * - DISABLE or CLEAR during a run
+     - no effect on the run
+
+An enabled engine with BIST running would accept lookups and updates whose
+macro accesses the collars do not pass on, so ENABLE is refused in the write
+that starts BIST.
+
+Resets
+~~~~~~
+
+A core reset stops a run and clears RUNNING, DONE, PASS, ``BIST_CYCLES``,
+``BIST_FAIL``, ``bist_done`` and ``bist_fail``.  It also leaves the engine
+disabled with all chunks and the journal empty.  The macros keep whatever the
+march had written.  A ``CTRL`` write whose command reaches the core domain while
+the core reset is applied is lost without a refusal.
+
+A configuration reset alone leaves the BIST registers and a run in progress as
+they are.  It cannot raise a command on the ``clk`` side.
 
 March sequence
 --------------
@@ -132,8 +283,7 @@ the next.
      - 0xAAAA_AAAA_AAAA_AAAA
 
 Each pass takes 2,560 operations, so a run performs 5,120, one a cycle with no
-gap between elements or passes.  After a run the macros hold the checkerboard
-background, and the engine treats every chunk and journal slot as empty.
+gap between elements or passes.
 
 Timing of one operation
 -----------------------
@@ -146,16 +296,17 @@ registered at the same edge ``n+2``, so they are valid in the cycle in which
 ``rd_out`` carries the word, and the collar's fail register takes the compare
 at edge ``n+3``.
 
-The start pulse is taken at edge ``s`` and the first operation is selected in
-the cycle after it.  The last of the 5,120 operations is selected in the cycle
+The start is taken at edge ``s`` and the first operation is selected in the
+cycle after it.  The last of the 5,120 operations is selected in the cycle
 that ends at edge ``s+5120``, and its compare is in the fail registers after
 edge ``s+5122``.  DONE, PASS and the final count are registered at edge
-``s+5123``, so ``BIST_CYCLES`` reads 5,123 after every complete run.  The
-specification's limit is 6,000 cycles.
+``s+5123``, so ``BIST_CYCLES`` reads 5,123 after a complete run.  The
+interface bounds a run at 6,000 cycles, and the specification's limit is
+20,000.
 
 The collar select ``bist_sel`` is high from edge ``s`` to edge ``s+5123``.  It
-leaves the controller through the buffer ``u_mbist/u_sel_buf``, whose output
-the constraints hold at 0 in the functional mode and at 1 in the BIST mode.
+leaves the controller through the buffer ``u_mbist.u_sel_buf``, whose output
+the constraints hold at 0 in the ``func`` mode and at 1 in the ``mbist`` mode.
 
 Collar
 ------
@@ -177,9 +328,141 @@ Collar
 collar's ``rdata`` is the macro's ``rd_out`` without a register.  The fail bit
 is the collar's only register.  It is set when ``bist_cmp`` is high and
 ``rdata`` differs from ``bist_expect`` in any bit, and it stays set until
-``bist_clear`` (pulsed at every start) or the core reset.  In four-state
-simulation an unknown read word makes the fail bit unknown, so it never counts
+``bist_clear`` (pulsed at each start) or the core reset.  In four-state
+simulation an unknown read word makes the fail bit unknown, so it cannot count
 as a pass.
+
+Macro map
+---------
+
+Bit ``i`` of ``BIST_FAIL`` and ``bist_fail`` reports macro ``i``.  Ring
+macros have index ``4*s + 2*b + h`` for ring ``s``, bank ``b`` and half ``h``.
+Bank ``b`` holds the lines of a chunk with ``L[2]`` equal to ``b``.  Half 0
+holds entries 0 and 1 of a line (bits [63:0] of the line) and half 1 entries 2
+and 3.  The journal places slot ``k`` in macro ``16 + k/8``.
+
+The positions are those of the routed layout of run 007 (commit 9175eab),
+read from the COMPONENTS section of its DEF.  ``x`` and ``y`` give the
+lower-left corner of the placed 16.72 x 42.00 um outline in die coordinates.
+Orientations are given in OpenROAD's names, with the DEF name in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - instance
+     - holds
+     - x (um)
+     - y (um)
+     - orientation
+   * - 0
+     - ``u_ring0.u_collar_b0h0.u_sram.u_macro``
+     - ring 0, bank 0, half 0
+     - 62.532
+     - 69.120
+     - MY (FN)
+   * - 1
+     - ``u_ring0.u_collar_b0h1.u_sram.u_macro``
+     - ring 0, bank 0, half 1
+     - 91.206
+     - 69.120
+     - R0 (N)
+   * - 2
+     - ``u_ring0.u_collar_b1h0.u_sram.u_macro``
+     - ring 0, bank 1, half 0
+     - 62.532
+     - 3.240
+     - R180 (S)
+   * - 3
+     - ``u_ring0.u_collar_b1h1.u_sram.u_macro``
+     - ring 0, bank 1, half 1
+     - 91.206
+     - 3.240
+     - MX (FS)
+   * - 4
+     - ``u_ring1.u_collar_b0h0.u_sram.u_macro``
+     - ring 1, bank 0, half 0
+     - 108.000
+     - 69.120
+     - MY (FN)
+   * - 5
+     - ``u_ring1.u_collar_b0h1.u_sram.u_macro``
+     - ring 1, bank 0, half 1
+     - 136.674
+     - 69.120
+     - R0 (N)
+   * - 6
+     - ``u_ring1.u_collar_b1h0.u_sram.u_macro``
+     - ring 1, bank 1, half 0
+     - 108.000
+     - 3.240
+     - R180 (S)
+   * - 7
+     - ``u_ring1.u_collar_b1h1.u_sram.u_macro``
+     - ring 1, bank 1, half 1
+     - 136.674
+     - 3.240
+     - MX (FS)
+   * - 8
+     - ``u_ring2.u_collar_b0h0.u_sram.u_macro``
+     - ring 2, bank 0, half 0
+     - 153.468
+     - 69.120
+     - MY (FN)
+   * - 9
+     - ``u_ring2.u_collar_b0h1.u_sram.u_macro``
+     - ring 2, bank 0, half 1
+     - 182.088
+     - 69.120
+     - R0 (N)
+   * - 10
+     - ``u_ring2.u_collar_b1h0.u_sram.u_macro``
+     - ring 2, bank 1, half 0
+     - 153.468
+     - 3.240
+     - R180 (S)
+   * - 11
+     - ``u_ring2.u_collar_b1h1.u_sram.u_macro``
+     - ring 2, bank 1, half 1
+     - 182.088
+     - 3.240
+     - MX (FS)
+   * - 12
+     - ``u_ring3.u_collar_b0h0.u_sram.u_macro``
+     - ring 3, bank 0, half 0
+     - 198.882
+     - 69.120
+     - MY (FN)
+   * - 13
+     - ``u_ring3.u_collar_b0h1.u_sram.u_macro``
+     - ring 3, bank 0, half 1
+     - 227.556
+     - 69.120
+     - R0 (N)
+   * - 14
+     - ``u_ring3.u_collar_b1h0.u_sram.u_macro``
+     - ring 3, bank 1, half 0
+     - 198.882
+     - 3.240
+     - R180 (S)
+   * - 15
+     - ``u_ring3.u_collar_b1h1.u_sram.u_macro``
+     - ring 3, bank 1, half 1
+     - 227.556
+     - 3.240
+     - MX (FS)
+   * - 16
+     - ``u_journal.u_collar_0.u_sram.u_macro``
+     - journal, slots 0 to 7
+     - 4.860
+     - 118.800
+     - MY (FN)
+   * - 17
+     - ``u_journal.u_collar_1.u_sram.u_macro``
+     - journal, slots 8 to 15
+     - 33.534
+     - 118.800
+     - R0 (N)
 
 Simulation
 ----------
@@ -188,7 +471,7 @@ Every simulation uses the project's own model of the macro, in which a write
 replaces the word, a write cycle returns the old word, ``rd_out`` is unknown
 after an edge at which ``ce_in`` was low, an unknown address or write enable
 with ``ce_in`` high spoils the whole array, and the array powers up unknown.
-For fault tests the plusarg ``+sram_stuck=TEXT`` makes bit 0 of every word
+For fault tests the plusarg ``+sram_stuck=TEXT`` makes bit 0 of each word
 read as 1 in each instance whose hierarchical name contains ``TEXT`` (for
 example ``+sram_stuck=u_ring2.u_collar_b1h0``), and ``+sram_stuck0=TEXT``
 makes bit 1 read as 0.
@@ -212,42 +495,62 @@ makes bit 1 read as 0.
    * - ``bist-macros``
      - the top-level testbench's ``test=bist`` once for each of the 18
        macros, with a stuck bit in that macro alone (stuck at 1 on indices
-       0, 3, 5, 6, 9, 10, 12, 15 and 17, stuck at 0 on the others); each run
-       must end with ``bist_fail`` and ``BIST_FAIL`` equal to that macro's bit
+       0, 3, 5, 6, 9, 10, 12, 15 and 17, stuck at 0 on the others), where
+       each run must end with ``bist_fail`` and ``BIST_FAIL`` equal to that
+       macro's bit
    * - ``bist-macros-selftest``
      - the same 18 runs on a copy of the RTL in which macros 7 and 9 report
-       on each other's bit; exactly those two runs must fail
+       on each other's bit, where only those two runs may fail
 
-The unit bench compares every operation that reaches the macros with a March C-
-sequence built in the bench, checks that ``bist_cmp`` and ``bist_expect`` fall
-in the cycle after each read, and checks the fail bits, PASS and the cycle
-count of a complete run and of a run restarted while it was running under
-``scan_en``.  ``make unit-mbist`` gave these results:
+The top-level run ``test=bist`` drives the procedure above through the
+AXI4-Lite slave.  It checks that ``bist_done`` and ``bist_fail`` are low after
+reset, runs BIST and checks ``BIST_CYCLES`` (below 6,000 and not above the
+cycles seen to ``bist_done``), ``BIST_STATUS``, ``BIST_FAIL`` and the
+``bist_fail`` port.  A second run checks that ENABLE is refused while BIST
+runs and that CLEAR clears the refusal.  The engine is then enabled and 256
+lookups behind a stream must return the map, not a march pattern.  It checks
+that BIST_START is refused while the engine is enabled, while a read is
+outstanding and while a poisoned slot holds deltas, and that a core reset
+after a complete run clears the results.  ``test=registers`` checks the reset
+values of the three BIST registers and that ``BIST_FAIL`` ignores a write.
+
+The unit bench compares every operation that reaches the macros with a March
+C- sequence built in the bench, checks that ``bist_cmp`` and ``bist_expect``
+fall in the cycle after each read, and checks the fail bits, PASS and the
+cycle count of a complete run and of a run restarted while it was running
+under ``scan_en``.  In the block the engine refuses a start during a run, so
+the restart is seen only in the unit bench.
+
+The figures below come from runs on the RTL of run 007 (unchanged at commit
+542f0df).
 
 .. list-table::
    :header-rows: 1
 
-   * - stuck macro
-     - ``BIST_CYCLES``
-     - ``BIST_FAIL``
-     - PASS
-   * - none
-     - 5,123
-     - 0x00000
-     - 1
-   * - 0
-     - 5,123
-     - 0x00001
-     - 0
-   * - 6
-     - 5,123
-     - 0x00040
-     - 0
-   * - 17
-     - 5,123
-     - 0x20000
-     - 0
+   * - run
+     - result
+   * - ``test=bist``
+     - ``FIGURE bist_cycles 5123``, ``bist_done`` seen 5,124 cycles after the B
+       response of BIST_START, BENCH PASS
+   * - ``test=registers``
+     - BENCH PASS
+   * - ``make bist-macros``
+     - 18 of 18 macros report on their bit alone
+   * - ``make bist-macros-selftest``
+     - 2 misses, macros 7 and 9, each with the other's bit
+   * - ``make unit-mbist``, no stuck macro
+     - ``BIST_CYCLES`` 5,123, ``BIST_FAIL`` 0x00000, PASS 1
+   * - ``make unit-mbist``, macro 0 stuck
+     - ``BIST_CYCLES`` 5,123, ``BIST_FAIL`` 0x00001, PASS 0
+   * - ``make unit-mbist``, macro 6 stuck
+     - ``BIST_CYCLES`` 5,123, ``BIST_FAIL`` 0x00040, PASS 0
+   * - ``make unit-mbist``, macro 17 stuck
+     - ``BIST_CYCLES`` 5,123, ``BIST_FAIL`` 0x20000, PASS 0
 
-These runs cover the controller and collars alone.  The run through the
-register interface and the engine's start conditions is left to the
-block-level testbench.
+The ``+test=bist`` run checks ENABLE and BIST_START in one write (``BIST_RUNNING``
+and ``ENABLE_REFUSED`` set and ``ENABLED`` clear after the write, no lookup
+accepted, the engine still disabled after the run).  It does not check a BIST_START during a run, CLEAR together with
+a refused command, a core or configuration reset during a run, or
+``scan_en`` during a run in the block.  Their outcomes above are read from
+the RTL, and a BIST_START during a run was also seen refused in a directed
+simulation that is not part of the testbench (``STATUS`` 0x2E).

@@ -358,6 +358,9 @@ Registers
 
 A command written to ``CTRL`` or ``RELEASE`` is taken by the engine exactly
 once, within four ``clk`` cycles after the write's B response is presented.
+A command that reaches the core domain while the core reset is applied is
+lost, and CLEAR in the same write as a refused command leaves the refused bit
+clear.
 Status reads give the level at the edge that accepts the read.
 
 .. list-table::
@@ -458,13 +461,14 @@ no read or write is outstanding, the fill buffers and the pipeline are empty.
 ``JOURNAL_EMPTY`` means no delta is held.
 
 ENABLE is taken only while the engine is disabled, idle, the journal is empty
-and BIST is not running; otherwise it is refused and sets
-``ENABLE_REFUSED``.  Taking it copies ``MAP_BASE``, ``MAP_SIZE`` and
+and BIST is not running, and not in a write that also sets BIST_START;
+otherwise it is refused and sets ``ENABLE_REFUSED``.  Taking it copies ``MAP_BASE``, ``MAP_SIZE`` and
 ``CLAIM_AGE`` into the engine, and empties every window, chunk and the miss
 history.  DISABLE stops the ports from accepting requests; requests already
 accepted complete, and write-back goes on until the journal is empty.
-BIST_START is taken only while the engine is disabled, idle and its journal
-empty; otherwise it is refused and sets ``BIST_REFUSED``.  CLEAR clears both
+BIST_START is taken only while the engine is disabled, idle, its journal
+empty and BIST is not running; otherwise it is refused and sets
+``BIST_REFUSED``.  CLEAR clears both
 refused bits.  Writes to the configuration registers while the engine is
 enabled take effect at the next ENABLE.
 
@@ -478,7 +482,9 @@ BIST runs March C- over all 18 macros at once, once with a solid background
 1 standing for the background and its complement: 10 operations an address,
 5,120 in all, one a cycle.  ``bist_done`` rises when the run ends and stays high
 until the next BIST_START or core reset.  ``bist_fail[i]`` and ``BIST_FAIL[i]``
-are set when any read of macro ``i`` differed from the expected word.  A run
+are cleared when a run starts and set as soon as a read of macro ``i``
+differs from the expected word, so they are final only once ``bist_done``
+is high.  A run
 takes under 6,000 cycles.  It leaves every chunk and journal slot empty.
 
 .. list-table::

@@ -42,7 +42,9 @@ module engine_ctrl (
 );
 
     wire ready_for_start = !enabled && idle && journal_empty && !bist_running;
-    wire enable_taken = cmd_enable && ready_for_start;
+
+    // ENABLE written together with BIST_START is refused, since BIST takes the macros in that edge
+    wire enable_taken = cmd_enable && !cmd_bist_start && ready_for_start;
 
     // the ports follow the enable state from the edge that takes the command
     assign enabled_next = enable_taken || (enabled && !cmd_disable);
@@ -81,7 +83,7 @@ module engine_ctrl (
                 enable_refused <= 1'b0;
                 bist_refused <= 1'b0;
             end else begin
-                if (cmd_enable && !ready_for_start)
+                if (cmd_enable && !enable_taken)
                     enable_refused <= 1'b1;
                 if (cmd_bist_start && !ready_for_start)
                     bist_refused <= 1'b1;

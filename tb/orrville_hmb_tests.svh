@@ -1209,6 +1209,22 @@
     wait_status(STATUS_BIST_RUNNING, 0, 8000, "BIST still running");
     expect_register(REG_BIST_STATUS, 32'h6, "BIST_STATUS after the second run");
 
+    // ENABLE written together with BIST_START is refused, and BIST runs alone
+    write_register(REG_CTRL, CTRL_ENABLE | CTRL_BIST_START);
+    read_register(REG_STATUS, status);
+    if ((status & (STATUS_ENABLED | STATUS_BIST_RUNNING | STATUS_ENABLE_REFUSED | STATUS_BIST_REFUSED))
+        != (STATUS_BIST_RUNNING | STATUS_ENABLE_REFUSED))
+      fail($sformatf("bist: STATUS %h after ENABLE with BIST_START", status));
+    if (lkup_req_ready === 1'b1)
+      fail("bist: lookups accepted while BIST runs");
+    wait_status(STATUS_BIST_RUNNING, 0, 8000, "BIST still running");
+    expect_register(REG_BIST_STATUS, 32'h6, "BIST_STATUS after the run started with ENABLE");
+    read_register(REG_STATUS, status);
+    if (status & STATUS_ENABLED)
+      fail($sformatf("bist: STATUS %h, enabled after a run started with ENABLE", status));
+    write_register(REG_CTRL, CTRL_CLEAR);
+    wait_cycles(8);
+
     // the windows hold no march pattern afterwards
     enable(64'h0000_0000_1000_0000, 32'h0004_0000);
     build_stream(1000, 600);
