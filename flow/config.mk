@@ -29,6 +29,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_area.tcl
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_ASPECT = 1.5
+# the outline fixed at RTL freeze, which 54% of the frozen netlist's area gave
+export CORE_OUTLINE = 239.436 159.570
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -26,6 +26,16 @@ set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION_TARG
 set core_width [expr {ceil(sqrt($core_target * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
 
+# the outline fixed at RTL freeze stands for any later netlist, as long as it is on the site and row grid
+if {[info exists ::env(CORE_OUTLINE)]} {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+  foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+      utl::error FLW 2 "fixed core outline $::env(CORE_OUTLINE) is off the site and row grid"
+    }
+  }
+}
+
 # margins keep the die at the same aspect and leave room for the pins outside the rows
 # twelve rows put the south core edge where a macro mirrored about x has its pins on M4 tracks
 set margin_y [expr {12 * $row_height}]
