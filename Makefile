@@ -19,6 +19,7 @@ include tools/flow.mk
 include tools/scan.mk
 include tools/eq.mk
 include tools/handoff.mk
+include mk/pins.mk
 include mk/model.mk
 include mk/formal.mk
 
@@ -36,11 +37,16 @@ selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selft
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
 
-# every check of the sign-off command on the routed layout, then the project's own layout scripts
+# every check of the sign-off command on the routed layout at the release bars, then the project's own
+# layout scripts, then the hand-off views and their checks
+SIGNOFF_BARS ?= --release
+
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/orrville_hmb || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb || status=1; \
 	make --no-print-directory scan-shift clock-report clock-report-selftest check-floorplan check-vt xcheck || status=1; \
+	make --no-print-directory -j 4 handoff || status=1; \
+	make --no-print-directory handoff-check handoff-check-selftest pin-table-check pin-table-selftest || status=1; \
 	exit $$status
 
 # SLVT share of the logic cells on the routed layout

@@ -24,22 +24,22 @@ of 54%. Width and height are rounded up to whole sites (0.054 um) and rows
      - value
      - derivation
    * - standard cells
-     - 7,736.8 um2
-     - synthesized netlist, before scan
+     - 7,991.1 um2
+     - synthesized netlist of the frozen RTL, before scan
    * - macros
      - 12,640.3 um2
      - 18 x 16.72 x 42.00 um
    * - core area target
-     - 37,735.4 um2
-     - (7,736.8 + 12,640.3) / 0.54
+     - 38,206.3 um2
+     - (7,991.1 + 12,640.3) / 0.54
    * - core
-     - 237.924 x 158.760 um
+     - 239.436 x 159.570 um
      - width sqrt(1.5 x area), height area / width, both rounded up
    * - utilization at the floorplan
-     - 53.95%
+     - 54.0%
      - rounding up only lowers it
    * - die
-     - 247.644 x 165.240 um
+     - 249.156 x 166.050 um
      - core plus 4.86 um east and west and 3.24 um north and south
 
 The margins keep the die at 3:2 and leave room for the pins. The south margin
@@ -157,7 +157,7 @@ above the journal and the read ports above the array.
      - west strip only
      - ``s_axil_*``, ``cfg_rst_n``, ``cfg_clk``, ``bist_*``, ``scan_en``,
        ``scan_in*``, ``scan_out*``
-     - 176
+     - 180
 
 The east edge and the south edge below the array carry no pins, because the
 macros stand flush with them. Within a group, ports are in dictionary order

@@ -106,6 +106,41 @@ clock pins are part of the trees.  The chip's clock must therefore reach
 ``clk`` and ``cfg_clk`` with edges of at most 50 ps at SS.  Behind the
 driving cell of the SDC the block reads 17.4 ps at ``clk`` (run 007).
 
+Port budgets
+------------
+
+Each port leaves the top level a share of its clock period outside the
+block, the same for inputs and outputs.  The delays count from the mean clock
+arrival at the block's registers (its insertion delay, given in the timing
+models), and the minimum delay outside is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block, functional modes
+     - outside the block, shift
+   * - ``m_axi_*``
+     - ``clk``
+     - 500 ps
+     - 5,000 ps
+   * - ``lkup_*``, ``upd_*``
+     - ``clk``
+     - 400 ps
+     - 5,000 ps
+   * - ``rst_n``, ``bist_*``, ``scan_*``
+     - ``clk``
+     - 500 ps
+     - 5,000 ps
+   * - ``s_axil_*``, ``cfg_rst_n``
+     - ``cfg_clk``
+     - 900 ps
+     - 5,000 ps
+
+The inputs are driven by a BUFx4 in the constraints, and the outputs carry
+5 fF, 10 fF on the AXI4 master toward the PCIe controller.
+
 Pins and routing over the block
 -------------------------------
 
@@ -122,8 +157,10 @@ Pins and routing over the block
    * - south
      - AXI4-Lite slave, ``cfg_clk``, ``cfg_rst_n``, ``scan_*``, ``bist_*``
 
-The pin order is the one in the LEF abstract.  The north edge carries 456 of
-the 785 signal pins.
+The pin order is the one in the LEF abstract, and *Orrville-HMB pins* lists
+every pin with its edge, layer and position (doc/pins.rst, generated from the
+abstract by ``make pin-table``).  The north edge carries 456 of the 789
+signal pins, the west edge 153 and the south edge 180.
 
 The block routes its signals on M1 to M7 and leaves every third M7 track to
 the top level, which runs the NAND channel buses over the block.  The LEF

@@ -702,7 +702,7 @@ Pins
      - 153
    * - south
      - AXI4-Lite, scan, BIST status, ``cfg_clk``, ``cfg_rst_n``
-     - 176
+     - 180
 
 The north edge is the crowded one.  At a core width near 240 um it gives
 about 0.5 um a pin.  The supply pins are the M9 straps and are not counted.
