@@ -2,6 +2,7 @@ set platform $::env(FLOW_PLATFORM)
 set views $::env(HANDOFF_DIR)
 set corners {SS TT FF}
 set modes {func mbist shift}
+set lib_modes {func shift}
 set failures 0
 
 proc fail {message} {
@@ -265,97 +266,111 @@ if {![llength $reserved] || $covered > 0} {
   fail "lef: $covered M7 obstructions on reserved tracks"
 }
 
-# timing models, one a corner
-foreach corner $corners {
-  set name orrville_hmb_[string tolower $corner]
-  set file $views/$name.lib
-  if {[quiet_run "lib $corner" [list read_liberty $file]] < 0} {
-    continue
-  }
-  set kit_voltage [nominal_voltage [lindex [kit_libraries $platform $corner] 0]]
-  set voltage [nominal_voltage $file]
-  if {$voltage eq "" || $voltage != $kit_voltage} {
-    fail "lib $corner: nominal voltage '$voltage', the kit's $corner corner $kit_voltage"
-  }
-  set cell [get_lib_cells -quiet $name/orrville_hmb]
-  if {![llength $cell]} {
-    fail "lib $corner: no cell orrville_hmb in library $name"
-    continue
-  }
-  set cell [lindex [get_lib_cells $name/orrville_hmb] 0]
-  set lib_ports {}
-  foreach pin [get_lib_pins $name/orrville_hmb/*] {
-    if {![$pin is_bus]} {
-      dict set lib_ports [get_name $pin] [get_property $pin direction]
-    }
-  }
-  set checked {}
-  set driven {}
-  foreach arcs [$cell timing_arc_sets] {
-    if {[$arcs from] eq "NULL" || [get_name [$arcs from]] ni $clock_ports} {
+# timing models, one a mode and corner
+# in func scan_en is held at 0, so the scan inputs reach no check; in shift it is held at 1, so only the
+# chains are timed, and every scan input must have its checks and every scan output its arc
+foreach mode $lib_modes {
+  foreach corner $corners {
+    set name orrville_hmb_${mode}_[string tolower $corner]
+    set file $views/$name.lib
+    set what "lib $mode $corner"
+    if {[quiet_run $what [list read_liberty $file]] < 0} {
       continue
     }
-    set to [get_name [$arcs to]]
-    switch [$arcs role] {
-      setup - hold {
-        dict lappend checked $to [$arcs role]
-      }
-      "Reg Clk to Q" {
-        dict set driven $to 1
+    set kit_voltage [nominal_voltage [lindex [kit_libraries $platform $corner] 0]]
+    set voltage [nominal_voltage $file]
+    if {$voltage eq "" || $voltage != $kit_voltage} {
+      fail "$what: nominal voltage '$voltage', the kit's $corner corner $kit_voltage"
+    }
+    set cell [get_lib_cells -quiet $name/orrville_hmb]
+    if {![llength $cell]} {
+      fail "$what: no cell orrville_hmb in library $name"
+      continue
+    }
+    set cell [lindex [get_lib_cells $name/orrville_hmb] 0]
+    set lib_ports {}
+    foreach pin [get_lib_pins $name/orrville_hmb/*] {
+      if {![$pin is_bus]} {
+        dict set lib_ports [get_name $pin] [get_property $pin direction]
       }
     }
-  }
-  set idle {}
-  dict for {port direction} $ports {
-    if {![dict exists $lib_ports $port]} {
-      fail "lib $corner: port $port is missing"
-      incr missing
-      continue
-    }
-    if {[dict get $lib_ports $port] ne $direction} {
-      fail "lib $corner: port $port is [dict get $lib_ports $port], the netlist port $direction"
-    }
-    if {$port in $clock_ports} {
-      continue
-    }
-    if {$direction eq "input"} {
-      set roles [expr {[dict exists $checked $port] ? [lsort -unique [dict get $checked $port]] : {}}]
-      if {$roles eq {hold setup}} {
+    set checked {}
+    set driven {}
+    foreach arcs [$cell timing_arc_sets] {
+      if {[$arcs from] eq "NULL" || [get_name [$arcs from]] ni $clock_ports} {
         continue
       }
-      if {$roles eq {} && [port_is_idle $port input]} {
+      set to [get_name [$arcs to]]
+      switch [$arcs role] {
+        setup - hold {
+          dict lappend checked $to [$arcs role]
+        }
+        "Reg Clk to Q" {
+          dict set driven $to 1
+        }
+      }
+    }
+    set idle {}
+    dict for {port direction} $ports {
+      if {![dict exists $lib_ports $port]} {
+        fail "$what: port $port is missing"
+        incr missing
+        continue
+      }
+      if {[dict get $lib_ports $port] ne $direction} {
+        fail "$what: port $port is [dict get $lib_ports $port], the netlist port $direction"
+      }
+      if {$port in $clock_ports} {
+        continue
+      }
+      if {$mode eq "shift" && ![string match scan_* $port]} {
+        continue
+      }
+      if {($mode eq "func" && [string match scan_in* $port]) || $port eq "scan_en"} {
         lappend idle $port
         continue
       }
-      fail "lib $corner: input $port has the checks '$roles', not setup and hold"
-    } elseif {![dict exists $driven $port]} {
-      if {[port_is_idle $port output]} {
-        lappend idle $port
-        continue
+      if {$direction eq "input"} {
+        set roles [expr {[dict exists $checked $port] ? [lsort -unique [dict get $checked $port]] : {}}]
+        if {$roles eq {hold setup}} {
+          continue
+        }
+        if {$roles eq {} && [port_is_idle $port input]} {
+          lappend idle $port
+          continue
+        }
+        fail "$what: input $port has the checks '$roles', not setup and hold"
+      } elseif {![dict exists $driven $port]} {
+        if {[port_is_idle $port output]} {
+          lappend idle $port
+          continue
+        }
+        fail "$what: output $port has no arc from a clock"
       }
-      fail "lib $corner: output $port has no arc from a clock"
     }
-  }
-  dict for {port direction} $lib_ports {
-    if {![dict exists $ports $port]} {
-      fail "lib $corner: port $port is no port of the netlist"
+    dict for {port direction} $lib_ports {
+      if {![dict exists $ports $port]} {
+        fail "$what: port $port is no port of the netlist"
+      }
     }
-  }
-  puts "lib $corner: [dict size $lib_ports] ports, [dict size $checked] with setup and hold,\
-    [dict size $driven] driven from a clock, [llength $idle] tied or unused without an arc, nominal $voltage V"
-  if {$corner eq [lindex $corners 0]} {
-    puts "lib $corner: tied or unused [lsort -dictionary $idle]"
+    puts "$what: [dict size $lib_ports] ports, [dict size $checked] with setup and hold,\
+      [dict size $driven] driven from a clock, [llength $idle] tied, unused or held without an arc, nominal $voltage V"
+    if {$corner eq [lindex $corners 0]} {
+      puts "$what: tied, unused or held [lsort -dictionary $idle]"
+    }
   }
 }
 
 # a view written with several corners loaded carries the slow corner's delays at every corner
-set insertions {}
-foreach corner $corners {
-  lappend insertions [clock_insertion $views/orrville_hmb_[string tolower $corner].lib]
-}
-puts "lib: clk insertion [join [lmap corner $corners delay $insertions {format "%s %s ps" $corner $delay}] {, }]"
-if {"" in $insertions || !([lindex $insertions 0] > [lindex $insertions 1] && [lindex $insertions 1] > [lindex $insertions 2])} {
-  fail "lib: the clk insertion does not fall from SS to TT to FF"
+foreach mode $lib_modes {
+  set insertions {}
+  foreach corner $corners {
+    lappend insertions [clock_insertion $views/orrville_hmb_${mode}_[string tolower $corner].lib]
+  }
+  puts "lib $mode: clk insertion [join [lmap corner $corners delay $insertions {format "%s %s ps" $corner $delay}] {, }]"
+  if {"" in $insertions || !([lindex $insertions 0] > [lindex $insertions 1] && [lindex $insertions 1] > [lindex $insertions 2])} {
+    fail "lib $mode: the clk insertion does not fall from SS to TT to FF"
+  }
 }
 
 # parasitics, one a corner, each under its own name so that no corner sees another's

@@ -1,7 +1,6 @@
 set platform $::env(FLOW_PLATFORM)
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set name orrville_hmb_[string tolower $corner]
-set out $::env(HANDOFF_DIR)
 
 # one corner's libraries, one file a cell group and threshold
 set libraries {}
@@ -18,16 +17,6 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(HANDOFF_DB)
 
 # parasitics
-# the kit's rules hold one process corner, so the three corners differ only in their cells
+# the kit's rules hold one process corner, so the three files carry the same wiring
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$name.spef
-read_spef $out/$name.spef
-
-# timing model
-# the constraints lack set_driving_cell, which would otherwise be counted into every arc of the model
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-report_checks -path_delay max -group_path_count 1 -format end
-report_checks -path_delay min -group_path_count 1 -format end
-write_timing_model -library_name $name $out/$name.lib
+write_spef $::env(HANDOFF_DIR)/$name.spef

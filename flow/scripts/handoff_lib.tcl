@@ -1,0 +1,68 @@
+set platform $::env(FLOW_PLATFORM)
+set corner [string toupper $::env(HANDOFF_CORNER)]
+set mode $::env(HANDOFF_MODE)
+set name orrville_hmb_${mode}_[string tolower $corner]
+set file $::env(HANDOFF_DIR)/$name.lib
+
+# one corner's libraries, one file a cell group and threshold
+set libraries {}
+foreach kit_file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_${corner}_nldm_2*.lib*]] {
+  regexp {asap7sc7p5t_([A-Z]+_[LR]VT)_} [file tail $kit_file] -> group
+  if {![dict exists $libraries $group]} {
+    dict set libraries $group $kit_file
+  }
+}
+foreach kit_file [dict values $libraries] {
+  read_liberty $kit_file
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+
+# timing model of one mode
+# the constraints lack set_driving_cell, which would otherwise be counted into every arc of the model
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+write_timing_model -library_name $name $file
+
+# ports whose data arcs pass through a macro
+set through {}
+foreach port [all_inputs] {
+  if {[get_name $port] in {clk cfg_clk}} {
+    continue
+  }
+  foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled] {
+    if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
+      lappend through [get_name $port]
+      break
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
+    if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
+      lappend through [get_name $port]
+      break
+    }
+  }
+}
+utl::report "ports with an arc through a macro: [llength $through]"
+
+# the note goes in as a comment after the library line
+set channel [open $file]
+set text [read $channel]
+close $channel
+if {[llength $through]} {
+  set ports "the arcs of [join [lsort -dictionary $through] {, }] pass through a macro"
+} else {
+  set ports "no arc of this model passes through a macro"
+}
+set note "  /* mode $mode, corner $corner. paths through fakeram_256x64 rest on its typical-only view with\
+  a 10% derate, and $ports. */"
+set text [regsub {(library \([^)]*\) \{\n)} $text "\\1$note\n"]
+set channel [open $file w]
+puts -nonewline $channel $text
+close $channel
