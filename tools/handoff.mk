@@ -2,8 +2,10 @@ HANDOFF_DIR = build/handoff
 HANDOFF_WORK = build/handoff-work
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func mbist shift
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/orrville_hmb,.gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_LIB_MODES = func shift
+HANDOFF_LIBS = $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/orrville_hmb,.gds .lef .v $(HANDOFF_LIBS) \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 # views are written by laypnr from its own final database, one session each, so make -j4 runs four at a time
 HANDOFF_RUN = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
@@ -33,12 +35,23 @@ $(HANDOFF_WORK)/constraints/flow.sdc: $(wildcard flow/constraints/*.sdc)
 	sed -i '/^ *set_driving_cell/d' $(HANDOFF_WORK)/constraints/*.sdc
 	! grep -n set_driving_cell $(HANDOFF_WORK)/constraints/*.sdc
 
-$(HANDOFF_DIR)/orrville_hmb_%.lib $(HANDOFF_DIR)/orrville_hmb_%.spef: $(FLOW_WORK)/finish.stamp \
-	  $(HANDOFF_WORK)/constraints/flow.sdc flow/scripts/handoff_corner.tcl
-	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/constraints/flow.sdc \
-	  $(HANDOFF_RUN) flow/scripts/handoff_corner.tcl > $(HANDOFF_WORK)/corner_$*.log \
-	  || { tail -n 5 $(HANDOFF_WORK)/corner_$*.log; exit 1; }
+$(HANDOFF_DIR)/orrville_hmb_%.spef: $(FLOW_WORK)/finish.stamp flow/scripts/handoff_spef.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_CORNER=$* $(HANDOFF_RUN) flow/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log \
+	  || { tail -n 5 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
+
+# one timing model a mode and corner, each in a session of its own, because with several corners loaded the
+# fast model would take the slow corner's delays
+define handoff_lib
+$(HANDOFF_DIR)/orrville_hmb_$(1)_$(2).lib: $(HANDOFF_DIR)/orrville_hmb_$(2).spef $(HANDOFF_WORK)/constraints/flow.sdc \
+	  flow/scripts/handoff_lib.tcl
+	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_WORK)/constraints/$(1).sdc \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/orrville_hmb_$(2).spef \
+	  $(HANDOFF_RUN) flow/scripts/handoff_lib.tcl > $(HANDOFF_WORK)/lib_$(1)_$(2).log \
+	  || { tail -n 5 $(HANDOFF_WORK)/lib_$(1)_$(2).log; exit 1; }
+	grep 'ports with an arc through a macro' $(HANDOFF_WORK)/lib_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_LIB_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(mode),$(corner)))))
 
 $(HANDOFF_DIR)/orrville_hmb_%.sdc: $(FLOW_WORK)/finish.stamp $(HANDOFF_DIR)/orrville_hmb_ss.spef \
 	  $(wildcard flow/constraints/*.sdc) flow/scripts/handoff_sdc.tcl
@@ -64,13 +77,13 @@ $(HANDOFF_WORK)/selftest/lef_supply.log: EXPECTED = FAIL lef: no ground pin
 $(HANDOFF_WORK)/selftest/netlist_macro.log: DAMAGE = orrville_hmb.v
 $(HANDOFF_WORK)/selftest/netlist_macro.log: EDIT = 0,/^ fakeram_256x64 /s// fakeram_256x65 /
 $(HANDOFF_WORK)/selftest/netlist_macro.log: EXPECTED = LEF master fakeram_256x65 not found
-$(HANDOFF_WORK)/selftest/lib_port.log: DAMAGE = orrville_hmb_tt.lib
+$(HANDOFF_WORK)/selftest/lib_port.log: DAMAGE = orrville_hmb_func_tt.lib
 $(HANDOFF_WORK)/selftest/lib_port.log: EDIT = s/pin("bist_done")/pin("bist_dune")/
-$(HANDOFF_WORK)/selftest/lib_port.log: EXPECTED = FAIL lib TT: port bist_done is missing
-$(HANDOFF_WORK)/selftest/lib_corner.log: DAMAGE = orrville_hmb_ff.lib
-$(HANDOFF_WORK)/selftest/lib_corner.log: SOURCE = orrville_hmb_ss.lib
-$(HANDOFF_WORK)/selftest/lib_corner.log: EDIT = s/^library (orrville_hmb_ss)/library (orrville_hmb_ff)/; s/nom_voltage : 0.63/nom_voltage : 0.77/
-$(HANDOFF_WORK)/selftest/lib_corner.log: EXPECTED = FAIL lib: the clk insertion does not fall
+$(HANDOFF_WORK)/selftest/lib_port.log: EXPECTED = FAIL lib func TT: port bist_done is missing
+$(HANDOFF_WORK)/selftest/lib_corner.log: DAMAGE = orrville_hmb_func_ff.lib
+$(HANDOFF_WORK)/selftest/lib_corner.log: SOURCE = orrville_hmb_func_ss.lib
+$(HANDOFF_WORK)/selftest/lib_corner.log: EDIT = s/^library (orrville_hmb_func_ss)/library (orrville_hmb_func_ff)/; s/nom_voltage : 0.63/nom_voltage : 0.77/
+$(HANDOFF_WORK)/selftest/lib_corner.log: EXPECTED = FAIL lib func: the clk insertion does not fall
 $(HANDOFF_WORK)/selftest/spef_net.log: DAMAGE = orrville_hmb_ff.spef
 $(HANDOFF_WORK)/selftest/spef_net.log: EDIT = /^\*D_NET \*3 /,/^\*END/d
 $(HANDOFF_WORK)/selftest/spef_net.log: EXPECTED = is not annotated
