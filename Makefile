@@ -46,7 +46,9 @@ signoff: finish
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb || status=1; \
 	make --no-print-directory scan-shift clock-report clock-report-selftest check-floorplan check-vt xcheck || status=1; \
 	make --no-print-directory -j 4 handoff || status=1; \
-	make --no-print-directory handoff-check handoff-check-selftest pin-table-check pin-table-selftest || status=1; \
+	make --no-print-directory handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
+	  handoff-layout handoff-layout-selftest \
+	  pin-table-check pin-table-selftest || status=1; \
 	exit $$status
 
 # SLVT share of the logic cells on the routed layout

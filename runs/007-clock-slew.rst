@@ -108,6 +108,74 @@ buffers, since each leaf now drives more registers), and the register pins
 are about 5 ps slower, still 10 ps inside the limit.  The worst pin is again
 a macro buffer input, 4.2 ps inside the limit.
 
+Tree trials
+~~~~~~~~~~~
+
+The settings were chosen on trial layouts of the frozen netlist, each taken
+to GDS on 4 threads and read with the clock report at SS under the 50 ps
+limit.  The tree settings not named were those of run 006.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - ``clk`` buffers, levels
+     - worst clock pin at SS
+     - setup and hold in the flow's report
+   * - A
+     - sink limit 50 ps, cells at 10% of their capacitance limit
+     - 311, 7
+     - 58.7 ps, 55 pins over (macro buffer outputs, BUFx6f into 25 fF)
+     - +44.7 ps, +3.1 ps
+   * - B
+     - as A, at most 30 um between tree cells
+     - 529, 11
+     - not read (insertion 337 ps, 90 ps over A)
+     - +52.3 ps, +8.8 ps
+   * - A1
+     - as A, BUFx12f at the macros
+     - 311, 7
+     - 62.9 ps, 52 pins over (the nets the macro buffers tap)
+     - +43.6 ps, +2.9 ps
+   * - A2
+     - as A1, cells at 8%
+     - 342, 8
+     - 55.8 ps, 11 pins over
+     - +45.8 ps, +5.8 ps
+   * - A3
+     - as A1, cells at 6%
+     - 529, 8
+     - 48.9 ps
+     - +49.0 ps, +9.5 ps
+   * - A4
+     - as A2, at most 60 um between tree cells
+     - 349, 9
+     - 57.9 ps, 13 pins over
+     - +47.2 ps, +8.0 ps
+   * - C1
+     - as A2, BUFx12 in the tree and at the macros
+     - 344, 8
+     - 51.5 ps, 2 pins over
+     - +44.2 ps, +2.2 ps
+   * - C2
+     - as C1, cells at 6%
+     - 531, 9
+     - 47.3 ps
+     - +71.4 ps, -0.3 ps
+   * - D1
+     - as A3, BUFx12 at the macros, one macro a tapped net
+     - 529, 8
+     - 45.8 ps
+     - +46.2 ps, +11.0 ps
+   * - D2
+     - as D1, BUFx12 in the tree
+     - 531, 9
+     - 47.4 ps
+     - +41.8 ps, +1.1 ps
+
+D1 is the committed setting, and run 007 reproduced it exactly on 8 threads.
+
 Worst paths
 -----------
 
