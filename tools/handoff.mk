@@ -105,3 +105,52 @@ $(HANDOFF_CASE_LOGS): $(HANDOFF_WORK)/selftest/%.log: $(HANDOFF_VIEWS) scripts/c
 	mv $@.run $@
 
 handoff-check-selftest: $(HANDOFF_CASE_LOGS)
+
+# the func timing models against the netlist and SPEF on every port path, at SS and FF, under constraints that
+# the script sets itself; the model may be pessimistic by up to 5% of the period and optimistic by up to 5 ps
+HANDOFF_TIMING = FLOW_PLATFORM=$(FLOW_PLATFORM) openroad -no_splash -no_init -exit -threads 2 scripts/check_handoff_timing.tcl
+handoff_timing_run = HANDOFF_TIMING_WORK=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(3) \
+	HANDOFF_MODEL_LIBRARY=$(basename $(notdir $(3))) HANDOFF_NETLIST=$(HANDOFF_DIR)/orrville_hmb.v \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/orrville_hmb_$(4).spef $(HANDOFF_TIMING)
+
+.PHONY: handoff-timing handoff-timing-selftest
+
+handoff-timing: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_WORK)/timing
+	mkdir -p $(HANDOFF_WORK)/timing
+	status=0; for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(call handoff_timing_run,$(HANDOFF_WORK)/timing/$$lower,$$corner,$(HANDOFF_DIR)/orrville_hmb_func_$$lower.lib,$$lower) \
+	    > $(HANDOFF_WORK)/timing/$$lower.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|handoff timing)' $(HANDOFF_WORK)/timing/$$lower.log | tail -n 5; \
+	done; exit $$status
+
+# the check must fail on a model whose setup of lkup_req_valid is 50 ps too long
+handoff-timing-selftest: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_WORK)/timing-selftest
+	mkdir -p $(HANDOFF_WORK)/timing-selftest
+	python3 tests/damage_model.py $(HANDOFF_DIR)/orrville_hmb_func_ss.lib setup \
+	  $(HANDOFF_WORK)/timing-selftest/orrville_hmb_func_ss.lib 50
+	if $(call handoff_timing_run,$(HANDOFF_WORK)/timing-selftest/run,SS,$(HANDOFF_WORK)/timing-selftest/orrville_hmb_func_ss.lib,ss) \
+	  > $(HANDOFF_WORK)/timing-selftest/run.log 2>&1; then echo 'the timing check passed a damaged model'; exit 1; fi
+	grep -m 1 'FAIL input setup lkup_req_valid' $(HANDOFF_WORK)/timing-selftest/run.log
+
+# the abstract's outline and signal pins against the routed DEF, and the GDS cell inside the outline
+HANDOFF_LAYOUT = python3 scripts/check_handoff_layout.py
+.PHONY: handoff-layout handoff-layout-selftest
+
+handoff-layout: $(HANDOFF_VIEWS)
+	$(HANDOFF_LAYOUT) $(HANDOFF_DIR)/orrville_hmb.lef $(FLOW_WORK)/orrville_hmb_routed.def $(HANDOFF_DIR)/orrville_hmb.gds \
+	  > $(HANDOFF_WORK)/layout.log || { grep FAIL $(HANDOFF_WORK)/layout.log | head -20; exit 1; }
+	tail -n 3 $(HANDOFF_WORK)/layout.log
+
+# the check must fail on an abstract whose lkup_req_valid pin has moved along its edge
+handoff-layout-selftest: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_WORK)/layout-selftest
+	sed '/^  PIN lkup_req_valid$$/,/^  END lkup_req_valid$$/s/RECT .*/RECT 0 80 0.24 80.024 ;/' \
+	  $(HANDOFF_DIR)/orrville_hmb.lef > $(HANDOFF_WORK)/layout-selftest/orrville_hmb.lef
+	! cmp -s $(HANDOFF_DIR)/orrville_hmb.lef $(HANDOFF_WORK)/layout-selftest/orrville_hmb.lef
+	if $(HANDOFF_LAYOUT) $(HANDOFF_WORK)/layout-selftest/orrville_hmb.lef $(FLOW_WORK)/orrville_hmb_routed.def \
+	  $(HANDOFF_DIR)/orrville_hmb.gds > $(HANDOFF_WORK)/layout-selftest/run.log 2>&1; then \
+	  echo 'the layout check passed a moved pin'; exit 1; fi
+	grep -m 1 'FAIL pin lkup_req_valid' $(HANDOFF_WORK)/layout-selftest/run.log
