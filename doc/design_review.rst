@@ -159,9 +159,11 @@ mutants).
      - minor
      - BIST starts only when the engine is idle by its own state, leaves
        every chunk and slot empty, and enable is refused while it runs.
-     - ``+test=bist`` (start refused while busy, lookups after a run),
-       ``+test=resets``
-     - passes in run 005
+     - ``+test=bist`` (start refused while busy, ENABLE written with
+       BIST_START, lookups after a run), ``+test=resets``
+     - passes in run 008.  ENABLE written in the same ``CTRL`` write as
+       BIST_START was taken until the fix after run 007, so the engine ran
+       enabled during BIST; the case fails on that RTL (``STATUS`` 0x0F)
 
    * - R14
      - Prefetch and updates could run beyond the end of the map.

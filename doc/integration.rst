@@ -184,9 +184,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff/ from the final
-layout, and ``make handoff-check`` reads them back.  Each timing model and its
-parasitics are written in a session that has only that corner's libraries
-loaded, so no view carries another corner's delays.
+layout, and ``make signoff`` builds them after the sign-off run and checks
+them.  The views of release 1.0 come from the release run (run 008).
 
 .. list-table::
    :header-rows: 1
@@ -195,56 +194,83 @@ loaded, so no view carries another corner's delays.
      - contents
      - how it is made
    * - ``orrville_hmb.gds``
-     - layout with the macros merged
+     - layout with the 18 macros merged
      - copy of the final GDS of the flow
    * - ``orrville_hmb.lef``
      - abstract with the pin order, the M9 supply pins and the reserved M7
        tracks free of obstruction
      - ``write_abstract_lef`` on the final layout, shapes kept as drawn, after
        the routing obstructions on the reserved tracks are removed
-   * - ``orrville_hmb_<corner>.lib``
-     - timing model for ``ss``, ``tt`` and ``ff``
-     - ``write_timing_model`` on the extracted layout, from the layout's
-       constraints without ``set_driving_cell``
    * - ``orrville_hmb.v``
-     - scan-inserted netlist without tap, filler and decap cells
+     - scan-inserted netlist with the 26 chains and the scan ports, without
+       tap, filler and decap cells and without supply pins
      - ``write_verilog`` on the final layout
    * - ``orrville_hmb_<corner>.spef``
      - parasitics for ``ss``, ``tt`` and ``ff``
-     - ``extract_parasitics`` with the kit's extraction rules
+     - ``extract_parasitics`` with the kit's extraction rules, one session a
+       corner
+   * - ``orrville_hmb_<mode>_<corner>.lib``
+     - timing models of ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
+     - ``write_timing_model`` on the layout with the corner's SPEF, from the
+       mode's constraints without ``set_driving_cell``, one session a model
    * - ``orrville_hmb_<mode>.sdc``
      - constraints for ``func``, ``mbist`` and ``shift``
      - the mode's constraints read on the final layout with propagated clocks,
        then ``write_sdc``
 
-The kit's extraction rules describe one process corner, so the three SPEF
-files carry the same wiring and differ only in rounding.  The port delays in
-the SDC files are taken from a register clock pin near the mean clock arrival
+The kit's extraction rules hold one RC set, so the three SPEF files carry the
+same wiring with the same resistance and capacitance, and differ only in
+rounding.  The corners differ in their cells alone.  The port delays in the
+SDC files are taken from a register clock pin near the mean clock arrival
 (``-reference_pin``), so the files read without the sign-off scripts.  The
 timing models leave out the driving cell, which ``write_timing_model`` would
-otherwise count into every arc.  The SDC files keep it.  Each timing model is written
-in a session of its own, because with several corners loaded the fast model
-would take the slow corner's delays and hide hold misses at the top.
+otherwise count into every arc, and the SDC files keep it.  Each timing model
+is written in a session of its own, because with several corners loaded the
+fast model would take the slow corner's delays and hide hold misses at the
+top.  Each model begins with a comment that its paths through the macro rest
+on the macro's typical-only view with a 10% derate, and that no arc of the
+model passes through a macro, since every port of the block is registered.
+In ``func`` ``scan_en`` is held at 0, so the scan inputs have no check; in
+``shift`` it is held at 1.
 
 Ports that hold a constant or drive no logic have no arc in the timing models.
 These are the outputs ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wlast``,
 ``s_axil_bresp`` and ``s_axil_rresp``, which are tied, and the inputs
 ``m_axi_bresp[0]``, ``m_axi_rresp[0]``, ``s_axil_araddr[1:0]`` and
-``s_axil_awaddr[1:0]``, which are not read.  Timing in the models rests on the
-macro's typical view with a 10% derate, so figures taken from them are
-estimates.
+``s_axil_awaddr[1:0]``, which are not read.
 
-The check passes when:
+.. list-table::
+   :header-rows: 1
 
-- the abstract reads with the technology LEF, has a pin on its floorplan edge
-  for every port of the netlist, and has its supply pins on M9,
-- each timing model reads without a warning, has every port with its
-  direction, a setup and a hold check on every other input and an arc from a
-  clock to every other output, and the clock insertion falls from ``ss`` to
-  ``tt`` to ``ff``,
-- the netlist links against the kit's cells and the macro,
-- each SPEF annotates every driver that has a load,
-- each SDC file reads on the netlist without a warning.
+   * - make target
+     - passes when
+   * - ``handoff-check``
+     - the abstract reads with the technology LEF, has a pin on its floorplan
+       edge for every port of the netlist and its supply pins on M9, and
+       leaves the reserved M7 tracks free; each timing model reads without a
+       warning, has every port with its direction, a setup and a hold check
+       on every timed input and an arc from a clock to every timed output,
+       and the clock insertion falls from ``ss`` to ``tt`` to ``ff``; the
+       netlist links against the kit's cells and the macro; each SPEF
+       annotates every driver that has a load; each SDC file reads on the
+       netlist without a warning
+   * - ``handoff-timing``
+     - on every port, the ``func`` model at ``ss`` and ``ff`` and the netlist
+       with that corner's SPEF, timed under the same constraints, agree
+       within 5 ps where the model is optimistic and 5% of the period where
+       it is pessimistic
+   * - ``handoff-layout``
+     - the abstract's outline equals the routed DEF's die, every signal pin
+       of the abstract has the DEF pin's direction, layer and shape, and the
+       GDS cell lies within the outline
+   * - ``pin-table-check``
+     - doc/pins.rst equals the table generated from the abstract
+
+Each has a self-test that damages one view and must fail on it
+(``handoff-check-selftest``, ``handoff-timing-selftest``,
+``handoff-layout-selftest``, ``pin-table-selftest``).  On run 007's views
+the ``func`` model read 8 to 41 ps pessimistic on the input paths and within
+10 ps on the output paths.
 
 Scan
 ----

@@ -682,7 +682,11 @@ The outline is fixed at RTL freeze and then stands with the other limits.
 The RTL is frozen.  Its netlist has 7,991 um2 of standard cells, which gives
 a core of 239.436 x 159.570 um (38,207 um2) at 54.00% and a die of
 249.156 x 166.050 um (41,372 um2), the rows and M4 tracks rounding the
-figures of the table slightly.
+figures of the table slightly.  The flow settings hold this core for later
+netlists.  One fix went in after the freeze: ENABLE written in the same
+``CTRL`` write as BIST_START is refused (*Orrville-HMB interface*,
+Registers).  Its netlist has 57,058 cells and 7,992.6 um2, 54.0% of the fixed
+core.
 The width must also hold the 55 um west strip beside the 182 um macro array.
 
 Pins
