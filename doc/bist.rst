@@ -341,8 +341,9 @@ Bank ``b`` holds the lines of a chunk with ``L[2]`` equal to ``b``.  Half 0
 holds entries 0 and 1 of a line (bits [63:0] of the line) and half 1 entries 2
 and 3.  The journal places slot ``k`` in macro ``16 + k/8``.
 
-The positions are those of the routed layout of run 007 (commit 9175eab),
-read from the COMPONENTS section of its DEF.  ``x`` and ``y`` give the
+The positions are those of the routed layouts of run 007 (commit 9175eab)
+and of the release run 008 (commit b1fdae4), which place the macros alike,
+read from the COMPONENTS section of their DEFs.  ``x`` and ``y`` give the
 lower-left corner of the placed 16.72 x 42.00 um outline in die coordinates.
 Orientations are given in OpenROAD's names, with the DEF name in parentheses.
 
@@ -522,7 +523,9 @@ under ``scan_en``.  In the block the engine refuses a start during a run, so
 the restart is seen only in the unit bench.
 
 The figures below come from runs on the RTL of run 007 (unchanged at commit
-542f0df).
+542f0df).  The release RTL adds the refusal of ENABLE written with
+BIST_START, and its sign-off run (run 008) gave the same ``BIST_CYCLES`` of
+5,123.
 
 .. list-table::
    :header-rows: 1

@@ -104,7 +104,7 @@ The constraints limit the slew at every pin of both clock trees to 50 ps at
 SS in every mode (*Orrville-HMB specification*, Clock slew), and the two
 clock pins are part of the trees.  The chip's clock must therefore reach
 ``clk`` and ``cfg_clk`` with edges of at most 50 ps at SS.  Behind the
-driving cell of the SDC the block reads 17.4 ps at ``clk`` (run 007).
+driving cell of the SDC the block reads 20.1 ps at ``clk`` (run 008).
 
 Port budgets
 ------------
@@ -171,8 +171,8 @@ Power
 -----
 
 The supply pins are the M9 straps of the mesh, and the top level
-connects its grid to them.  The block draws 76.1 mW at TT on the workload
-run of its sign-off (run 007), 51.3 mW of it in the 18 macros, against about
+connects its grid to them.  The block draws 75.9 mW at TT on the workload
+run of its sign-off (run 008), 51.3 mW of it in the 18 macros, against about
 95 mW planned (see *Orrville-HMB specification*, Power).
 
 The block holds its static IR drop to 3% of the supply on each rail, measured
@@ -268,9 +268,9 @@ These are the outputs ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wlast``,
 
 Each has a self-test that damages one view and must fail on it
 (``handoff-check-selftest``, ``handoff-timing-selftest``,
-``handoff-layout-selftest``, ``pin-table-selftest``).  On run 007's views
-the ``func`` model read 8 to 41 ps pessimistic on the input paths and within
-10 ps on the output paths.
+``handoff-layout-selftest``, ``pin-table-selftest``).  On the views of
+the release run (run 008) the ``func`` model read 17 to 47 ps pessimistic on
+the input paths and within 11 ps on the output paths at SS.
 
 Scan
 ----

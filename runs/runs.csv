@@ -8,3 +8,4 @@ run,commit or description,stage reached,WNS setup ps,TNS setup ps,worst hold ps,
 005,"commit 792955f: RTL of 57,076 cells (11,778 flops), 26 scan chains",GDS and whole sign-off,49.3,0.0,3.1,73 edges by 73 tracks,0,10101.6,59.5
 006,"commit a72a362: M5-to-M8 stacks capped at six rows",GDS and whole sign-off,43.0,0.0,6.3,54 edges by 54 tracks,0,10101.6,59.5
 007,"commit aa205eb: 50 ps clock slew limit at SS, tree cells at 6% of their capacitance limit, clean build folder",GDS and whole sign-off,46.2,0.0,11.0,58 edges by 61 tracks,0,10065.0,59.4
+008,"commit b1fdae4: release run, ENABLE fix, fixed core outline, --release",GDS and whole sign-off,54.6,0.0,2.1,57 edges by 61 tracks,0,10075.0,59.5
