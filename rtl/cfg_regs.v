@@ -1,6 +1,7 @@
 module cfg_regs (
   input         clk,
   input         rst,
+  input         scan_en,
   input         cfg_clk,
   input         cfg_rst,
 

@@ -231,6 +231,7 @@ module orrville_hmb #(
         .cfg_rst(cfg_rst),
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .s_axil_awvalid(s_axil_awvalid),
         .s_axil_awready(s_axil_awready),
         .s_axil_awaddr(s_axil_awaddr),
@@ -412,6 +413,7 @@ module orrville_hmb #(
     stream_table u_streams (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .clear(clear),
         .prefetch_enable(enabled),
         .map_chunks(map_chunks),
@@ -447,6 +449,7 @@ module orrville_hmb #(
     read_tracker #(.READ_WINDOW(READ_WINDOW)) u_tracker (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .map_base_page(map_base_page),
         .map_base_high_next(map_base_high_next),
         .line_req_valid(line_req_valid),
@@ -548,6 +551,7 @@ module orrville_hmb #(
     page_table u_pages (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .query_page(page_query),
         .query_lock(page_query_lock),
         .query_has_slot(page_has_slot),

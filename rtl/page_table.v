@@ -1,6 +1,7 @@
 module page_table (
     input               clk,
     input               rst,
+    input               scan_en,
 
     input      [21:0]   query_page,
     input               query_lock,

@@ -3,6 +3,7 @@ module read_tracker #(
 ) (
     input               clk,
     input               rst,
+    input               scan_en,
     input      [51:0]   map_base_page,
     input      [29:0]   map_base_high_next,
 

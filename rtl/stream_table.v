@@ -1,6 +1,7 @@
 module stream_table (
     input              clk,
     input              rst,
+    input              scan_en,
     input              clear,
     input              prefetch_enable,
     input      [24:0]  map_chunks,

@@ -71,6 +71,7 @@ module cfg_regs_tb;
     .rst               (rst),
     .cfg_clk           (cfg_clk),
     .cfg_rst           (cfg_rst),
+    .scan_en           (1'b0),
     .s_axil_awvalid    (awvalid),
     .s_axil_awready    (awready),
     .s_axil_awaddr     (awaddr),
