@@ -1,10 +1,20 @@
 INFRA_DIR ?= build/infra
 KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 KIT_BUFFERS := $(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+KIT_SEQ := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the kit ships sequential models for rvt only: the lvt clock gates of the rtl
+# take the same models under their own names, after the rvt file's primitives
+KIT_SEQ_LVT := $(INFRA_DIR)/kit/asap7sc7p5t_SEQ_LVT_TT.v
+KIT_GATES := $(KIT_SEQ) $(KIT_SEQ_LVT)
+
+$(KIT_SEQ_LVT): $(KIT_SEQ)
+	mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^primitive/,/^endprimitive/d' $< > $@
 POPPY_UNIT := poppy sim --threads 1 --timescale 1ns/1ps
 
-MBIST_UNIT_FILES := tb/unit/mbist_tb.sv rtl/mbist_ctrl.v rtl/mbist_collar.v rtl/sram_256x64.v tb/fakeram_256x64.v $(KIT_BUFFERS)
-CFG_UNIT_FILES := tb/unit/cfg_regs_tb.sv rtl/cfg_regs.v rtl/cfg_command.v rtl/reset_pipe.v
+MBIST_UNIT_FILES := tb/unit/mbist_tb.sv rtl/mbist_ctrl.v rtl/mbist_collar.v rtl/clock_gate.v rtl/sram_256x64.v tb/fakeram_256x64.v
+MBIST_UNIT_KIT := $(KIT_BUFFERS) $(KIT_GATES)
+CFG_UNIT_FILES := tb/unit/cfg_regs_tb.sv rtl/cfg_regs.v rtl/cfg_command.v rtl/reset_pipe.v rtl/clock_gate.v
 
 .PHONY: sram-model-test sram-model-test-stock unit-mbist unit-cfg
 
@@ -25,9 +35,10 @@ sram-model-test-stock:
 	grep 'checks passed' $(INFRA_DIR)/sram-model-stock/sim.log
 
 # mbist_ctrl with 18 collars: clean, then one stuck macro at each end and inside
-unit-mbist:
+unit-mbist: $(KIT_SEQ_LVT)
 	mkdir -p $(INFRA_DIR)/unit-mbist
 	printf '%s\n' $(MBIST_UNIT_FILES) > $(INFRA_DIR)/unit-mbist/files.f
+	printf -- '-v %s\n' $(MBIST_UNIT_KIT) >> $(INFRA_DIR)/unit-mbist/files.f
 	$(POPPY_UNIT) -f $(INFRA_DIR)/unit-mbist/files.f --top mbist_tb > $(INFRA_DIR)/unit-mbist/clean.log 2>&1 || { cat $(INFRA_DIR)/unit-mbist/clean.log; exit 1; }
 	grep -E 'run:|checks passed' $(INFRA_DIR)/unit-mbist/clean.log
 	for index in 0 6 17; do \
@@ -35,9 +46,10 @@ unit-mbist:
 	  grep -E 'run:|checks passed' $(INFRA_DIR)/unit-mbist/stuck_$$index.log; \
 	done
 
-unit-cfg:
+unit-cfg: $(KIT_SEQ_LVT)
 	mkdir -p $(INFRA_DIR)/unit-cfg
 	printf '%s\n' $(CFG_UNIT_FILES) > $(INFRA_DIR)/unit-cfg/files.f
+	printf -- '-v %s\n' $(KIT_GATES) >> $(INFRA_DIR)/unit-cfg/files.f
 	for seed in 1 2 3; do \
 	  $(POPPY_UNIT) -f $(INFRA_DIR)/unit-cfg/files.f --top cfg_regs_tb --seed $$seed > $(INFRA_DIR)/unit-cfg/seed_$$seed.log 2>&1 || { cat $(INFRA_DIR)/unit-cfg/seed_$$seed.log; exit 1; }; \
 	  grep 'checks passed' $(INFRA_DIR)/unit-cfg/seed_$$seed.log; \
@@ -47,7 +59,7 @@ unit-cfg:
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 3
 BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
-BENCH_KIT := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_BUFFERS)
+BENCH_KIT := $(KIT_SEQ) $(KIT_BUFFERS) $(KIT_SEQ_LVT)
 BENCH_TB := tb/hmb_bench_pkg.sv tb/hmb_host.sv tb/hmb_model.sv tb/orrville_hmb_tb.sv
 BENCH_SOURCES := $(BENCH_TB) $(BENCH_RTL) tb/fakeram_256x64.v
 BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=hazards test=errors \
@@ -66,7 +78,7 @@ BENCH_RUN_ONE = run=$$0; log=$$1/$$(echo $$run | tr ,=./ ____).log; \
 
 .PHONY: bench bench-verilator xcheck xcheck-selftest
 
-bench:
+bench: $(KIT_SEQ_LVT)
 	rm -rf $(BENCH_DIR)/sim
 	mkdir -p $(BENCH_DIR)/sim
 	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_DIR)/sim/files.f
@@ -74,7 +86,7 @@ bench:
 	printf '%s\n' $(BENCH_RUNS) | xargs -P $(BENCH_THREADS) -I RUN sh -c '$(BENCH_RUN_ONE)' RUN \
 	  $(BENCH_DIR)/sim $(POPPY_BENCH) -f $(BENCH_DIR)/sim/files.f --top orrville_hmb_tb
 
-$(BENCH_DIR)/verilator/Vorrville_hmb_tb: $(BENCH_SOURCES) $(wildcard tb/*.svh)
+$(BENCH_DIR)/verilator/Vorrville_hmb_tb: $(BENCH_SOURCES) $(wildcard tb/*.svh) $(KIT_SEQ_LVT)
 	rm -rf $(BENCH_DIR)/verilator
 	mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb \
@@ -93,7 +105,7 @@ bench-verilator: $(BENCH_DIR)/verilator/Vorrville_hmb_tb
 # must fail
 XCHECK_FILES := tb/hmb_bench_pkg.sv tb/hmb_host.sv tb/xcheck_tb.sv tb/fakeram_256x64.v
 
-xcheck:
+xcheck: $(KIT_SEQ_LVT)
 	mkdir -p $(BENCH_DIR)/xcheck
 	printf '%s\n' $(XCHECK_FILES) $(BENCH_RTL) > $(BENCH_DIR)/xcheck/files.f
 	printf -- '-v %s\n' $(BENCH_KIT) >> $(BENCH_DIR)/xcheck/files.f
@@ -101,7 +113,7 @@ xcheck:
 	  || { tail -n 20 $(BENCH_DIR)/xcheck/sim.log; exit 1; }
 	grep 'XCHECK PASS' $(BENCH_DIR)/xcheck/sim.log
 
-xcheck-selftest:
+xcheck-selftest: $(KIT_SEQ_LVT)
 	rm -rf $(BENCH_DIR)/xcheck-selftest
 	mkdir -p $(BENCH_DIR)/xcheck-selftest/rtl
 	printf '%s\n' $(XCHECK_FILES) $(BENCH_RTL) > $(BENCH_DIR)/xcheck-selftest/undriven.f
@@ -162,7 +174,7 @@ bist_macro_runs = printf '%s\n' $(BIST_MACROS) | xargs -P $(BENCH_THREADS) -I RU
 
 .PHONY: bist-macros bist-macros-selftest
 
-bist-macros:
+bist-macros: $(KIT_SEQ_LVT)
 	rm -rf $(BIST_DIR)
 	mkdir -p $(BIST_DIR)
 	printf '%s\n' $(BENCH_SOURCES) > $(BIST_DIR)/files.f
@@ -179,7 +191,7 @@ bist-macros:
 BIST_SWAP := -e 's/\.bist_fail(bist_fail\[7:4\])/.bist_fail({bist_fail[9], bist_fail[6:4]})/' \
   -e 's/\.bist_fail(bist_fail\[11:8\])/.bist_fail({bist_fail[11:10], bist_fail[7], bist_fail[8]})/'
 
-bist-macros-selftest:
+bist-macros-selftest: $(KIT_SEQ_LVT)
 	rm -rf $(BIST_SELFTEST_DIR)
 	mkdir -p $(BIST_SELFTEST_DIR)/rtl
 	cp $(BENCH_RTL) $(BIST_SELFTEST_DIR)/rtl/
