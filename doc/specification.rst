@@ -82,7 +82,8 @@ Units
 The cell counts are planning estimates.  ``READ_WINDOW`` is the parameter
 that moves the size most, planned at roughly 220 cells an entry and measured
 at about 141 (see Read window).  The ``clock_gate`` wrapper is not
-instantiated in the frozen RTL, which has no clock gates.
+instantiated in the release 1.0 RTL.  Release 1.1 places it in front of each
+macro and each register bank (see Clock gating).
 
 Clocks and modes
 ----------------
@@ -443,9 +444,90 @@ location after global placement into K chains of at most 500 flops each.
 K = 24 was planned.  The synthesized netlist has 11,778 flops, of which
 213 are on ``cfg_clk``, so K = 26 (25 ``clk`` chains and one ``cfg_clk``
 chain) keeps every chain under 500 without a chain that crosses clocks.
-The block has no clock gates, so every register is clocked straight from a
-tree of ``clk`` or ``cfg_clk`` in every mode.  While ``scan_en`` is high the
-macro enables are held off.
+Every clock gate passes the clock while ``scan_en`` is high (see Clock
+gating), so in shift and capture every register is clocked as from a plain
+tree of ``clk`` or ``cfg_clk``.  While ``scan_en`` is high the macro enables
+are held off.
+
+Clock gating
+------------
+
+From release 1.1 the block gates its clocks.  Every gate is an instance of
+the ``clock_gate`` wrapper around the kit's latch-based integrated clock gate
+(``ICGx*_ASAP7_75t_L``).  Its latch is open while the clock is low, so a
+gate passes a rising edge when ``enable`` or ``scan_en`` was high just before
+it.  Gating changes no port, register, mode or cycle behaviour of release
+1.0.  It removes only edges at which the registers behind a gate would have
+kept their value.
+
+Macro gates
+~~~~~~~~~~~
+
+Each macro has a gate of its own in its collar.  The gate's enable is the
+collar's selected macro enable (functional or BIST), which already holds
+``scan_en`` low, and is driven from registers one full cycle ahead of the
+edge that it gates.  A macro whose enable is low neither reads nor writes,
+and its read data holds, so the removed edges change nothing that the logic
+can see.  The macro's view charges 1.35 pJ on every clock edge whether it is
+enabled or not, which was 24.2 mW of the 75.9 mW of release 1.0.
+
+In the layout the gate stands one level above the leaves of the ``clk``
+tree and drives only a ``BUFx12`` beside the macro's clock pin.  An ``ICGx1``
+on the 25 fF pin itself would give about 357 ps of slew at SS against the
+50 ps limit.  The gate and the buffer take the place of the leaf buffer, so
+the macro keeps the clock arrival of release 1.0.
+
+Register banks
+~~~~~~~~~~~~~~
+
+A bank is a group of at least 16 flops that load under one enable.  A gate
+in front of fewer flops saves less than it costs.  The banks were chosen by
+unit from the power of release 1.0 and from how often each group loads on the
+workload.  Every bank keeps the enable conditions of its own always block,
+so with the gate held open the unit behaves exactly as in release 1.0.  The
+per-macro write-data registers of the rings and the journal are the one
+change of register contents.  They no longer follow the offered fill word in
+every cycle, and load only when their macro is offered a write.  The macro
+sees the same address and data whenever its enable and write are high.
+
+Enable, reset and clear
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All registers reset synchronously, so a bank resets only on an edge that
+its gate passes.  A gate's enable is therefore the OR of every condition
+that assigns its bank: the load, the registered reset of its domain and
+every clear of the bank (the clear at ``ENABLE`` and at ``BIST_START``).  A
+bank that has no reset and no clear takes the load alone.  The reset is the
+output of the second flop beside the pin, a register, so the gate opens at
+the first edge that the reset reaches and the bank resets on the same edge
+as in release 1.0.  A gate's latch is unknown until the first low phase of
+its clock, which the minimum reset lengths (8 ``clk`` and 4 ``cfg_clk``
+cycles) cover many times over.
+
+Test
+~~~~
+
+Every gate's test enable is ``scan_en``.  In shift and capture every gate
+passes the clock, so every flop shifts and captures as in release 1.0, and
+the scan chains are those of release 1.0.
+
+Clock tree and drive
+~~~~~~~~~~~~~~~~~~~~
+
+The gates are cells of the clock tree.  The 50 ps clock-path slew limit holds
+at their pins at every corner and in every mode, and the clock report lists
+them as a kind of their own.  The tree builder takes a bank gate's clock
+input as a sink of the level above and buffers the net below each gate, so
+a gated branch is balanced against the ungated registers by its depth.  The
+wrapper takes a drive strength (``DRIVE`` 1 to 4), and the layout may size
+a gate again.  An ``ICGx1`` reaches the slew limit at SS with about 3 fF of
+load, which is why every bank gate drives a buffered net.  Insertion and
+skew across gated and ungated registers are read at SS and FF and given in
+the run records.
+
+The enable of a gate meets the gate's latch at the rising edge, as a data
+input meets a flop, and the clock-gating setup and hold checks are part of
+the timing in every mode.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 FORMAL_DIR ?= build/formal
 FORMAL_TIMEOUT := 3600
 DRAIN_SBY := formal/stream_table_drain.sby
-DRAIN_FILES := $(DRAIN_SBY) formal/stream_table_env.sv formal/stream_table_schedule.sv
+DRAIN_FILES := $(DRAIN_SBY) formal/stream_table_env.sv formal/stream_table_schedule.sv formal/clock_gate_open.v
 
 .PHONY: formal-drain formal-drain-selftest formal-drain-bmc
 

@@ -123,6 +123,14 @@ module cfg_regs (
   always @(posedge cfg_clk) begin
     if (aw_take)
       aw_index_q <= s_axil_awaddr[11:2];
+  end
+
+  wire write_data_load = w_take;
+  wire write_data_clk;
+
+  clock_gate #(.DRIVE(2)) u_cg_write_data (.clk(cfg_clk), .enable(write_data_load), .scan_en(scan_en), .gclk(write_data_clk));
+
+  always @(posedge write_data_clk) begin
     if (w_take) begin
       w_data_q <= s_axil_wdata;
       w_strb_q <= s_axil_wstrb;
@@ -152,24 +160,53 @@ module cfg_regs (
   reg [31:0] claim_age_q;
 
   always @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+    if (cfg_rst)
       drain_q <= 1'b0;
+    else if (write_config & w_strb_q[0])
+      drain_q <= w_data_q[0];
+  end
+
+  // one gated bank a register
+  wire base_lo_load = cfg_rst | write_base_lo;
+  wire base_hi_load = cfg_rst | write_base_hi;
+  wire size_load = cfg_rst | write_size;
+  wire claim_age_load = cfg_rst | write_claim_age;
+  wire base_lo_clk;
+  wire base_hi_clk;
+  wire size_clk;
+  wire claim_age_clk;
+
+  clock_gate #(.DRIVE(1)) u_cg_base_lo (.clk(cfg_clk), .enable(base_lo_load), .scan_en(scan_en), .gclk(base_lo_clk));
+  clock_gate #(.DRIVE(1)) u_cg_base_hi (.clk(cfg_clk), .enable(base_hi_load), .scan_en(scan_en), .gclk(base_hi_clk));
+  clock_gate #(.DRIVE(1)) u_cg_size (.clk(cfg_clk), .enable(size_load), .scan_en(scan_en), .gclk(size_clk));
+  clock_gate #(.DRIVE(1)) u_cg_claim_age (.clk(cfg_clk), .enable(claim_age_load), .scan_en(scan_en), .gclk(claim_age_clk));
+
+  always @(posedge base_lo_clk) begin
+    if (cfg_rst)
       base_lo_q <= 20'd0;
+    else if (write_base_lo)
+      base_lo_q <= (base_lo_q & ~byte_mask[31:12]) | (w_data_q[31:12] & byte_mask[31:12]);
+  end
+
+  always @(posedge base_hi_clk) begin
+    if (cfg_rst)
       base_hi_q <= 32'd0;
+    else if (write_base_hi)
+      base_hi_q <= (base_hi_q & ~byte_mask) | (w_data_q & byte_mask);
+  end
+
+  always @(posedge size_clk) begin
+    if (cfg_rst)
       size_q <= 32'd0;
+    else if (write_size)
+      size_q <= (size_q & ~byte_mask) | (w_data_q & byte_mask);
+  end
+
+  always @(posedge claim_age_clk) begin
+    if (cfg_rst)
       claim_age_q <= CLAIM_AGE_RESET;
-    end else begin
-      if (write_config & w_strb_q[0])
-        drain_q <= w_data_q[0];
-      if (write_base_lo)
-        base_lo_q <= (base_lo_q & ~byte_mask[31:12]) | (w_data_q[31:12] & byte_mask[31:12]);
-      if (write_base_hi)
-        base_hi_q <= (base_hi_q & ~byte_mask) | (w_data_q & byte_mask);
-      if (write_size)
-        size_q <= (size_q & ~byte_mask) | (w_data_q & byte_mask);
-      if (write_claim_age)
-        claim_age_q <= (claim_age_q & ~byte_mask) | (w_data_q & byte_mask);
-    end
+    else if (write_claim_age)
+      claim_age_q <= (claim_age_q & ~byte_mask) | (w_data_q & byte_mask);
   end
 
   assign cfg_drain = drain_q;
@@ -258,7 +295,12 @@ module cfg_regs (
       rvalid_q <= 1'b0;
   end
 
-  always @(posedge cfg_clk) begin
+  wire read_data_load = ar_take;
+  wire read_data_clk;
+
+  clock_gate #(.DRIVE(1)) u_cg_read_data (.clk(cfg_clk), .enable(read_data_load), .scan_en(scan_en), .gclk(read_data_clk));
+
+  always @(posedge read_data_clk) begin
     if (ar_take)
       rdata_q <= read_word;
   end

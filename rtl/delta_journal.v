@@ -44,24 +44,18 @@ module delta_journal (
         if (rst) begin
             port_ce <= 2'b00;
             port_we <= 1'b0;
-            port_addr <= 8'd0;
-            port_wdata <= 64'd0;
             read_issued <= 1'b0;
             read_sampled <= 1'b0;
             read_macro_issued <= 1'b0;
             read_macro_sampled <= 1'b0;
             read_data_valid <= 1'b0;
-            read_data <= 64'd0;
         end else begin
             if (write_valid) begin
                 port_ce <= {write_addr[8], !write_addr[8]};
                 port_we <= 1'b1;
-                port_addr <= write_addr[7:0];
-                port_wdata <= write_data;
             end else if (read_valid) begin
                 port_ce <= {read_addr[8], !read_addr[8]};
                 port_we <= 1'b0;
-                port_addr <= read_addr[7:0];
             end else begin
                 port_ce <= 2'b00;
                 port_we <= 1'b0;
@@ -73,9 +67,38 @@ module delta_journal (
             read_macro_sampled <= read_macro_issued;
 
             read_data_valid <= read_sampled;
-            if (read_sampled)
-                read_data <= read_macro_sampled ? rdata_1 : rdata_0;
         end
+    end
+
+    // port address and write data
+    wire port_load = rst || write_valid || read_valid;
+    wire port_clk;
+
+    clock_gate #(.DRIVE(2)) u_cg_port (.clk(clk), .enable(port_load), .scan_en(scan_en), .gclk(port_clk));
+
+    always @(posedge port_clk) begin
+        if (rst) begin
+            port_addr <= 8'd0;
+            port_wdata <= 64'd0;
+        end else if (write_valid) begin
+            port_addr <= write_addr[7:0];
+            port_wdata <= write_data;
+        end else if (read_valid) begin
+            port_addr <= read_addr[7:0];
+        end
+    end
+
+    // read result
+    wire read_load = rst || read_sampled;
+    wire read_clk;
+
+    clock_gate #(.DRIVE(2)) u_cg_read (.clk(clk), .enable(read_load), .scan_en(scan_en), .gclk(read_clk));
+
+    always @(posedge read_clk) begin
+        if (rst)
+            read_data <= 64'd0;
+        else if (read_sampled)
+            read_data <= read_macro_sampled ? rdata_1 : rdata_0;
     end
 
     mbist_collar u_collar_0 (

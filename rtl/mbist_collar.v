@@ -24,8 +24,18 @@ module mbist_collar (
   wire [7:0]  macro_addr = bist_sel ? bist_addr : func_addr;
   wire [63:0] macro_wdata = bist_sel ? bist_wdata : func_wdata;
 
+  // macro clock gate
+  wire macro_clk;
+
+  clock_gate #(.DRIVE(1)) u_clock_gate (
+    .clk     (clk),
+    .enable  (macro_ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
   sram_256x64 u_sram (
-    .clk   (clk),
+    .clk   (macro_clk),
     .ce    (macro_ce),
     .we    (macro_we),
     .addr  (macro_addr),

@@ -42,13 +42,13 @@ module page_table (
 
     integer i;
 
-    reg  [15:0] valid;
-    reg  [15:0] poisoned;
-    reg  [15:0] release_pending;
-    reg  [21:0] page [0:15];
-    reg  [4:0]  head [0:15];
-    reg  [5:0]  count [0:15];
-    reg  [5:0]  issued [0:15];
+    wire [15:0] valid;
+    wire [15:0] poisoned;
+    wire [15:0] release_pending;
+    wire [21:0] page [0:15];
+    wire [4:0]  head [0:15];
+    wire [5:0]  count [0:15];
+    wire [5:0]  issued [0:15];
 
     // page match for the request at stage M
     reg  [15:0] match;
@@ -126,79 +126,95 @@ module page_table (
     wire [15:0] retire_here;
     wire [15:0] retire_ok;
     wire [15:0] issue_here;
+    wire [15:0] release_here;
     wire [15:0] free_here;
     wire [5:0]  count_next [0:15];
 
     genvar s;
     generate
         for (s = 0; s < 16; s = s + 1) begin : g_slot
+            reg         valid_q;
+            reg         poisoned_q;
+            reg         release_q;
+            reg  [21:0] page_q;
+            reg  [4:0]  head_q;
+            reg  [5:0]  count_q;
+            reg  [5:0]  issued_q;
+
             // the slot of an append is the registered one-hot target of the query
             assign append_here[s] = append_valid && query_target[s];
             assign retire_here[s] = retire_valid && (retire_slot == s);
             assign retire_ok[s] = retire_here[s] && !retire_error && !poisoned[s];
             assign issue_here[s] = issue_q && (issue_slot_q == s);
+            assign release_here[s] = release_valid && (release_slot == s);
 
             // an update that has matched the slot holds it until it appends
-            assign free_here[s] = valid[s] && !append_here[s] && !(query_lock && match[s])
-                                  && (issued[s] == 6'd0) && !retire_here[s]
-                                  && (release_pending[s] || (!poisoned[s] && (count[s] == 6'd0)));
+            wire free_ready = valid[s] && (issued[s] == 6'd0)
+                              && (release_pending[s] || (!poisoned[s] && (count[s] == 6'd0)));
+            assign free_here[s] = free_ready && !append_here[s] && !(query_lock && match[s]) && !retire_here[s];
 
             assign count_next[s] = count[s] + {5'd0, append_here[s]} - {5'd0, retire_ok[s]};
-        end
-    endgenerate
 
-    always @(posedge clk) begin
-        if (rst) begin
-            valid <= 16'd0;
-            poisoned <= 16'd0;
-            release_pending <= 16'd0;
-            for (i = 0; i < 16; i = i + 1) begin
-                page[i] <= 22'd0;
-                head[i] <= 5'd0;
-                count[i] <= 6'd0;
-            end
-        end else begin
-            for (i = 0; i < 16; i = i + 1) begin
-                if (append_here[i] && append_open) begin
-                    valid[i] <= 1'b1;
-                    poisoned[i] <= 1'b0;
-                    release_pending[i] <= 1'b0;
-                    page[i] <= append_lpn[31:10];
-                    head[i] <= 5'd0;
-                    count[i] <= 6'd1;
-                end else if (free_here[i]) begin
-                    valid[i] <= 1'b0;
-                    poisoned[i] <= 1'b0;
-                    release_pending[i] <= 1'b0;
-                    count[i] <= 6'd0;
-                    head[i] <= 5'd0;
+            wire slot_load = rst || append_here[s] || free_ready || retire_here[s] || issue_here[s] || release_here[s];
+            wire slot_clk;
+
+            clock_gate #(.DRIVE(2)) u_cg_slot (.clk(clk), .enable(slot_load), .scan_en(scan_en), .gclk(slot_clk));
+
+            always @(posedge slot_clk) begin
+                if (rst) begin
+                    valid_q <= 1'b0;
+                    poisoned_q <= 1'b0;
+                    release_q <= 1'b0;
+                    page_q <= 22'd0;
+                    head_q <= 5'd0;
+                    count_q <= 6'd0;
+                end else if (append_here[s] && append_open) begin
+                    valid_q <= 1'b1;
+                    poisoned_q <= 1'b0;
+                    release_q <= 1'b0;
+                    page_q <= append_lpn[31:10];
+                    head_q <= 5'd0;
+                    count_q <= 6'd1;
+                end else if (free_here[s]) begin
+                    valid_q <= 1'b0;
+                    poisoned_q <= 1'b0;
+                    release_q <= 1'b0;
+                    count_q <= 6'd0;
+                    head_q <= 5'd0;
                 end else begin
-                    count[i] <= count_next[i];
-                    if (retire_ok[i])
-                        head[i] <= head[i] + 5'd1;
+                    count_q <= count_next[s];
+                    if (retire_ok[s])
+                        head_q <= head_q + 5'd1;
 
-                    if (retire_here[i] && retire_error)
-                        poisoned[i] <= 1'b1;
+                    if (retire_here[s] && retire_error)
+                        poisoned_q <= 1'b1;
 
-                    if (release_valid && (release_slot == i[3:0]) && valid[i] && poisoned[i])
-                        release_pending[i] <= 1'b1;
+                    if (release_here[s] && valid_q && poisoned_q)
+                        release_q <= 1'b1;
                 end
             end
-        end
-    end
 
-    // writes issued and not answered
-    // a slot is opened only while free, and freed only with none issued, so
-    // the count needs no clear of its own
-    always @(posedge clk) begin
-        for (i = 0; i < 16; i = i + 1)
-            if (rst)
-                issued[i] <= 6'd0;
-            else if (issue_here[i] && !retire_here[i])
-                issued[i] <= issued[i] + 6'd1;
-            else if (retire_here[i] && !issue_here[i])
-                issued[i] <= issued[i] - 6'd1;
-    end
+            // writes issued and not answered
+            // a slot is opened only while free, and freed only with none issued, so
+            // the count needs no clear of its own
+            always @(posedge slot_clk) begin
+                if (rst)
+                    issued_q <= 6'd0;
+                else if (issue_here[s] && !retire_here[s])
+                    issued_q <= issued_q + 6'd1;
+                else if (retire_here[s] && !issue_here[s])
+                    issued_q <= issued_q - 6'd1;
+            end
+
+            assign valid[s] = valid_q;
+            assign poisoned[s] = poisoned_q;
+            assign release_pending[s] = release_q;
+            assign page[s] = page_q;
+            assign head[s] = head_q;
+            assign count[s] = count_q;
+            assign issued[s] = issued_q;
+        end
+    endgenerate
 
     // journal word of the append
     wire [4:0] append_index = append_open ? 5'd0 : head[append_slot] + count[append_slot][4:0];

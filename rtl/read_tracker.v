@@ -57,13 +57,13 @@ module read_tracker #(
     integer i;
 
     // entries
-    reg  [READ_WINDOW-1:0] e_valid;
-    reg  [READ_WINDOW-1:0] e_line;
-    reg  [READ_WINDOW-1:0] e_error;
-    reg  [1:0]  e_stream [0:READ_WINDOW-1];
-    reg  [3:0]  e_slot [0:READ_WINDOW-1];
-    reg  [21:0] e_page [0:READ_WINDOW-1];
-    reg  [4:0]  e_beat [0:READ_WINDOW-1];
+    wire [READ_WINDOW-1:0] e_valid;
+    wire [READ_WINDOW-1:0] e_line;
+    wire [READ_WINDOW-1:0] e_error;
+    wire [1:0]  e_stream [0:READ_WINDOW-1];
+    wire [3:0]  e_slot [0:READ_WINDOW-1];
+    wire [21:0] e_page [0:READ_WINDOW-1];
+    wire [4:0]  e_beat [0:READ_WINDOW-1];
 
     // free entry, registered from the entry table
     // commits are at least two cycles apart (a commit waits for an empty first
@@ -216,67 +216,94 @@ module read_tracker #(
     always @(posedge clk) begin
         if (rst) begin
             r_valid_q <= 1'b0;
+            r_ready_q <= 1'b0;
+        end else begin
+            r_ready_q <= room;
+            r_valid_q <= m_axi_rvalid && r_ready_q;
+        end
+    end
+
+    // the beat registers load whenever ready is high, which keeps
+    // m_axi_rvalid off their enables, and r_valid_q qualifies them. ready is
+    // high in nearly every cycle, so they stay on the plain clock
+    always @(posedge clk) begin
+        if (rst) begin
             r_entry <= {READ_WINDOW{1'b0}};
             r_data_q <= 128'd0;
             r_error_q <= 1'b0;
             r_last_q <= 1'b0;
-            r_ready_q <= 1'b0;
             r_line_beat <= 1'b0;
-        end else begin
-            r_ready_q <= room;
-            r_valid_q <= m_axi_rvalid && r_ready_q;
-
-            // the beat registers load whenever ready is high, which keeps
-            // m_axi_rvalid off their enables, and r_valid_q qualifies them
-            if (r_ready_q) begin
-                for (i = 0; i < READ_WINDOW; i = i + 1)
-                    r_entry[i] <= (m_axi_rid == i[5:0]);
-                r_line_beat <= line_pending && (m_axi_rid == line_id);
-                r_data_q <= m_axi_rdata;
-                r_error_q <= m_axi_rresp_error;
-                r_last_q <= m_axi_rlast;
-            end
+        end else if (r_ready_q) begin
+            for (i = 0; i < READ_WINDOW; i = i + 1)
+                r_entry[i] <= (m_axi_rid == i[5:0]);
+            r_line_beat <= line_pending && (m_axi_rid == line_id);
+            r_data_q <= m_axi_rdata;
+            r_error_q <= m_axi_rresp_error;
+            r_last_q <= m_axi_rlast;
         end
     end
 
     assign m_axi_rready = r_ready_q;
 
-    // entry table
-    always @(posedge clk) begin
-        if (rst) begin
-            e_valid <= {READ_WINDOW{1'b0}};
-            e_line <= {READ_WINDOW{1'b0}};
-            e_error <= {READ_WINDOW{1'b0}};
-            for (i = 0; i < READ_WINDOW; i = i + 1) begin
-                e_stream[i] <= 2'd0;
-                e_slot[i] <= 4'd0;
-                e_page[i] <= 22'd0;
-                e_beat[i] <= 5'd0;
-            end
-        end else begin
-            for (i = 0; i < READ_WINDOW; i = i + 1)
-                if (r_valid_q && r_hit[i]) begin
-                    e_beat[i] <= e_beat[i] + 5'd1;
-                    if (r_error_q)
-                        e_error[i] <= 1'b1;
-                    if (r_last_q)
-                        e_valid[i] <= 1'b0;
-                end
+    // entry table, one gated bank an entry
+    // the gate opens on every beat of the entry and while the entry is offered
+    genvar n;
+    generate
+        for (n = 0; n < READ_WINDOW; n = n + 1) begin : g_entry
+            reg         valid_q;
+            reg         line_q;
+            reg         error_q;
+            reg  [1:0]  stream_q;
+            reg  [3:0]  slot_q;
+            reg  [21:0] page_q;
+            reg  [4:0]  beat_q;
 
-            // the offered free entry follows the request that a commit would
-            // take, so that the commit itself only sets valid
-            for (i = 0; i < READ_WINDOW; i = i + 1)
-                if (free_select[i] && !e_valid[i]) begin
-                    e_valid[i] <= commit;
-                    e_line[i] <= line_req_valid;
-                    e_error[i] <= 1'b0;
-                    e_stream[i] <= pf_stream;
-                    e_slot[i] <= pf_chunk[3:0];
-                    e_page[i] <= line_req_valid ? line_req_line[29:8] : pf_page;
-                    e_beat[i] <= 5'd0;
+            wire entry_load = rst || (r_valid_q && r_entry[n]) || free_select[n];
+            wire entry_clk;
+
+            clock_gate #(.DRIVE(2)) u_cg_entry (.clk(clk), .enable(entry_load), .scan_en(scan_en), .gclk(entry_clk));
+
+            always @(posedge entry_clk) begin
+                if (rst) begin
+                    valid_q <= 1'b0;
+                    line_q <= 1'b0;
+                    error_q <= 1'b0;
+                    stream_q <= 2'd0;
+                    slot_q <= 4'd0;
+                    page_q <= 22'd0;
+                    beat_q <= 5'd0;
+                end else begin
+                    if (r_valid_q && r_hit[n]) begin
+                        beat_q <= beat_q + 5'd1;
+                        if (r_error_q)
+                            error_q <= 1'b1;
+                        if (r_last_q)
+                            valid_q <= 1'b0;
+                    end
+
+                    // the offered free entry follows the request that a commit
+                    // would take, so that the commit itself only sets valid
+                    if (free_select[n] && !valid_q) begin
+                        valid_q <= commit;
+                        line_q <= line_req_valid;
+                        error_q <= 1'b0;
+                        stream_q <= pf_stream;
+                        slot_q <= pf_chunk[3:0];
+                        page_q <= line_req_valid ? line_req_line[29:8] : pf_page;
+                        beat_q <= 5'd0;
+                    end
                 end
+            end
+
+            assign e_valid[n] = valid_q;
+            assign e_line[n] = line_q;
+            assign e_error[n] = error_q;
+            assign e_stream[n] = stream_q;
+            assign e_slot[n] = slot_q;
+            assign e_page[n] = page_q;
+            assign e_beat[n] = beat_q;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst)
@@ -306,9 +333,6 @@ module read_tracker #(
             a1_offset <= 12'd0;
             a1_page_sum <= 23'd0;
             ar_valid_q <= 1'b0;
-            ar_addr_q <= 64'd0;
-            ar_id_q <= 6'd0;
-            ar_len_q <= 8'd0;
             pf_clear_q <= 1'b0;
         end else begin
             pf_clear_q <= !pf_blocked;
@@ -324,14 +348,28 @@ module read_tracker #(
                 a1_valid <= 1'b0;
             end
 
-            if (a1_move) begin
+            if (a1_move)
                 ar_valid_q <= 1'b1;
-                ar_addr_q <= {a1_page_high, a1_page_sum[21:0], a1_offset[11:0]};
-                ar_id_q <= a1_id;
-                ar_len_q <= a1_chunk ? 8'd31 : 8'd0;
-            end else if (m_axi_arready) begin
+            else if (m_axi_arready)
                 ar_valid_q <= 1'b0;
-            end
+        end
+    end
+
+    // AR channel fields
+    wire address_load = rst || a1_move;
+    wire address_clk;
+
+    clock_gate #(.DRIVE(2)) u_cg_address (.clk(clk), .enable(address_load), .scan_en(scan_en), .gclk(address_clk));
+
+    always @(posedge address_clk) begin
+        if (rst) begin
+            ar_addr_q <= 64'd0;
+            ar_id_q <= 6'd0;
+            ar_len_q <= 8'd0;
+        end else if (a1_move) begin
+            ar_addr_q <= {a1_page_high, a1_page_sum[21:0], a1_offset[11:0]};
+            ar_id_q <= a1_id;
+            ar_len_q <= a1_chunk ? 8'd31 : 8'd0;
         end
     end
 

@@ -98,6 +98,7 @@ module ring_bank (
     wire [1:0] second_write;
     wire [1:0] first_bank;
     wire [1:0] second_bank;
+    wire [3:0] fill_offer;
 
     // each half pointer has a one-hot copy, which selects the entries
     genvar h;
@@ -115,6 +116,10 @@ module ring_bank (
             assign first_write[h] = (pending != 4'd0) && !busy[{first_bank[h], h[0]}];
             assign second_write[h] = first_write[h] && (pending > 4'd1) && (second_bank[h] != first_bank[h])
                                      && !busy[{second_bank[h], h[0]}];
+
+            // macros with an entry waiting, whether or not their port is free
+            assign fill_offer[h] = ((pending != 4'd0) && !first_bank[h]) || ((pending > 4'd1) && !second_bank[h]);
+            assign fill_offer[h + 2] = ((pending != 4'd0) && first_bank[h]) || ((pending > 4'd1) && second_bank[h]);
         end
     endgenerate
 
@@ -148,26 +153,20 @@ module ring_bank (
         if (rst) begin
             port_ce <= 4'd0;
             port_we <= 4'd0;
-            for (i = 0; i < 4; i = i + 1)
-                port_addr[i] <= 8'd0;
         end else begin
             for (i = 0; i < 4; i = i + 1) begin
                 if (rd_valid && (rd_macro == i[1:0])) begin
                     port_ce[i] <= 1'b1;
                     port_we[i] <= 1'b0;
-                    port_addr[i] <= rd_addr;
                 end else if (up_valid && (up_macro == i[1:0])) begin
                     port_ce[i] <= 1'b1;
                     port_we[i] <= 1'b0;
-                    port_addr[i] <= up_addr;
                 end else if ((rmw_state == RMW_MERGE) && (rmw_macro == i[1:0])) begin
                     port_ce[i] <= 1'b1;
                     port_we[i] <= 1'b1;
-                    port_addr[i] <= rmw_addr;
                 end else if (fill_macro[i]) begin
                     port_ce[i] <= 1'b1;
                     port_we[i] <= 1'b1;
-                    port_addr[i] <= fill_address[i];
                 end else begin
                     port_ce[i] <= 1'b0;
                     port_we[i] <= 1'b0;
@@ -176,27 +175,47 @@ module ring_bank (
         end
     end
 
-    // write data follows the merge or the offered fill entry every cycle and
-    // is sampled only with a write enable, which keeps the port arbitration
-    // off the wide select
-    always @(posedge clk) begin
-        for (i = 0; i < 4; i = i + 1)
-            if (rst)
-                port_wdata[i] <= 64'd0;
-            else if ((rmw_state == RMW_MERGE) && (rmw_macro == i[1:0]))
-                port_wdata[i] <= merged;
-            else
-                port_wdata[i] <= fill_word[i];
-    end
+    // write data loads only when a write is offered to its macro, and the fill
+    // offer ignores the port arbitration to keep it off the wide select and the
+    // gate enable
+    genvar m;
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : g_port
+            wire port_merge = (rmw_state == RMW_MERGE) && (rmw_macro == m);
+            wire port_load = rst || (rd_valid && (rd_macro == m)) || (up_valid && (up_macro == m))
+                             || port_merge || fill_offer[m];
+            wire port_clk;
+
+            clock_gate #(.DRIVE(2)) u_cg_port (.clk(clk), .enable(port_load), .scan_en(scan_en), .gclk(port_clk));
+
+            always @(posedge port_clk) begin
+                if (rst) begin
+                    port_addr[m] <= 8'd0;
+                    port_wdata[m] <= 64'd0;
+                end else begin
+                    if (rd_valid && (rd_macro == m))
+                        port_addr[m] <= rd_addr;
+                    else if (up_valid && (up_macro == m))
+                        port_addr[m] <= up_addr;
+                    else if (port_merge)
+                        port_addr[m] <= rmw_addr;
+                    else if (fill_macro[m])
+                        port_addr[m] <= fill_address[m];
+
+                    if (port_merge)
+                        port_wdata[m] <= merged;
+                    else if (fill_offer[m])
+                        port_wdata[m] <= fill_word[m];
+                end
+            end
+        end
+    endgenerate
 
     // write-through: read, merge, write
     always @(posedge clk) begin
         if (rst) begin
             rmw_state <= RMW_IDLE;
             rmw_macro <= 2'd0;
-            rmw_addr <= 8'd0;
-            rmw_word <= 1'b0;
-            rmw_ppa <= 32'd0;
             up_done <= 1'b0;
         end else begin
             up_done <= (rmw_state == RMW_WRITE);
@@ -205,9 +224,6 @@ module ring_bank (
                     if (up_valid) begin
                         rmw_state <= RMW_READ;
                         rmw_macro <= up_macro;
-                        rmw_addr <= up_addr;
-                        rmw_word <= up_word;
-                        rmw_ppa <= up_ppa;
                     end
                 RMW_READ:
                     rmw_state <= RMW_MERGE;
@@ -216,6 +232,25 @@ module ring_bank (
                 default:
                     rmw_state <= RMW_IDLE;
             endcase
+        end
+    end
+
+    // write-through request
+    wire rmw_take = (rmw_state == RMW_IDLE) && up_valid;
+    wire rmw_load = rst || rmw_take;
+    wire rmw_clk;
+
+    clock_gate #(.DRIVE(2)) u_cg_rmw (.clk(clk), .enable(rmw_load), .scan_en(scan_en), .gclk(rmw_clk));
+
+    always @(posedge rmw_clk) begin
+        if (rst) begin
+            rmw_addr <= 8'd0;
+            rmw_word <= 1'b0;
+            rmw_ppa <= 32'd0;
+        end else if (rmw_take) begin
+            rmw_addr <= up_addr;
+            rmw_word <= up_word;
+            rmw_ppa <= up_ppa;
         end
     end
 
@@ -268,10 +303,19 @@ module ring_bank (
     end
 
     // line data needs no reset, it is written before it is read
-    always @(posedge clk) begin
-        if (fill_push)
-            f_data[f_write[2:0]] <= fill_data;
-    end
+    generate
+        for (h = 0; h < 8; h = h + 1) begin : g_line
+            wire line_load = fill_push && (f_write[2:0] == h);
+            wire line_clk;
+
+            clock_gate #(.DRIVE(2)) u_cg_line (.clk(clk), .enable(line_load), .scan_en(scan_en), .gclk(line_clk));
+
+            always @(posedge line_clk) begin
+                if (fill_push && (f_write[2:0] == h))
+                    f_data[h] <= fill_data;
+            end
+        end
+    endgenerate
 
     assign fill_count = f_count;
 

@@ -69,12 +69,12 @@ module stream_table (
     // stream windows
     reg  [3:0]  valid;
     reg  [3:0]  generation;
-    reg  [24:0] base [0:3];
-    reg  [19:0] base_high_plus [0:3];
-    reg  [4:0]  query_base_low [0:3];
+    wire [24:0] base [0:3];
+    wire [19:0] base_high_plus [0:3];
+    wire [4:0]  query_base_low [0:3];
     reg  [4:0]  span [0:3];
     reg  [4:0]  head [0:3];
-    reg  [31:0] age [0:3];
+    wire [31:0] age [0:3];
     reg  [4:0]  work [0:3];
     reg  [3:0]  dirty;
     reg  [3:0]  changed;
@@ -83,7 +83,7 @@ module stream_table (
 
     // chunk slots, index {stream, slot}
     reg  [1:0]  state [0:63];
-    reg  [3:0]  tag [0:63];
+    wire [3:0]  tag [0:63];
 
     // claim
     reg  [1:0]  claim_state;
@@ -517,6 +517,36 @@ module stream_table (
             assign head_rebased[s] = (head_stepped[s] > delta) ? head_stepped[s] - delta : 5'd0;
             assign head_still[s] = latch[s] ? head_work : head_span;
             assign head_moved[s] = (latch[s] && (work[s] > delta)) ? rebased_work : rebased_span;
+
+            // window base, moved only by a claim or an advance
+            reg  [24:0] base_q;
+            reg  [19:0] base_high_plus_q;
+            reg  [4:0]  query_base_low_q;
+
+            wire base_load = rst || (claim_pending && victim_hot[s]) || (hit_valid && (hit_stream == STREAM));
+            wire base_clk;
+
+            clock_gate #(.DRIVE(2)) u_cg_base (.clk(clk), .enable(base_load), .scan_en(scan_en), .gclk(base_clk));
+
+            always @(posedge base_clk) begin
+                if (rst) begin
+                    base_q <= 25'd0;
+                    base_high_plus_q <= 20'd1;
+                    query_base_low_q <= 5'd0;
+                end else if (apply_here[s]) begin
+                    base_q <= claim_chunk;
+                    base_high_plus_q <= claim_high_plus;
+                    query_base_low_q <= claim_chunk[4:0];
+                end else if (advance[s]) begin
+                    base_q <= hit_chunk;
+                    base_high_plus_q <= hit_high_plus;
+                    query_base_low_q <= hit_chunk[4:0];
+                end
+            end
+
+            assign base[s] = base_q;
+            assign base_high_plus[s] = base_high_plus_q;
+            assign query_base_low[s] = query_base_low_q;
         end
     endgenerate
 
@@ -552,9 +582,6 @@ module stream_table (
     always @(posedge clk) begin
         if (rst) begin
             for (i = 0; i < 4; i = i + 1) begin
-                base[i] <= 25'd0;
-                base_high_plus[i] <= 20'd1;
-                query_base_low[i] <= 5'd0;
                 span[i] <= 5'd1;
                 head[i] <= 5'd0;
                 work[i] <= 5'd16;
@@ -562,9 +589,6 @@ module stream_table (
         end else begin
             for (i = 0; i < 4; i = i + 1) begin
                 if (apply_here[i]) begin
-                    base[i] <= claim_chunk;
-                    base_high_plus[i] <= claim_high_plus;
-                    query_base_low[i] <= claim_chunk[4:0];
                     span[i] <= claim_span;
                     head[i] <= 5'd0;
                     work[i] <= 5'd16;
@@ -578,11 +602,6 @@ module stream_table (
 
                     span[i] <= advance[i] ? span_moved[i] : span_still[i];
                     head[i] <= advance[i] ? head_moved[i] : head_still[i];
-                    if (advance[i]) begin
-                        base[i] <= hit_chunk;
-                        base_high_plus[i] <= hit_high_plus;
-                        query_base_low[i] <= hit_chunk[4:0];
-                    end
                 end
             end
         end
@@ -591,32 +610,56 @@ module stream_table (
     // cycles since the last hit, saturating
     // the count steps in two halves on registered all-ones flags, which keeps
     // the 32-bit increment out of one cycle
-    reg [3:0] age_low_full;
-    reg [3:0] age_high_full;
+    reg [3:0]  age_low_full;
+    reg [3:0]  age_high_full;
+    reg [15:0] age_low [0:3];
 
     always @(posedge clk) begin
         if (rst) begin
             age_low_full <= 4'd0;
             age_high_full <= 4'd0;
             for (i = 0; i < 4; i = i + 1)
-                age[i] <= 32'd0;
+                age_low[i] <= 16'd0;
         end else begin
             for (i = 0; i < 4; i = i + 1) begin
                 if (hit_here[i] || apply_here[i]) begin
-                    age[i] <= 32'd0;
+                    age_low[i] <= 16'd0;
                     age_low_full[i] <= 1'b0;
                     age_high_full[i] <= 1'b0;
                 end else if (!(age_low_full[i] && age_high_full[i])) begin
-                    age[i][15:0] <= age[i][15:0] + 16'd1;
-                    age_low_full[i] <= (age[i][15:0] == 16'hfffe);
-                    if (age_low_full[i]) begin
-                        age[i][31:16] <= age[i][31:16] + 16'd1;
+                    age_low[i] <= age_low[i] + 16'd1;
+                    age_low_full[i] <= (age_low[i] == 16'hfffe);
+                    if (age_low_full[i])
                         age_high_full[i] <= (age[i][31:16] == 16'hfffe);
-                    end
                 end
             end
         end
     end
+
+    // upper half of the age, stepped once every 65,536 cycles
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_age
+            localparam [1:0] STREAM = s;
+            reg  [15:0] age_high;
+
+            wire age_load = rst || (hit_valid && (hit_stream == STREAM)) || (claim_pending && victim_hot[s])
+                            || age_low_full[s];
+            wire age_clk;
+
+            clock_gate #(.DRIVE(1)) u_cg_age (.clk(clk), .enable(age_load), .scan_en(scan_en), .gclk(age_clk));
+
+            always @(posedge age_clk) begin
+                if (rst)
+                    age_high <= 16'd0;
+                else if (hit_here[s] || apply_here[s])
+                    age_high <= 16'd0;
+                else if (!(age_low_full[s] && age_high_full[s]) && age_low_full[s])
+                    age_high <= age_high + 16'd1;
+            end
+
+            assign age[s] = {age_high, age_low[s]};
+        end
+    endgenerate
 
     // chunk slots
     wire [1:0] state_next [0:63];
@@ -638,26 +681,50 @@ module stream_table (
 
     always @(posedge clk) begin
         for (i = 0; i < 64; i = i + 1) begin
-            if (rst || clear || apply_here[i[5:4]]) begin
+            if (rst || clear || apply_here[i[5:4]])
                 state[i] <= EMPTY;
-                tag[i] <= 4'd0;
-            end else if (pf_take && (pf_stream_q == i[5:4]) && (pf_chunk_q[3:0] == i[3:0])) begin
+            else if (pf_take && (pf_stream_q == i[5:4]) && (pf_chunk_q[3:0] == i[3:0]))
                 state[i] <= INFLIGHT;
-                tag[i] <= pf_chunk_q[7:4];
-            end else begin
+            else
                 state[i] <= state_next[i];
-            end
         end
     end
 
+    // slot tags, one bank a stream
+    // the tracker takes only an offered candidate, so pf_take implies pf_hold
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_tag
+            localparam [1:0] STREAM = s;
+            reg  [3:0] tag_q [0:15];
+            integer    position;
+
+            wire tag_load = rst || clear || (claim_pending && victim_hot[s]) || (pf_hold && (pf_stream_q == STREAM));
+            wire tag_clk;
+
+            clock_gate #(.DRIVE(2)) u_cg_tag (.clk(clk), .enable(tag_load), .scan_en(scan_en), .gclk(tag_clk));
+
+            always @(posedge tag_clk) begin
+                for (position = 0; position < 16; position = position + 1) begin
+                    if (rst || clear || apply_here[s])
+                        tag_q[position] <= 4'd0;
+                    else if (pf_take && (pf_stream_q == STREAM) && (pf_chunk_q[3:0] == position[3:0]))
+                        tag_q[position] <= pf_chunk_q[7:4];
+                end
+            end
+
+            for (k = 0; k < 16; k = k + 1) begin : g_slot
+                assign tag[16*s + k] = tag_q[k];
+            end
+        end
+    endgenerate
+
     // claim
+    wire claim_start = (claim_state == CLAIM_IDLE) && start_q && victim_ok && prefetch_enable && start_inside
+                       && !start_clash_q;
+
     always @(posedge clk) begin
         if (rst || clear) begin
             claim_state <= CLAIM_IDLE;
-            claim_chunk <= 25'd0;
-            claim_high_plus <= 20'd1;
-            claim_victim <= 2'd0;
-            victim_hot <= 4'd1;
             claim_span <= 5'd1;
             claim_work <= 5'd16;
             claim_scans <= 2'd0;
@@ -677,12 +744,8 @@ module stream_table (
 
             case (claim_state)
                 CLAIM_IDLE:
-                    if (start_q && victim_ok && prefetch_enable && start_inside && !start_clash_q) begin
+                    if (claim_start) begin
                         claim_state <= CLAIM_PENDING;
-                        claim_chunk <= start_chunk;
-                        claim_high_plus <= start_chunk[24:5] + 20'd1;
-                        claim_victim <= victim;
-                        victim_hot <= 4'd1 << victim;
                         claim_scans <= 2'd0;
                     end
                 CLAIM_PENDING: begin
@@ -712,6 +775,26 @@ module stream_table (
         end
     end
 
+    // claimed chunk and victim
+    wire claim_load = rst || clear || (start_q && !claim_active);
+    wire claim_clk;
+
+    clock_gate #(.DRIVE(2)) u_cg_claim (.clk(clk), .enable(claim_load), .scan_en(scan_en), .gclk(claim_clk));
+
+    always @(posedge claim_clk) begin
+        if (rst || clear) begin
+            claim_chunk <= 25'd0;
+            claim_high_plus <= 20'd1;
+            claim_victim <= 2'd0;
+            victim_hot <= 4'd1;
+        end else if (claim_start) begin
+            claim_chunk <= start_chunk;
+            claim_high_plus <= start_chunk[24:5] + 20'd1;
+            claim_victim <= victim;
+            victim_hot <= 4'd1 << victim;
+        end
+    end
+
     // miss history, a cycle behind the miss so that the chunk before it is
     // taken from a register
     reg         confirm;
@@ -737,26 +820,35 @@ module stream_table (
 
     always @(posedge clk) begin
         if (rst || clear) begin
-            history_valid <= 8'd0;
             confirm_q <= 1'b0;
-            confirm_chunk <= 25'd0;
             start_q <= 1'b0;
             start_chunk <= 25'd0;
             start_inside <= 1'b0;
-            for (i = 0; i < 8; i = i + 1)
-                history[i] <= 25'd0;
         end else begin
             confirm_q <= miss_seen && confirm;
             start_q <= confirm_q;
             start_chunk <= confirm_chunk;
             start_inside <= (confirm_chunk < map_chunks);
-            if (miss_seen) begin
-                confirm_chunk <= miss_seen_chunk;
-                history_valid <= {history_valid[6:0], 1'b1};
-                history[0] <= miss_seen_chunk;
-                for (i = 1; i < 8; i = i + 1)
-                    history[i] <= history[i-1];
-            end
+        end
+    end
+
+    wire history_load = rst || clear || miss_seen;
+    wire history_clk;
+
+    clock_gate #(.DRIVE(2)) u_cg_history (.clk(clk), .enable(history_load), .scan_en(scan_en), .gclk(history_clk));
+
+    always @(posedge history_clk) begin
+        if (rst || clear) begin
+            history_valid <= 8'd0;
+            confirm_chunk <= 25'd0;
+            for (i = 0; i < 8; i = i + 1)
+                history[i] <= 25'd0;
+        end else if (miss_seen) begin
+            confirm_chunk <= miss_seen_chunk;
+            history_valid <= {history_valid[6:0], 1'b1};
+            history[0] <= miss_seen_chunk;
+            for (i = 1; i < 8; i = i + 1)
+                history[i] <= history[i-1];
         end
     end
 
@@ -866,7 +958,12 @@ module stream_table (
 
     wire [5:0] pick_low = head_low[pick];
 
-    always @(posedge clk) begin
+    wire prefetch_load = rst || (!pf_hold && pick_valid);
+    wire prefetch_clk;
+
+    clock_gate #(.DRIVE(1)) u_cg_prefetch (.clk(clk), .enable(prefetch_load), .scan_en(scan_en), .gclk(prefetch_clk));
+
+    always @(posedge prefetch_clk) begin
         if (rst) begin
             pf_stream_q <= 2'd0;
             pf_chunk_q <= 25'd0;
