@@ -4,6 +4,7 @@ EQ_NETLIST ?= build/flow/orrville_hmb_placed.v
 EQ_STAGES ?= build/synth/stages
 EQ_THREADS ?= 4
 EQ_BUDGET ?= 3600
+EQ_RTL ?= $(sort $(wildcard rtl/*.v))
 
 EQ_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(EQ_LIBRARY)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQ_LIBRARY)/fakeram_256x64.lib
@@ -21,7 +22,7 @@ define eq_inputs
 	@for lib in $(EQ_LIBERTY); do case $$lib in *.gz) gzip -dc $$lib > $(1)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(1)/in/lib/ ;; esac; done
 	cp -r $(EQ_STAGES) $(1)/in/stages
 	@echo "gatesyn ref: rtl/ to $(1)/in/ref.v"
-	@gatesyn ref --top orrville_hmb $(addprefix --lib ,$(EQ_LIBERTY)) $(if $(READ_WINDOW),-G READ_WINDOW=$(READ_WINDOW)) --remove-port scan_out -o $(1)/in/ref.v $(sort $(wildcard rtl/*.v)) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
+	@gatesyn ref --top orrville_hmb $(addprefix --lib ,$(EQ_LIBERTY)) $(if $(READ_WINDOW),-G READ_WINDOW=$(READ_WINDOW)) --remove-port scan_out -o $(1)/in/ref.v $(EQ_RTL) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
 	perl tools/eq/drop_port.pl scan_out < $(EQ_NETLIST) > $(1)/in/net.v
 	sed -e "s|@LIBERTY@|$$(cd $(1) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')|" -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' tools/eq/job.yaml > $(1)/job.yaml
 endef
@@ -37,3 +38,24 @@ eq-selftest: $(EQ_NETLIST)
 	perl tools/eq/invert_output.pl lkup_rsp_valid < $(EQ_SELFTEST_DIR)/in/net.v > $(EQ_SELFTEST_DIR)/in/changed.v
 	mv $(EQ_SELFTEST_DIR)/in/changed.v $(EQ_SELFTEST_DIR)/in/net.v
 	cd "$$(realpath $(EQ_SELFTEST_DIR))" && eqcheck --config job.yaml > out/run.txt 2>&1; status=$$?; tail -n 20 out/run.txt; echo "eqcheck exit $$status"; test $$status -eq 1
+
+# the gated netlist against the rtl with every gate held open: equal next states show that no gate ever
+# removes an edge at which a register behind it would change
+EQ_OPEN_DIR ?= build/eq-gates-open
+EQ_OPEN_RTL := $(filter-out rtl/clock_gate.v,$(sort $(wildcard rtl/*.v))) formal/clock_gate_open.v
+
+.PHONY: eq-gates-open eq-gates-open-selftest
+
+eq-gates-open eq-gates-open-selftest: EQ_RTL = $(EQ_OPEN_RTL)
+
+eq-gates-open: $(EQ_NETLIST)
+	$(call eq_inputs,$(EQ_OPEN_DIR))
+	cd "$$(realpath $(EQ_OPEN_DIR))" && eqcheck --config job.yaml > out/run.txt 2>&1; status=$$?; tail -n 20 out/run.txt; echo "eqcheck exit $$status"; test $$status -eq 0
+
+# one bank gate of a page-table slot has its enable tied low, and eqcheck must call that not equivalent
+eq-gates-open-selftest: $(EQ_NETLIST)
+	$(call eq_inputs,$(EQ_OPEN_DIR)-selftest)
+	perl -0pe '$$n = s/(ICGx\d\w*_ASAP7_75t_L\s+\\?u_pages\S*\s*\((?:(?!\);).)*?\.ENA\()[^()]*\)/$${1}1\x27b0)/s; die "no page-table gate found\n" unless $$n' \
+	  < $(EQ_OPEN_DIR)-selftest/in/net.v > $(EQ_OPEN_DIR)-selftest/in/changed.v
+	mv $(EQ_OPEN_DIR)-selftest/in/changed.v $(EQ_OPEN_DIR)-selftest/in/net.v
+	cd "$$(realpath $(EQ_OPEN_DIR)-selftest)" && eqcheck --config job.yaml > out/run.txt 2>&1; status=$$?; tail -n 20 out/run.txt; echo "eqcheck exit $$status"; test $$status -eq 1

@@ -41,3 +41,18 @@ scan-shift-selftest: $(SCAN_DIR)/lvt/stamp $(SCAN_NETLIST)
 	  echo 'the scan shift passed a broken chain'; exit 1; fi
 	grep -m 1 'chain 5 edge' $(SCAN_DIR)/broken/sim.log
 	if grep 'chain [0-46-9][0-9]* edge' $(SCAN_DIR)/broken/sim.log; then echo 'chains other than 5 failed'; exit 1; fi
+
+# the four-state reset check and the gates' reset probes on the final netlist
+XCHECK_NETLIST_DIR ?= build/backend/xcheck-netlist
+
+.PHONY: xcheck-netlist
+
+xcheck-netlist: $(SCAN_DIR)/lvt/stamp $(SCAN_NETLIST)
+	rm -rf $(XCHECK_NETLIST_DIR)
+	mkdir -p $(XCHECK_NETLIST_DIR)
+	{ printf '%s\n' $(XCHECK_FILES) $(SCAN_NETLIST); printf -- '-v %s\n' $(SCAN_KIT) $(SCAN_DIR)/lvt/*.v; } \
+	  > $(XCHECK_NETLIST_DIR)/files.f
+	$(POPPY_SCAN) -Itb -f $(XCHECK_NETLIST_DIR)/files.f --top xcheck_tb > $(XCHECK_NETLIST_DIR)/sim.log 2>&1 \
+	  || { tail -n 20 $(XCHECK_NETLIST_DIR)/sim.log; exit 1; }
+	grep 'XCHECK PASS' $(XCHECK_NETLIST_DIR)/sim.log
+	$(GATE_RESET_CHECK) $(XCHECK_NETLIST_DIR)/sim.log

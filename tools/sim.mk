@@ -103,7 +103,11 @@ bench-verilator: $(BENCH_DIR)/verilator/Vorrville_hmb_tb
 # four-state reset check from an unknown start, then the same check on an
 # undriven output and on a copy of the RTL whose resets never act, where it
 # must fail
-XCHECK_FILES := tb/hmb_bench_pkg.sv tb/hmb_host.sv tb/xcheck_tb.sv tb/fakeram_256x64.v
+XCHECK_FILES := tb/hmb_bench_pkg.sv tb/hmb_host.sv tb/xcheck_tb.sv tb/fakeram_256x64.v tb/gate_reset_probe.sv
+# gates that open for no reset: the macros' own, and banks of data that is written before it is read
+GATE_NO_RESET := --no-reset '*u_collar_*' --no-reset '*g_line*' --no-reset '*u_cg_write_data*' --no-reset '*u_cg_read_data*'
+GATE_MIN_GATES := 144
+GATE_RESET_CHECK = python3 scripts/check_gate_reset.py $(GATE_NO_RESET) --min-gates $(GATE_MIN_GATES)
 
 xcheck: $(KIT_SEQ_LVT)
 	mkdir -p $(BENCH_DIR)/xcheck
@@ -112,6 +116,7 @@ xcheck: $(KIT_SEQ_LVT)
 	$(POPPY_BENCH) -f $(BENCH_DIR)/xcheck/files.f --top xcheck_tb > $(BENCH_DIR)/xcheck/sim.log 2>&1 \
 	  || { tail -n 20 $(BENCH_DIR)/xcheck/sim.log; exit 1; }
 	grep 'XCHECK PASS' $(BENCH_DIR)/xcheck/sim.log
+	$(GATE_RESET_CHECK) $(BENCH_DIR)/xcheck/sim.log
 
 xcheck-selftest: $(KIT_SEQ_LVT)
 	rm -rf $(BENCH_DIR)/xcheck-selftest
@@ -129,6 +134,19 @@ xcheck-selftest: $(KIT_SEQ_LVT)
 	if $(POPPY_BENCH) -f $(BENCH_DIR)/xcheck-selftest/unreset.f --top xcheck_tb \
 	  > $(BENCH_DIR)/xcheck-selftest/unreset.log 2>&1; then echo 'xcheck passed a design that is never reset'; exit 1; fi
 	grep -m 1 'is [01]*x' $(BENCH_DIR)/xcheck-selftest/unreset.log
+	rm -rf $(BENCH_DIR)/xcheck-selftest/rtl
+	mkdir -p $(BENCH_DIR)/xcheck-selftest/rtl
+	cp $(BENCH_RTL) $(BENCH_DIR)/xcheck-selftest/rtl/
+	sed -i 's/wire slot_load = rst || /wire slot_load = /' $(BENCH_DIR)/xcheck-selftest/rtl/page_table.v
+	! cmp -s rtl/page_table.v $(BENCH_DIR)/xcheck-selftest/rtl/page_table.v || { echo 'the slot gate enable is unchanged'; exit 1; }
+	printf '%s\n' $(XCHECK_FILES) $(BENCH_DIR)/xcheck-selftest/rtl/*.v > $(BENCH_DIR)/xcheck-selftest/gate.f
+	printf -- '-v %s\n' $(BENCH_KIT) >> $(BENCH_DIR)/xcheck-selftest/gate.f
+	$(POPPY_BENCH) -f $(BENCH_DIR)/xcheck-selftest/gate.f --top xcheck_tb > $(BENCH_DIR)/xcheck-selftest/gate.log 2>&1 \
+	  || { tail -n 20 $(BENCH_DIR)/xcheck-selftest/gate.log; exit 1; }
+	if $(GATE_RESET_CHECK) $(BENCH_DIR)/xcheck-selftest/gate.log > $(BENCH_DIR)/xcheck-selftest/gate.txt; then \
+	  echo 'the gate reset check passed slot gates that stay shut through reset'; exit 1; fi
+	grep -m 1 'FAIL .*u_pages.g_slot.*first edge passed is none' $(BENCH_DIR)/xcheck-selftest/gate.txt
+	tail -n 1 $(BENCH_DIR)/xcheck-selftest/gate.txt
 
 # memory BIST with one stuck macro a run, every macro in turn. each entry is
 # index:plusarg:instance, the index being the macro's bit in bist_fail.
@@ -208,3 +226,21 @@ bist-macros-selftest: $(KIT_SEQ_LVT)
 	test "$$(grep '^miss' $(BIST_SELFTEST_DIR)/results.txt | cut -d ' ' -f 2 | tr '\n' ' ')" = '7 9 '
 	grep -x 'miss 7 u_ring1.u_collar_b1h1 stuck-at-0 bist_fail 00200 BIST_FAIL 00000200' $(BIST_SELFTEST_DIR)/results.txt
 	grep -x 'miss 9 u_ring2.u_collar_b0h1 stuck-at-1 bist_fail 00080 BIST_FAIL 00000080' $(BIST_SELFTEST_DIR)/results.txt
+
+# the workload run with a probe in every clock gate, and each bank's flops
+# and activity from the synthesized netlist
+GATE_ACTIVITY_DIR ?= $(BENCH_DIR)/gate-activity
+GATE_NETLIST ?= build/synth/orrville_hmb.v
+
+.PHONY: gate-activity
+
+gate-activity: $(KIT_SEQ_LVT) $(GATE_NETLIST)
+	rm -rf $(GATE_ACTIVITY_DIR)
+	mkdir -p $(GATE_ACTIVITY_DIR)
+	printf '%s\n' $(BENCH_SOURCES) tb/gate_activity.sv > $(GATE_ACTIVITY_DIR)/files.f
+	printf -- '-v %s\n' $(BENCH_KIT) >> $(GATE_ACTIVITY_DIR)/files.f
+	$(POPPY_BENCH) -f $(GATE_ACTIVITY_DIR)/files.f --top orrville_hmb_tb +test=workload +period_ns=1 \
+	  > $(GATE_ACTIVITY_DIR)/workload.log 2>&1 || { tail -n 20 $(GATE_ACTIVITY_DIR)/workload.log; exit 1; }
+	grep -qx 'BENCH PASS' $(GATE_ACTIVITY_DIR)/workload.log
+	python3 scripts/gate_banks.py --netlist $(GATE_NETLIST) --activity $(GATE_ACTIVITY_DIR)/workload.log \
+	  | tee $(GATE_ACTIVITY_DIR)/banks.txt
