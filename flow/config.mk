@@ -22,8 +22,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
-# the platform assigns its own list after this file, and repair would otherwise move lvt cells to rvt
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
+# the platform assigns its own list after this file, and repair would otherwise move lvt cells to rvt.
+# the lvt clock gates stay free, so that repair can size the gates that the rtl instantiates
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* *_ASAP7_75t_R
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_area.tcl

@@ -80,6 +80,67 @@ foreach clock $clocks {
 }
 puts [format "cfg_clk minus clk insertion: %.1f ps" [expr {[dict get $means cfg_clk] - [dict get $means clk]}]]
 
+# registers behind clock gates, found by following each gate's output through buffers and inverters
+set block [ord::get_db_block]
+set behind_gate {}
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set frontier [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        } else {
+          dict set behind_gate [$load getName] 1
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+
+# insertion and skew across gated and ungated registers
+foreach clock $clocks {
+  set gated {}
+  set free {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+    if {[dict exists $behind_gate [get_full_name [$pin instance]]]} {
+      lappend gated $time
+    } else {
+      lappend free $time
+    }
+  }
+  foreach kind {gated ungated} times [list $gated $free] {
+    if {[llength $times]} {
+      puts [format "%-8s %-8s registers %6d  insertion mean %6.1f ps  min %6.1f  max %6.1f  spread %5.1f ps" \
+        $clock $kind [llength $times] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    } else {
+      puts [format "%-8s %-8s registers %6d" $clock $kind 0]
+    }
+  }
+  if {[llength $gated] && [llength $free]} {
+    set all [concat $gated $free]
+    puts [format "%-8s gated minus ungated insertion %+.1f ps, skew across both %.1f ps" $clock \
+      [expr {[mean $gated] - [mean $free]}] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  }
+}
+puts "clock gates $gate_count, registers behind them [dict size $behind_gate]"
+
 # macro clock pins
 set macro_times {}
 foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
@@ -184,9 +245,9 @@ foreach kind $kinds {
   }
 }
 
-# both trees have ports, buffers and registers, and clk reaches the macros, so an empty kind means a broken
-# trace. the block has no clock gate or clock mux, and a gate or logic pin is read like any other.
-foreach kind {port buffer register macro} {
+# both trees have ports, buffers, gates and registers, and clk reaches the macros through gates, so an empty
+# kind means a broken trace. the block has no clock mux, and a logic pin is read like any other.
+foreach kind {port buffer gate register macro} {
   if {[dict get $counts $kind] == 0} {
     puts "FAIL no $kind pin found on the clock networks"
     exit 1

@@ -31,9 +31,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# the macro's own view carries its power (2.85 mW a macro on the workload), so nothing is added to it
+# the macro's own view carries its power, so nothing is added to it
 [power]
 workload = "test=workload"
+
+# release 1.1: workload power at the typical corner, with the clocks gated
+[[goal]]
+figure = "power_mw"
+max = 55
 
 [[allow]]
 what = "constant_output"

@@ -72,10 +72,11 @@ if {![llength $leaves]} {
   utl::error FLW 40 "no leaf buffer found on the clk tree"
 }
 
-# macro clock pins
-# each macro gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest leaf
-# buffer, so it is clocked about as late as the registers and its 25 fF pin does not slow their edges.
-# a net feeds one macro at most, because two taps and their wires on one net broke the clock slew limit.
+# macro clock gates
+# each macro's gate is fed from the net one level above the leaf buffer nearest the macro's clock pin, and
+# a buffer of its own beside the pin drives the 25 fF pin from the gate, so the gate and that buffer stand
+# in for the leaf level and the macro is clocked about as late as the registers.
+# a net feeds one gate at most, because two taps and their wires on one net broke the clock slew limit.
 proc fence_at {block x y} {
   foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -91,14 +92,34 @@ proc fence_at {block x y} {
   return NULL
 }
 
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        return [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return $net
+}
+
+set macros 0
 set hung 0
 set tapped {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  incr macros
   set pin [$inst findITerm clk]
-  if {[$pin getNet] ne "NULL"} {
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || [[$gate findITerm CLK] getNet] ne "NULL"} {
     continue
   }
   set box [$pin getBBox]
@@ -107,35 +128,44 @@ foreach inst [$block getInsts] {
   set nearest ""
   set distance 0
   foreach leaf $leaves {
-    if {[dict exists $tapped [[[$leaf findITerm A] getNet] getName]]} {
+    set tap [driver_input [[$leaf findITerm A] getNet]]
+    if {[dict exists $tapped [$tap getName]]} {
       continue
     }
     lassign [$leaf getLocation] x y
     set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $d < $distance} {
-      set nearest $leaf
+      set nearest $tap
       set distance $d
     }
   }
-  set tap [[$nearest findITerm A] getNet]
-  dict set tapped [$tap getName] 1
-  $pin connect $tap
+  dict set tapped [$nearest getName] 1
+  [$gate findITerm CLK] connect $nearest
 
   set macro [$inst getBBox]
   set side [expr {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax]) ? -1 : 1}]
   set buffer_x [expr {$pin_x + $side * round(2.0 * $dbu)}]
+  set gate_x [expr {$pin_x + $side * round(4.0 * $dbu)}]
   set buffer [insert_buffer -buffer_cell $::env(MACRO_CLOCK_CELL) \
     -load_pins [get_pins "[$inst getName]/clk"] \
     -location [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name macro_clock -net_name macro_clock]
   set buffer_inst [$block findInst [get_full_name $buffer]]
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
   set group [fence_at $block $buffer_x $pin_y]
   if {$group ne "NULL"} {
     $group addInst $buffer_inst
+    if {[$gate getGroup] eq "NULL"} {
+      $group addInst $gate
+    }
   }
   incr hung
 }
-utl::report "macro clock pins hung on the register tree: $hung"
+if {$hung != $macros} {
+  utl::error FLW 42 "$hung of $macros macro clock gates hung on the register tree"
+}
+utl::report "macro clock gates hung on the register tree: $hung"
 
 # constraints with the built tree
 # port delays now count from the mean register clock arrival
