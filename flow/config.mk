@@ -23,8 +23,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # the platform assigns its own list after this file, and repair would otherwise move lvt cells to rvt.
-# the lvt clock gates stay free, so that repair can size the gates that the rtl instantiates
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* *_ASAP7_75t_R
+# the lvt clock gates stay free, so that repair can size the gates that the rtl instantiates, all but the
+# DC gates, whose clock pin takes 5.7 fF against 2.1 fF and broke the slew limit on the tree nets
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* *_ASAP7_75t_R
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_area.tcl
@@ -59,6 +60,8 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 # a BUFx12 drives the 25 fF macro pin as hard as a BUFx12f from half its input capacitance
 export MACRO_CLOCK_CELL = BUFx12_ASAP7_75t_L
+# the gate ahead of that buffer
+export MACRO_GATE_CELL = ICGx3_ASAP7_75t_L
 
 # timing repair after the tree runs in the hook, once the port delays follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1

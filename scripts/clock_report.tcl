@@ -104,7 +104,7 @@ foreach inst [$block getInsts] {
         if {[regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} {
           lappend next [[$load findITerm Y] getNet]
         } else {
-          dict set behind_gate [$load getName] 1
+          dict set behind_gate [string map {\\ ""} [$load getName]] 1
         }
       }
     }
@@ -118,7 +118,7 @@ foreach clock $clocks {
   set free {}
   dict for {pin corners} [dict get $latencies $clock] {
     set time [expr {[lindex [dict values $corners] 0] * 1e12}]
-    if {[dict exists $behind_gate [get_full_name [$pin instance]]]} {
+    if {[dict exists $behind_gate [string map {\\ ""} [get_full_name [$pin instance]]]]} {
       lappend gated $time
     } else {
       lappend free $time
