@@ -4,8 +4,9 @@ Orrville-HMB design review
 The plan was reviewed against the requirements before design work, along
 ordinary operation, limits, errors and mode changes, and budgets.  Findings
 R1 to R19 come from that review.  Findings C1 to C5 are cases found by
-reading the plan against its own ordering and clocking rules.  Each was fixed
-in the plan, and the fix is part of *Orrville-HMB specification*.
+reading the plan against its own ordering and clocking rules.  Findings R20
+to R22 come from the review of the release 1.1 plan (clock gating).  Each was
+fixed in the plan, and the fix is part of *Orrville-HMB specification*.
 
 The last column gives the result of the covering test or run.  The bench
 runs named there passed in the whole sign-off of run 007 and in the
@@ -217,6 +218,49 @@ mutants).
        on four streams at a stride of 4.
      - ``+test=workload``, ``+test=streams`` (strides 1 to 128)
      - 15.998 bytes a cycle at stride 4, run 005
+
+   * - R20
+     - A synchronous reset never reaches a bank whose gate is closed.  Gates
+       enabled by the load alone stay shut through reset: the response
+       queue, the counters and ``CLAIM_AGE`` keep unknown or old values, and
+       the clear at ``ENABLE`` and ``BIST_START`` misses gated windows and
+       slots.
+     - serious
+     - Every gate's enable is the OR of the load, the registered reset and
+       every clear of its bank, and each bank keeps its own conditions in
+       its always block.  Banks with no reset and no clear (fill lines, the
+       AXI4-Lite write and read data) take the load alone.
+     - ``make xcheck`` and ``make xcheck-netlist`` with a probe in every
+       gate (each gate of a bank with a reset must pass one of the first
+       five edges), whose self-test drops the reset from the page-table
+       slot gates and must fail; ``+test=resets``; ``make eq-gates-open``
+     - 144 gates, 92 with a reset, 0 failures on the RTL and the final
+       netlist; the self-test fails on all 16 slot gates
+
+   * - R21
+     - A gate on the macro clock pin breaks the slew limit (about 357 ps at
+       SS from an ``ICGx1``), moves the macro clock later and takes hold
+       margin from 1,332 macro input pins.  The clock hooks that re-hang the
+       macro pins would bypass an RTL gate, and the flow's don't-use list
+       barred the gates.
+     - serious
+     - The gate drives only a ``BUFx12`` beside the pin.  The buffer and its
+       nets are held while the tree is built, so the tree builder balances
+       the macro pin behind the gate against the registers.  The gates leave
+       the don't-use list (all but the DC gates) and the macro gates are
+       sized ``ICGx3``.
+     - ``make clock-report`` at SS, TT and FF in every mode, gates listed;
+       sign-off slack (hold at FF on the macro inputs)
+     - see runs/009-release-1.1.rst
+
+   * - R22
+     - The area estimate of the gates was low: 300 to 600 ``ICGx1`` add 80
+       to 160 um2, 1 to 2% of the synthesized area.
+     - minor
+     - The plan states 1 to 2%.  The block has 144 gates, and the fixed
+       outline holds them.
+     - utilization at the floorplan in the release run
+     - see runs/009-release-1.1.rst
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

@@ -490,6 +490,117 @@ change of register contents.  They no longer follow the offered fill word in
 every cycle, and load only when their macro is offered a write.  The macro
 sees the same address and data whenever its enable and write are high.
 
+The table gives every bank by kind.  Flops are counted behind the gates in
+the synthesized netlist, the activity is the share of ``clk`` or
+``cfg_clk`` edges that the gates pass on the workload run (``make
+gate-activity``, with the RTL of release 1.1), and the saving is an estimate
+from release 1.0: 1.0 uW a flop and 1.345 mW a macro for every edge removed.
+Registers that load in nearly every cycle stay on the plain clock: the
+pipeline registers of the lookup unit, the write-back unit and the engine
+control, the ring's port enables and fill pointers, the tracker's read-beat
+registers (ready is high in 99.97% of the cycles) and the per-chunk state of
+the stream table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - gates
+     - flops
+     - enable, besides the registered reset
+     - activity
+     - saving
+   * - macro clock, ring macros
+     - 16
+     - macro
+     - the collar's selected macro enable
+     - 9.4 to 17.8%
+     - 18.6 mW
+   * - macro clock, journal macros
+     - 2
+     - macro
+     - the collar's selected macro enable
+     - 0 to 0.4%
+     - 2.7 mW
+   * - fill-buffer line (``u_ring*.g_line[e]``)
+     - 32
+     - 4,096
+     - line pushed into entry e (no reset, data only)
+     - 2.3%
+     - 4.0 mW
+   * - ring port address and write data (``u_ring*.g_port[m]``)
+     - 16
+     - 1,152
+     - read, update or merge on macro m, or a fill entry offered to m
+     - 13.7%
+     - 1.0 mW
+   * - write-through request (``u_ring*.u_cg_rmw``)
+     - 4
+     - 164
+     - update taken while the write-through is idle
+     - 0.1%
+     - 0.2 mW
+   * - tracker entry (``u_tracker.g_entry[n]``)
+     - 34
+     - 1,224
+     - entry allocated, or a beat of the entry sampled
+     - 5.1%
+     - 1.2 mW
+   * - AR channel address (``u_tracker.u_cg_address``)
+     - 1
+     - 78
+     - read request moved to the AR register
+     - 2.4%
+     - 0.1 mW
+   * - page-table slot (``u_pages.g_slot[s]``)
+     - 16
+     - 672
+     - append, free, retire, issue or release of slot s
+     - 0.1%
+     - 0.7 mW
+   * - journal port and read data (``u_journal``)
+     - 2
+     - 136
+     - journal write or read, read data sampled
+     - 0.2 to 0.4%
+     - 0.1 mW
+   * - stream window base (``u_streams.g_window[s]``)
+     - 4
+     - 200
+     - claim of stream s, or a hit on it
+     - 18.2%
+     - 0.2 mW
+   * - stream age, upper half (``u_streams.g_age[s]``)
+     - 4
+     - 64
+     - as the base, or a carry from the lower half
+     - 18.2%
+     - 0.1 mW
+   * - stream slot tags (``u_streams.g_tag[s]``)
+     - 4
+     - 256
+     - clear, claim of stream s, or a prefetch of it
+     - 1.2%
+     - 0.3 mW
+   * - claim, miss history, prefetch pick (``u_streams``)
+     - 3
+     - 313
+     - clear, a new claim, a miss seen, a prefetch picked
+     - 0.1 to 2.4%
+     - 0.3 mW
+   * - configuration registers (``u_cfg``, on ``cfg_clk``)
+     - 6
+     - 184
+     - register written, write or read address taken
+     - 0.1%
+     - 0.2 mW
+   * - all banks
+     - 144
+     - 8,539 (72% of the flops)
+     -
+     - 4.3% of the flops' edges
+     - 29.5 mW
+
 Enable, reset and clear
 ~~~~~~~~~~~~~~~~~~~~~~~
 
