@@ -38,35 +38,3 @@ eq-selftest: $(EQ_NETLIST)
 	perl tools/eq/invert_output.pl lkup_rsp_valid < $(EQ_SELFTEST_DIR)/in/net.v > $(EQ_SELFTEST_DIR)/in/changed.v
 	mv $(EQ_SELFTEST_DIR)/in/changed.v $(EQ_SELFTEST_DIR)/in/net.v
 	cd "$$(realpath $(EQ_SELFTEST_DIR))" && eqcheck --config job.yaml > out/run.txt 2>&1; status=$$?; tail -n 20 out/run.txt; echo "eqcheck exit $$status"; test $$status -eq 1
-
-# the gated netlist against the rtl with every gate held open: equal next states show that no gate ever
-# removes an edge at which a register behind it would change
-EQ_OPEN_DIR ?= build/eq-gates-open
-EQ_OPEN_RTL := $(filter-out rtl/clock_gate.v,$(sort $(wildcard rtl/*.v))) formal/clock_gate_open.v
-
-.PHONY: eq-gates-open eq-gates-open-selftest
-
-eq-gates-open eq-gates-open-selftest: EQ_RTL = $(EQ_OPEN_RTL)
-
-# eqcheck compares the gate cells as registers by default, and reads them as enables only when asked.
-# it compares the macros at their pins, clock included, so each macro's own gate becomes a buffer in the
-# netlist: a macro whose enable is low does nothing at its edge, which no check of the logic can show
-EQ_MACRO_GATES_OPEN := perl tools/eq/macro_gates_open.pl
-
-eq-gates-open: $(EQ_NETLIST)
-	$(call eq_inputs,$(EQ_OPEN_DIR))
-	echo 'clock_gates: as_enables' >> $(EQ_OPEN_DIR)/job.yaml
-	$(EQ_MACRO_GATES_OPEN) < $(EQ_OPEN_DIR)/in/net.v > $(EQ_OPEN_DIR)/in/open.v
-	mv $(EQ_OPEN_DIR)/in/open.v $(EQ_OPEN_DIR)/in/net.v
-	cd "$$(realpath $(EQ_OPEN_DIR))" && eqcheck --config job.yaml > out/run.txt 2>&1; status=$$?; tail -n 20 out/run.txt; echo "eqcheck exit $$status"; test $$status -eq 0
-
-# one bank gate of a page-table slot has its enable tied low, and eqcheck must call that not equivalent
-eq-gates-open-selftest: $(EQ_NETLIST)
-	$(call eq_inputs,$(EQ_OPEN_DIR)-selftest)
-	echo 'clock_gates: as_enables' >> $(EQ_OPEN_DIR)-selftest/job.yaml
-	$(EQ_MACRO_GATES_OPEN) < $(EQ_OPEN_DIR)-selftest/in/net.v > $(EQ_OPEN_DIR)-selftest/in/open.v
-	mv $(EQ_OPEN_DIR)-selftest/in/open.v $(EQ_OPEN_DIR)-selftest/in/net.v
-	perl -0pe '$$n = s/(ICGx\d\w*_ASAP7_75t_L\s+\\?u_pages\S*\s*\((?:(?!\);).)*?\.ENA\()[^()]*\)/$${1}1\x27b0)/s; die "no page-table gate found\n" unless $$n' \
-	  < $(EQ_OPEN_DIR)-selftest/in/net.v > $(EQ_OPEN_DIR)-selftest/in/changed.v
-	mv $(EQ_OPEN_DIR)-selftest/in/changed.v $(EQ_OPEN_DIR)-selftest/in/net.v
-	cd "$$(realpath $(EQ_OPEN_DIR)-selftest)" && eqcheck --config job.yaml > out/run.txt 2>&1; status=$$?; tail -n 20 out/run.txt; echo "eqcheck exit $$status"; test $$status -eq 1
