@@ -26,14 +26,14 @@ include mk/formal.mk
 .PHONY: test function selftests early signoff doc-pictures check-vt check-vt-selftest clean
 
 # what CI runs on every landing
-test: function selftests flow-ci eq eq-gates-open early check-floorplan
+test: function selftests flow-ci eq early check-floorplan
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
 	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest \
-	eq-gates-open-selftest
+	formal-gates formal-gates-selftest
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
@@ -46,7 +46,7 @@ signoff: finish
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb || status=1; \
 	make --no-print-directory scan-shift clock-report clock-report-selftest check-floorplan check-vt xcheck \
-	  xcheck-netlist gate-activity || status=1; \
+	  xcheck-netlist gate-activity formal-gates || status=1; \
 	make --no-print-directory -j 4 handoff || status=1; \
 	make --no-print-directory handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest \

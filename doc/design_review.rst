@@ -233,7 +233,7 @@ mutants).
      - ``make xcheck`` and ``make xcheck-netlist`` with a probe in every
        gate (each gate of a bank with a reset must pass one of the first
        five edges), whose self-test drops the reset from the page-table
-       slot gates and must fail; ``+test=resets``; ``make eq-gates-open``
+       slot gates and must fail; ``+test=resets``; ``make formal-gates``
      - 144 gates, 92 with a reset, 0 failures on the RTL and the final
        netlist; the self-test fails on all 16 slot gates
 

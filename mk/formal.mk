@@ -29,3 +29,39 @@ formal-drain-bmc:
 	if TMPDIR=/tmp timeout $(FORMAL_TIMEOUT) sby -f -d $(FORMAL_DIR)/drain_bmc $(DRAIN_SBY) bmc > $(FORMAL_DIR)/drain_bmc.log 2>&1; \
 	  then echo 'no slot drained within the depth'; exit 1; fi
 	grep 'was asserted in frame' $(FORMAL_DIR)/drain_bmc.log
+
+# every gated bank, clocked in every cycle, keeps its value after an edge at which its gate enable was low,
+# proved by induction a unit at a time (formal/gate_banks.py lists the banks)
+GATES_DIR := $(FORMAL_DIR)/gates
+GATE_UNITS := ring_bank delta_journal read_tracker page_table stream_table cfg_regs
+
+# $(1) folder, $(2) rtl folder; each unit's log ends in DONE (PASS) or DONE (FAIL)
+define gate_proofs
+	rm -rf $(1)
+	python3 formal/gate_banks.py $(1) --rtl $(2)
+	cd $(1) && for unit in $(GATE_UNITS); do \
+	  TMPDIR=/tmp timeout $(FORMAL_TIMEOUT) sby -f $$unit.sby > $$unit.log 2>&1 & \
+	done; wait
+endef
+
+.PHONY: formal-gates formal-gates-selftest
+
+formal-gates:
+	$(call gate_proofs,$(GATES_DIR),rtl)
+	status=0; for unit in $(GATE_UNITS); do \
+	  grep -q 'DONE (PASS, rc=0)' $(GATES_DIR)/$$unit.log && echo "$$unit: every bank holds" \
+	    || { echo "$$unit: not proved"; tail -n 5 $(GATES_DIR)/$$unit.log; status=1; }; \
+	done; exit $$status
+
+# the proof must fail on a copy whose page-table slot gates leave the reset out of their enable, and only there
+formal-gates-selftest:
+	rm -rf $(GATES_DIR)-selftest
+	mkdir -p $(GATES_DIR)-selftest/rtl
+	cp rtl/*.v $(GATES_DIR)-selftest/rtl/
+	sed -i 's/wire slot_load = rst || /wire slot_load = /' $(GATES_DIR)-selftest/rtl/page_table.v
+	! cmp -s rtl/page_table.v $(GATES_DIR)-selftest/rtl/page_table.v
+	$(call gate_proofs,$(GATES_DIR)-selftest/jobs,$(GATES_DIR)-selftest/rtl)
+	grep 'DONE (FAIL, rc=2)' $(GATES_DIR)-selftest/jobs/page_table.log
+	grep -m 1 'Assert failed in page_table' $(GATES_DIR)-selftest/jobs/page_table.log
+	for unit in $(filter-out page_table,$(GATE_UNITS)); do grep -q 'DONE (PASS, rc=0)' $(GATES_DIR)-selftest/jobs/$$unit.log \
+	  || { echo "$$unit failed on the copy"; exit 1; }; done

@@ -3,15 +3,15 @@ orrville_hmb,bench_bist_cycles,5123
 orrville_hmb,bench_hit_latency_max_cycles,4
 orrville_hmb,bench_hit_lookups_per_cycle,1
 orrville_hmb,bench_prefetch_bytes_per_cycle,15.998
-orrville_hmb,cell_area_um2,9941.56
+orrville_hmb,cell_area_um2,10782.3
 orrville_hmb,core_area_um2,38206.8
 orrville_hmb,die_area_um2,41372.4
 orrville_hmb,excepted_endpoints,0
 orrville_hmb,exceptions,5
-orrville_hmb,hold_slack_ns,0.007524
+orrville_hmb,hold_slack_ns,0.012124
 orrville_hmb,period_ns,1
-orrville_hmb,power_mw,76.0701
-orrville_hmb,setup_slack_ns,0.045443
-orrville_hmb,synth_cells,57076
-orrville_hmb,timed_endpoints,75891
-orrville_hmb,wire_length_um,600300
+orrville_hmb,power_mw,20.6374
+orrville_hmb,setup_slack_ns,0.050145
+orrville_hmb,synth_cells,59146
+orrville_hmb,timed_endpoints,74991
+orrville_hmb,wire_length_um,683334
