@@ -235,7 +235,9 @@ mutants).
        five edges), whose self-test drops the reset from the page-table
        slot gates and must fail; ``+test=resets``; ``make formal-gates``
      - 144 gates, 92 with a reset, 0 failures on the RTL and the final
-       netlist; the self-test fails on all 16 slot gates
+       netlist; the self-test fails on all 16 slot gates.  ``make
+       formal-gates`` proves all 126 bank gates; the locked bench alone does
+       not see a missing reset term
 
    * - R21
      - A gate on the macro clock pin breaks the slew limit (about 357 ps at
@@ -251,7 +253,10 @@ mutants).
        sized ``ICGx3``.
      - ``make clock-report`` at SS, TT and FF in every mode, gates listed;
        sign-off slack (hold at FF on the macro inputs)
-     - see runs/009-release-1.1.rst
+     - run 009: every clock pin within 50 ps (42.0 ps at SS, 288 gate
+       pins at most 41.2 ps); macros 1.8 ps before the registers at SS
+       (8.0 ps after in run 008); hold at FF on the macro inputs +13.7 ps
+       (+13.5 ps in run 008)
 
    * - R22
      - The area estimate of the gates was low: 300 to 600 ``ICGx1`` add 80
@@ -260,7 +265,8 @@ mutants).
      - The plan states 1 to 2%.  The block has 144 gates, and the fixed
        outline holds them.
      - utilization at the floorplan in the release run
-     - see runs/009-release-1.1.rst
+     - run 009: synthesized area 20,514 um2 against 20,376 um2 (+0.7%),
+       54.4% at the floorplan against 54.0%, in the same outline
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

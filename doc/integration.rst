@@ -104,7 +104,19 @@ The constraints limit the slew at every pin of both clock trees to 50 ps at
 SS in every mode (*Orrville-HMB specification*, Clock slew), and the two
 clock pins are part of the trees.  The chip's clock must therefore reach
 ``clk`` and ``cfg_clk`` with edges of at most 50 ps at SS.  Behind the
-driving cell of the SDC the block reads 20.1 ps at ``clk`` (run 008).
+driving cell of the SDC the block reads 17.4 ps at ``clk`` (run 009).
+
+From release 1.1 the block gates its clocks inside: one integrated clock
+gate in front of each macro and 126 in front of register banks, 8,539 of the
+11,778 flops (*Orrville-HMB specification*, Clock gating).  The gates are
+invisible at the ports.  Every gate passes the clock while ``scan_en`` is
+high, so scan shifts and captures as in release 1.0.  The trees balance the
+gated registers against the others: at SS the gated ``clk`` registers arrive
+5.1 ps after the ungated ones on average, and the macros 1.8 ps before the
+registers (run 009).  The timing models carry the insertion delay of the
+gated layout.  The ``shift`` models of OpenSTA see no edge through a gate
+whose test enable is tied high, so they leave the registers behind gates
+untimed; the sign-off timed them.
 
 Port budgets
 ------------
@@ -171,9 +183,10 @@ Power
 -----
 
 The supply pins are the M9 straps of the mesh, and the top level
-connects its grid to them.  The block draws 75.9 mW at TT on the workload
-run of its sign-off (run 008), 51.3 mW of it in the 18 macros, against about
-95 mW planned (see *Orrville-HMB specification*, Power).
+connects its grid to them.  The block draws 20.6 mW at TT on the workload
+run of its sign-off (run 009), 8.5 mW of it in the 18 macros, against 75.9 mW
+in release 1.0, which had no clock gates (see *Orrville-HMB
+specification*, Power).  The static IR drop is 0.82% on VDD.
 
 The block holds its static IR drop to 3% of the supply on each rail, measured
 from its M9 pins.  The drop of the chip's grid down to those pins adds to it,
@@ -185,7 +198,8 @@ Hand-off views
 
 ``make handoff`` writes the views below into build/handoff/ from the final
 layout, and ``make signoff`` builds them after the sign-off run and checks
-them.  The views of release 1.0 come from the release run (run 008).
+them.  The views of release 1.1 come from its release run (run 009), those of
+release 1.0 from run 008.
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +283,8 @@ These are the outputs ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wlast``,
 Each has a self-test that damages one view and must fail on it
 (``handoff-check-selftest``, ``handoff-timing-selftest``,
 ``handoff-layout-selftest``, ``pin-table-selftest``).  On the views of
-the release run (run 008) the ``func`` model read 17 to 47 ps pessimistic on
-the input paths and within 11 ps on the output paths at SS.
+release 1.1 the ``func`` model read 17 to 44 ps pessimistic on the input
+paths and within 12 ps on the output paths at SS (run 009).
 
 Scan
 ----

@@ -922,6 +922,13 @@ planned 2.5 mW to each macro on top of the view's own figure.  Nothing is
 added from run 007 on.  The static IR drop of run 007 is 0.71% on VDD and
 0.60% on VSS.
 
+The macro view charges its 1.345 pJ on each rising and each falling clock
+edge, so in release 1.0 the clock pins took 48.4 mW of the macros' 51.3 mW
+(run 008).  Release 1.1 gates the clocks (see Clock gating) against a goal of
+at most 55 mW.  Its sign-off reads 20.6 mW: macro clock pins 5.9 mW, the rest
+of the macros 2.6 mW, flops 5.1 mW, clock gates 0.1 mW, clock tree 3.2 mW and
+other logic 3.8 mW, with a static IR drop of 0.82% on VDD (run 009).
+
 Reset lengths
 ~~~~~~~~~~~~~
 
@@ -1014,9 +1021,13 @@ Every cell of the tree drives at most 6% of its Liberty capacitance limit,
 which gives edges of about 30 ps at the driver and leaves the rest of the
 50 ps to the resistance of the longer wires.  The tree builder aims the register
 pins at 38.5 ps under this limit.  A macro clock pin is 25 fF, so each macro has a BUFx12 of its own,
-and no net of the tree feeds more than one of these.  The limit is set with
-``set_max_transition -clock_path`` in every mode, and ``make clock-report``
-reads the slew at every pin of both trees at SS, TT and FF.
+driven from the macro's clock gate.  The gate is sized ``ICGx3``, since an
+``ICGx1`` gave about 52 ps at the buffer's input at SS.  The DC variants of
+the kit's gates are not used, because their clock pin takes 5.7 fF against
+2.1 fF and, sized in by repair, loaded tree nets beyond the limit.  The
+limit is set with ``set_max_transition -clock_path`` in every mode, and
+``make clock-report`` reads the slew at every pin of both trees at SS, TT
+and FF, gates included.
 
 Clock skew allowance
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Windows that sign-off DRC runs read, from the window GDS files they left.
+
+Each argument is the drc folder of one run.  A window file holds the whole
+die's cell, with each layer clipped to the window in one direction or both,
+so the window is the union of the bounding boxes of the layers that are
+clipped in both, none over 12 um on a side.  It is
+named by the column and row of its centre on the 10 um grid of the windows.  Prints the
+windows of each run, how many were read in all, and the markers of each run.
+"""
+import glob
+import re
+import sys
+
+import klayout.db as kdb
+
+
+def windows(folder):
+    found = set()
+    for path in glob.glob(f"{folder}/window*.gds"):
+        layout = kdb.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        window = None
+        for index in layout.layer_indexes():
+            region = kdb.Region(top.begin_shapes_rec(index))
+            if region.is_empty():
+                continue
+            box = region.bbox()
+            if box.width() * layout.dbu <= 12 and box.height() * layout.dbu <= 12:
+                window = box if window is None else window + box
+        if window is None or window.empty():
+            raise SystemExit(f"FAIL no window found in {path}")
+        centre = window.center()
+        found.add((int(centre.x * layout.dbu // 10), int(centre.y * layout.dbu // 10)))
+    return found
+
+
+def markers(folder):
+    try:
+        text = open(f"{folder}/violations.txt").read()
+    except FileNotFoundError:
+        return "no violations.txt"
+    lines = [line for line in text.splitlines() if line.strip()]
+    return f"{len(lines)} lines in violations.txt"
+
+
+def main():
+    every = set()
+    for folder in sys.argv[1:]:
+        read = windows(folder)
+        if not read:
+            print(f"FAIL no window GDS in {folder}")
+            return 1
+        print(f"{folder}: {len(read)} windows, {len(read - every)} not read by an earlier run; {markers(folder)}")
+        every |= read
+    print(f"{len(every)} distinct windows read in all")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
