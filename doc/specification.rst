@@ -880,6 +880,11 @@ netlists.  One fix went in after the freeze: ENABLE written in the same
 ``CTRL`` write as BIST_START is refused (*Orrville-HMB interface*,
 Registers).  Its netlist has 57,058 cells and 7,992.6 um2, 54.0% of the fixed
 core.
+
+The RTL of release 1.1 adds the clock gates (see Clock gating) and was frozen
+once it passed the locked testbench, the four-state reset check and the scan
+shift simulation of its layout.  Its netlist has 59,146 cells, 54.4% of the
+same core at the floorplan.
 The width must also hold the 55 um west strip beside the 182 um macro array.
 
 Pins

@@ -9,3 +9,4 @@ run,commit or description,stage reached,WNS setup ps,TNS setup ps,worst hold ps,
 006,"commit a72a362: M5-to-M8 stacks capped at six rows",GDS and whole sign-off,43.0,0.0,6.3,54 edges by 54 tracks,0,10101.6,59.5
 007,"commit aa205eb: 50 ps clock slew limit at SS, tree cells at 6% of their capacitance limit, clean build folder",GDS and whole sign-off,46.2,0.0,11.0,58 edges by 61 tracks,0,10065.0,59.4
 008,"commit b1fdae4: release run, ENABLE fix, fixed core outline, --release",GDS and whole sign-off,54.6,0.0,2.1,57 edges by 61 tracks,0,10075.0,59.5
+009,"commit 1d97283: release 1.1 run, 144 clock gates, macro gates as tree sinks with a held BUFx12, --release (figures recorded at 74dd242)",GDS and whole sign-off,49.8,0.0,11.1,161 edges by 168 tracks,0,10782.3,61.7
