@@ -471,11 +471,13 @@ and its read data holds, so the removed edges change nothing that the logic
 can see.  The macro's view charges 1.35 pJ on every clock edge whether it is
 enabled or not, which was 24.2 mW of the 75.9 mW of release 1.0.
 
-In the layout the gate stands one level above the leaves of the ``clk``
-tree and drives only a ``BUFx12`` beside the macro's clock pin.  An ``ICGx1``
-on the 25 fF pin itself would give about 357 ps of slew at SS against the
-50 ps limit.  The gate and the buffer take the place of the leaf buffer, so
-the macro keeps the clock arrival of release 1.0.
+In the layout the gate drives only a ``BUFx12`` beside the macro's clock
+pin.  An ``ICGx1`` on the 25 fF pin itself would give about 357 ps of slew
+at SS against the 50 ps limit.  The buffer and its nets are placed before
+the tree is built and held, so the tree builder takes the gate as a sink
+with the buffer's delay behind it and feeds it early enough that the macro
+pin arrives with the registers.  The macros are clocked 1.8 ps before the
+mean register at SS, against 8.0 ps after it in release 1.0 (run 009).
 
 Register banks
 ~~~~~~~~~~~~~~
