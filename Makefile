@@ -22,6 +22,8 @@ include tools/handoff.mk
 include mk/pins.mk
 include mk/model.mk
 include mk/formal.mk
+include mk/eco.mk
+include tools/eco.mk
 
 .PHONY: test function selftests early signoff doc-pictures check-vt check-vt-selftest clean
 
