@@ -1,6 +1,3 @@
-// integrated clock gate of the kit, latch-based and transparent while clk is low:
-// gclk follows clk in every cycle whose rising edge finds enable or scan_en high.
-// DRIVE picks the cell's strength (1, 2, 3 or 4); layout may size it again.
 module clock_gate #(
   parameter integer DRIVE = 1
 ) (
@@ -10,6 +7,7 @@ module clock_gate #(
   output gclk
 );
 
+  // layout may size the cell again
   generate
     if (DRIVE >= 4) begin : g_x4
       ICGx4_ASAP7_75t_L u_icg (.CLK(clk), .ENA(enable), .SE(scan_en), .GCLK(gclk));
