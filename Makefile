@@ -25,13 +25,17 @@ include mk/formal.mk
 include mk/eco.mk
 include tools/eco.mk
 
-.PHONY: test function selftests early signoff doc-pictures check-vt check-vt-selftest clean
+.PHONY: test function function-eco selftests early signoff doc-pictures check-vt check-vt-selftest clean
 
 # what CI runs on every landing
-test: function selftests flow-ci eq early check-floorplan
+test: function function-eco selftests flow-ci eq early check-floorplan
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# the ECO level's lock, design and bench on the patched copies
+function-eco: eco-sources
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function-eco
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
 	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest \
