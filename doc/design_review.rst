@@ -5,13 +5,18 @@ The plan was reviewed against the requirements before design work, along
 ordinary operation, limits, errors and mode changes, and budgets.  Findings
 R1 to R19 come from that review.  Findings C1 to C5 are cases found by
 reading the plan against its own ordering and clocking rules.  Findings R20
-to R22 come from the review of the release 1.1 plan (clock gating).  Each was
-fixed in the plan, and the fix is part of *Orrville-HMB specification*.
+to R22 come from the review of the release 1.1 plan (clock gating), and R23 to
+R25 from the review of the release 1.2 plan (ECO 1, error responses on the
+configuration slave), which also recomputed the read response path and found
+its 1,070 ps for the decode sufficient.  Each was fixed in the plan, and the
+fix is part of *Orrville-HMB specification*.
 
 The last column gives the result of the covering test or run.  The bench
 runs named there passed in the whole sign-off of run 007 and in the
 sign-off's bench check at the commit named in tb/README.rst (Coverage and
 mutants).
+The rows R23 to R25 name the release run of release 1.2 (run 010), which
+has not been run yet, and their status says so.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +272,55 @@ mutants).
      - utilization at the floorplan in the release run
      - run 009: synthesized area 20,514 um2 against 20,376 um2 (+0.7%),
        54.4% at the floorplan against 54.0%, in the same outline
+
+   * - R23
+     - The write's error bit was clocked from the write-data gate, whose
+       enable is the W handshake, and decoded from the ``s_axil_awaddr``
+       pins.  With AW first to an unmapped offset and the pins moved to
+       ``CTRL`` before W, B answered OKAY.  With W first, the gate opened
+       before the write was performed and stayed shut at the edge that
+       performed it, so B gave the previous write's response (OKAY right
+       after a configuration reset).
+     - serious
+     - The write's bit is decoded from the held write address
+       (``u_cfg.aw_index_q``) and loaded at the edge that performs the write.
+       Both new registers are clocked from ungated ``cfg_clk`` leaf nets,
+       with a hold multiplexer and a synchronous reset, because no enable of
+       a gate of release 1.1 can change in the ECO.
+     - ``+test=slave_errors`` on the patched testbench, RTL and ECO netlist
+       (AW first, W first and both together on unmapped, read-only and
+       writable offsets, the address pins changed after the AW handshake, a
+       configuration reset in mid-access and a write in the first cycle
+       after it).  The run must fail on the RTL of release 1.1.
+     - not run yet, result from run 010
+
+   * - R24
+     - Replacing the constant drivers of ``s_axil_bresp[1]`` and
+       ``s_axil_rresp[1]`` removes their tie cells, which are start cells,
+       against the rule that no start cell is removed.
+     - minor
+     - The layout of release 1.1 has no output buffer on these pins, and each
+       tie cell drives its pin directly.  Each pin net is driven from its new
+       register, a tie cell left with no load is removed and named in the
+       frozen table's exceptions with its reason, and only new cells are
+       resized.
+     - frozen check of ``orrville_hmb_eco1`` (cells removed, moved and
+       resized)
+     - not run yet, result from run 010
+
+   * - R25
+     - The clock-tree exception named the new flops but not the net that they
+       join.  A clock pin on a gate's output net loads a start gate that the
+       ECO cannot resize and clocks the flop a stage early.  On any net the
+       join reroutes it and moves its other sinks.
+     - minor
+     - The flops join ungated ``cfg_clk`` leaf nets at the depth of their
+       neighbouring configuration registers.  The exception names the flops
+       and those nets, and slew, arrival and skew on the nets are read at SS
+       and FF against release 1.1.
+     - ``make clock-report`` at SS and FF on the ECO layout (the joined leaf
+       nets against run 009), frozen check of ``orrville_hmb_eco1``
+     - not run yet, result from run 010
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

@@ -350,8 +350,9 @@ A 32-bit AXI4-Lite slave on ``cfg_clk`` with a 12-bit byte address:
 
 The slave takes one write and one read at a time.  AW and W may arrive in
 either order or together; B follows both.  Each byte of a register is written
-only where its strobe is set.  Every response is OKAY.  Unmapped addresses read
-zero and ignore writes.  Address bits [1:0] are ignored.
+only where its strobe is set.  Unmapped addresses read zero and ignore
+writes.  Address bits [1:0] are ignored.  The response of each access is
+given under Responses.
 
 Registers
 ~~~~~~~~~
@@ -471,6 +472,110 @@ empty and BIST is not running; otherwise it is refused and sets
 ``BIST_REFUSED``.  CLEAR clears both
 refused bits.  Writes to the configuration registers while the engine is
 enabled take effect at the next ENABLE.
+
+Responses
+~~~~~~~~~
+
+From release 1.2 the slave answers SLVERR to an access that reaches no
+register: a read of an unmapped offset, and a write to an unmapped offset or
+to a read-only register.  Releases 1.0 and 1.1 answer OKAY to every access.
+RESP[0] is always 0, so the slave never answers EXOKAY or DECERR.  The decode
+uses address bits [11:2] alone (a read of 0x00E reads ``STATUS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - registers or offsets
+     - read response
+     - read data
+     - write response
+     - effect of the write
+   * - RW
+     - ``CONFIG``, ``MAP_BASE_LO``, ``MAP_BASE_HI``, ``MAP_SIZE``,
+       ``CLAIM_AGE``
+     - OKAY
+     - the register
+     - OKAY
+     - the bytes whose strobes are set
+   * - WO
+     - ``CTRL``, ``RELEASE``
+     - OKAY
+     - 0
+     - OKAY
+     - the command, taken or refused as under Registers
+   * - RO
+     - ``ID``, ``STATUS``, ``POISON``, ``DROPPED_UPDATES``,
+       ``READ_ERRORS``, ``WRITE_ERRORS``, ``BIST_STATUS``, ``BIST_FAIL``,
+       ``BIST_CYCLES``
+     - OKAY
+     - the register
+     - SLVERR
+     - none
+   * - unmapped
+     - 0x034 to 0x03C, 0x04C to 0xFFC
+     - SLVERR
+     - 0
+     - SLVERR
+     - none
+
+A write to an RW or WO register answers OKAY whatever its strobes, also when
+none is set and nothing is written.  A command that the engine refuses
+answers OKAY as well, and its refused bit in ``STATUS`` is the report.  The
+slave's own SLVERR responses are not counted in ``READ_ERRORS`` or
+``WRITE_ERRORS``, which count the transfers of the AXI4 master.
+
+Edges below are rising edges of ``cfg_clk``.  A read is accepted at the edge
+at which ARVALID and ARREADY are both high.  Its data and its response are
+both decoded from ``s_axil_araddr`` at that edge, and RVALID rises after it.
+RVALID, RDATA and RRESP are held until the edge at which RREADY is sampled
+high.  ARREADY is low while RVALID is high, so the next read is accepted at
+the edge after the R handshake at the earliest, which gives at most one read
+every two cycles.
+
+A write is performed at the edge after the later of its AW and W handshakes.
+At that edge the register is written, BVALID rises and BRESP is set.  The
+response is decoded from the address taken at the AW handshake, which the
+slave holds until the write is performed.  A change of ``s_axil_awaddr``
+after the AW handshake affects neither the write nor its response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - handshakes
+     - write performed, BVALID and BRESP set
+   * - AW first
+     - AW at edge a, W at a later edge w
+     - edge w + 1
+   * - W first
+     - W at edge w, AW at a later edge a
+     - edge a + 1
+   * - together
+     - AW and W at edge a
+     - edge a + 1
+
+BVALID and BRESP are held until the edge at which BREADY is sampled high.
+AWREADY is low from the AW handshake and WREADY from the W handshake until
+that edge, so the next write is accepted at the edge after the B handshake
+at the earliest, which gives at most one write every three cycles.
+
+Reads and writes are independent of each other, and a read and a write can
+be accepted at one edge.  A read accepted at the edge that performs a write
+returns the value that the register held before that write.  Each access
+answers with its own response.  Between responses BRESP and RRESP keep the
+last response and are OKAY after a configuration reset.  Only their value
+while BVALID or RVALID is high belongs to the protocol.
+
+A configuration reset clears the slave at the third edge at which
+``cfg_rst_n`` is sampled low (see Clocks and resets).  At that edge BVALID
+and RVALID fall, both responses return to OKAY, and a write of which only AW
+or only W has been taken is dropped without a response.  A response that was
+presented and not yet accepted is lost, because the master has been in reset
+since the first of those edges and expects none.  The readies then stay low
+for two cycles after the slave's own reset ends, up to the edge given under
+Clocks and resets.  The first write after the reset answers for the address
+of its own AW handshake, and the first read for its own ``s_axil_araddr``.
 
 BIST
 ----

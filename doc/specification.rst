@@ -13,7 +13,9 @@ journal, from which write-back later writes it to host memory.
 The block is one flat ASAP7 design at 1.0 GHz of about 57,000 standard cells
 and eighteen ``fakeram_256x64`` macros, with memory BIST and scan.  The level,
 the top module and the sign-off configuration are named ``orrville_hmb``.  The
-controller carries one instance.
+controller carries one instance.  Release 1.2 is an ECO on the routed design
+of release 1.1 and is signed off as a level of its own, ``orrville_hmb_eco1``
+(see ECO 1).
 
 The ports, registers and the behaviour seen at them are specified in
 *Orrville-HMB interface*, which this document does not repeat.  Cell counts,
@@ -641,6 +643,181 @@ the run records.
 The enable of a gate meets the gate's latch at the rising edge, as a data
 input meets a flop, and the clock-gating setup and hold checks are part of
 the timing in every mode.
+
+ECO 1
+-----
+
+Release 1.2 makes the configuration slave answer SLVERR to a read of an
+unmapped offset and to a write to an unmapped offset or a read-only register
+(*Orrville-HMB interface*, Responses).  The design is past RTL freeze, so the
+change is made as an ECO on the routed database of release 1.1 (run 009).
+Ports, pins, outline, placement, every other register and the cycles of every
+handshake stay as in release 1.1.
+
+Response registers
+~~~~~~~~~~~~~~~~~~
+
+In release 1.1 ``s_axil_bresp`` and ``s_axil_rresp`` are constant 0.  The ECO
+drives bit 1 of each from a new register in ``u_cfg``, and bit 0 stays 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - drives
+     - loads
+     - value loaded
+   * - ``u_cfg.write_error_q``
+     - ``s_axil_bresp[1]``
+     - at the edge that performs a write, when AW and W are both held
+     - 1 when the held write address ``u_cfg.aw_index_q`` maps no RW or WO
+       register
+   * - ``u_cfg.read_error_q``
+     - ``s_axil_rresp[1]``
+     - at the edge that accepts a read
+     - 1 when ``s_axil_araddr[11:2]`` maps no register
+
+Both registers are clocked by ungated ``cfg_clk``, hold their value between
+loads through a multiplexer and reset synchronously to 0 under ``cfg_rst_n``
+with the other configuration registers.  The write's bit is decoded from the
+held address and never from the ``s_axil_awaddr`` pins, because the master
+may change the pins after its AW handshake.
+
+The clock gates of release 1.1 cannot clock these registers.  The write-data
+gate (``u_cfg.u_cg_write_data``) opens at the W handshake, which is not the
+edge that performs the write.  The read-data gate (``u_cfg.u_cg_read_data``)
+opens at the right edge, but its enable has no reset term, so a register
+behind it would not reset (see Enable, reset and clear).  Neither enable can
+be extended, because the enable cone of a gate of release 1.1 is not part of
+the ECO.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The RTL, testbench, constraints and flow scripts of release 1.1 stay as they
+are, and make rebuilds the routed database of run 009 from them.  The change
+is held as two patches in eco/, one to the RTL and one to the testbench with
+the tests of the new responses.  make copies the RTL and the testbench into
+the build folder, applies each patch with no fuzz and synthesizes the
+patched RTL with the settings of release 1.1.
+
+A scripted stage then changes the routed database of release 1.1:
+
+1. The new cells are taken from the synthesized netlist of the patched RTL
+   as the fan-in cones of the two new registers.  Register names match in
+   both netlists, so each cone is joined to the start design at named
+   registers and ports.
+2. The new cells are placed in free sites near the configuration slave in
+   the south-west corner, with every start cell held.
+3. The two response pins are connected to the new registers.
+4. The new registers become scan flops and are stitched into the
+   ``cfg_clk`` chain.
+5. Their clock pins join ungated ``cfg_clk`` leaf nets.
+6. Hold on the new read path is repaired with delay cells.
+7. The changed nets are routed again, globally and in detail, fill is
+   inserted and the GDS is written again.
+
+In the layout of release 1.1 each of ``s_axil_bresp[1]`` and
+``s_axil_rresp[1]`` is driven by a tie cell directly, with no output buffer
+between the tie cell and the pin.  The ECO drives each pin net from its new
+register, and a tie cell that is left with no load is removed.  These tie cells
+are the only start cells that may be removed.
+
+A chain never crosses clocks (see Scan chains), so both new flops go into the
+chain of the 213 ``cfg_clk`` flops, which then holds 215.  The scan shift
+simulation runs on the ECO netlist.
+
+Each new clock pin joins an ungated ``cfg_clk`` leaf net that already clocks
+neighbouring configuration registers, so the new register is clocked at their
+depth in the tree.  On a gate's output net the pin would load a start gate
+that the ECO may not resize, and the register would be clocked a stage early.
+The join reroutes the leaf net and can move its other sinks, so the slew,
+arrival and skew on every joined net are read at SS and FF with ``make
+clock-report`` and compared with run 009.
+
+The ECO is signed off as the level ``orrville_hmb_eco1``, with its own
+configuration, the limits of the block, a ``[frozen]`` table and targets of
+its own.  The frozen table starts from the routed database of release 1.1 and
+keeps the ports, pins, pin order, outline, placement and clock tree.  Its
+exceptions are the two tie cells, and the new registers with the leaf nets
+that they join, each with its reason.  Equivalence at this level is checked
+against the synthesized netlist of the patched RTL and against the patched
+RTL.  ``make signoff`` builds and signs off the block of release 1.1 first and
+the ECO level after it, and both must pass.  The hand-off views of release
+1.2 come from the ECO database.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - cells added, hold cells included
+     - at most twice the cells of the two changed cones in the synthesized
+       netlist of the patched RTL
+     - The cones hold two flops with their hold multiplexers and decode, about
+       20 to 40 gates (estimate).  The factor leaves room for the delay cells
+       of hold repair and for buffers on new nets, and for no more.
+   * - start cells moved
+     - 0
+     - The placement is frozen.
+   * - start cells resized
+     - 0
+     - Only new cells are sized.
+   * - cells removed
+     - at most 2, the tie cells of ``s_axil_bresp[1]`` and
+       ``s_axil_rresp[1]``
+     - They are the only start cells left with no load.
+   * - nets rerouted
+     - at most twice the nets that a new cell connects to
+     - These are the new nets and the start nets that gain a pin (address
+       inputs, held write address, handshake terms, configuration reset,
+       scan, the joined leaf nets and the two pin nets).  The factor leaves
+       room for neighbours that the detailed router moves to fit them.
+   * - workload power at TT
+     - at most 55 mW
+     - The goal of release 1.1, kept with every limit of the block.  Two
+       flops and their gates add a few microwatts (estimate, at 1.0 uW a
+       flop as under Register banks).
+
+The read path runs on ``cfg_clk`` from the ``s_axil_araddr`` pins to
+``u_cfg.read_error_q`` within one period.  The read data path of release 1.1
+decodes the same pins into ``u_cfg.rdata_q`` in the same budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - ``cfg_clk`` period
+     - 2,000
+   * - input delay of ``s_axil_araddr``
+     - 900
+   * - setup uncertainty
+     - 30
+   * - left for the path from pin to register
+     - 1,070
+   * - about ten levels of decode and the hold multiplexer, with the wire
+       from the south pins (estimate)
+     - 450
+   * - setup of the register (estimate)
+     - 30
+   * - left
+     - about 600
+
+The write path starts at ``u_cfg.aw_index_q`` and the handshake registers and
+has the whole period less the uncertainty.  The minimum input delay of
+``s_axil_araddr`` is 0, so at FF the new read path can be shorter than the
+clock arrival at ``u_cfg.read_error_q`` and the hold uncertainty, and needs
+delay cells.  They are placed on the new branch after it leaves the start
+nets, so the paths of release 1.1 keep their timing.
+
+The size of the cones, the cells and nets that the ECO changes, the slack of
+the new paths and the clock figures of the joined nets are given in the
+record of the release run of release 1.2 (run 010).
 
 Floorplan
 ---------
