@@ -74,21 +74,27 @@ $(FLOW_WORK)/finish.stamp: $(FLOW_WORK)/route.stamp
 	touch $@
 
 # clock latency, skew and slew on the routed layout, one session for each mode and corner
+# CLOCK_NETS names leaf nets to measure on their own, and CLOCK_LAYOUT and CLOCK_PARASITICS point at another layout
 CLOCK_DIR = build/backend/clock
 CLOCK_RUNS = func:slow func:typical func:fast mbist:slow mbist:typical mbist:fast shift:slow shift:typical shift:fast
-CLOCK_REPORT = FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_DEF=$(FLOW_WORK)/orrville_hmb_routed.def \
-	CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef openroad -threads 2 -exit scripts/clock_report.tcl
+CLOCK_JOBS ?= 4
+CLOCK_LAYOUT ?= $(FLOW_WORK)/orrville_hmb_routed.def
+CLOCK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_NETS ?=
+CLOCK_REPORT = FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_PARASITICS) \
+	CLOCK_NETS="$(CLOCK_NETS)" openroad -threads 2 -exit scripts/clock_report.tcl
 
 clock-report: $(FLOW_WORK)/finish.stamp
 	rm -rf $(CLOCK_DIR)
 	mkdir -p $(CLOCK_DIR)
-	printf '%s\n' $(CLOCK_RUNS) | xargs -P 4 -I RUN sh -c 'mode=$${0%:*}; corner=$${0#*:}; \
+	printf '%s\n' $(CLOCK_RUNS) | xargs -P $(CLOCK_JOBS) -I RUN sh -c 'mode=$${0%:*}; corner=$${0#*:}; \
 	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 \
 	  || { grep -h FAIL $(CLOCK_DIR)/$${mode}_$$corner.log; echo "clock report $$0 failed"; exit 1; }' RUN
 	for run in $(subst :,_,$(CLOCK_RUNS)); do sed -n '/^clock report:/,$$p' $(CLOCK_DIR)/$$run.log; done \
 	  | tee $(CLOCK_DIR)/summary.txt
 
-# the report must fail on a layout whose widest clk buffer is swapped for the smallest one
+# the report must fail on a layout whose widest clk buffer is swapped for the smallest one, and in shift on the
+# kit's clock gates as shipped, which pass no rising edge while scan_en holds them open
 clock-report-selftest: $(FLOW_WORK)/finish.stamp
 	rm -rf $(CLOCK_DIR)-selftest
 	mkdir -p $(CLOCK_DIR)-selftest
@@ -104,6 +110,11 @@ clock-report-selftest: $(FLOW_WORK)/finish.stamp
 	  || { tail -n 5 $(CLOCK_DIR)-selftest/damaged.log; echo "the failure does not name $$buffer"; exit 1; }
 	grep -m 3 'FAIL clock slew' $(CLOCK_DIR)-selftest/damaged.log
 	tail -n 1 $(CLOCK_DIR)-selftest/damaged.log
+	if LIBERTY_AS_SHIPPED=1 CLOCK_MODE=shift CLOCK_CORNER=slow $(CLOCK_REPORT) > $(CLOCK_DIR)-selftest/shipped.log 2>&1; then \
+	  echo 'the clock report passed shift with the clock gates as shipped'; exit 1; fi
+	grep -q -E '^FAIL [0-9]+ registers without a rising clock edge' $(CLOCK_DIR)-selftest/shipped.log \
+	  || { tail -n 5 $(CLOCK_DIR)-selftest/shipped.log; echo 'the shift failure does not count unclocked registers'; exit 1; }
+	grep -E -m 3 'registers without a rising clock edge|FAIL no rising clock edge' $(CLOCK_DIR)-selftest/shipped.log
 
 flow-ci: $(FLOW_WORK)/place.stamp
 	FLOW_STAGE=3_3_place_gp FLOW_SDC=$(FLOW_SDC) $(FLOW_RUN) flow/scripts/ci_checks.tcl > $(FLOW_WORK)/ci_checks.log \

@@ -44,7 +44,7 @@ $(HANDOFF_DIR)/orrville_hmb_%.spef: $(FLOW_WORK)/finish.stamp flow/scripts/hando
 # fast model would take the slow corner's delays
 define handoff_lib
 $(HANDOFF_DIR)/orrville_hmb_$(1)_$(2).lib: $(HANDOFF_DIR)/orrville_hmb_$(2).spef $(HANDOFF_WORK)/constraints/flow.sdc \
-	  flow/scripts/handoff_lib.tcl
+	  flow/scripts/handoff_lib.tcl flow/scripts/handoff_liberty.tcl
 	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_WORK)/constraints/$(1).sdc \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/orrville_hmb_$(2).spef \
 	  $(HANDOFF_RUN) flow/scripts/handoff_lib.tcl > $(HANDOFF_WORK)/lib_$(1)_$(2).log \
@@ -54,7 +54,7 @@ endef
 $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(mode),$(corner)))))
 
 $(HANDOFF_DIR)/orrville_hmb_%.sdc: $(FLOW_WORK)/finish.stamp $(HANDOFF_DIR)/orrville_hmb_ss.spef \
-	  $(wildcard flow/constraints/*.sdc) flow/scripts/handoff_sdc.tcl
+	  $(wildcard flow/constraints/*.sdc) flow/scripts/handoff_sdc.tcl flow/scripts/handoff_liberty.tcl
 	HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=flow/constraints HANDOFF_SPEF=$(HANDOFF_DIR)/orrville_hmb_ss.spef \
 	  $(HANDOFF_RUN) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log \
 	  || { tail -n 5 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
@@ -65,7 +65,7 @@ handoff-check: $(HANDOFF_VIEWS)
 	grep -E '^(netlist|lef|lib|spef|sdc|handoff check)[ :]' $(HANDOFF_WORK)/check.log
 
 # each case damages one view of a copy, and the check must fail on it with the message given
-HANDOFF_CASES = lef_port lef_supply netlist_macro lib_port lib_corner spef_net sdc_port
+HANDOFF_CASES = lef_port lef_supply netlist_macro lib_port lib_corner lib_shift_tree spef_net sdc_port
 HANDOFF_CASE_LOGS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/selftest/$(case).log)
 
 $(HANDOFF_WORK)/selftest/lef_port.log: DAMAGE = orrville_hmb.lef
@@ -84,6 +84,9 @@ $(HANDOFF_WORK)/selftest/lib_corner.log: DAMAGE = orrville_hmb_func_ff.lib
 $(HANDOFF_WORK)/selftest/lib_corner.log: SOURCE = orrville_hmb_func_ss.lib
 $(HANDOFF_WORK)/selftest/lib_corner.log: EDIT = s/^library (orrville_hmb_func_ss)/library (orrville_hmb_func_ff)/; s/nom_voltage : 0.63/nom_voltage : 0.77/
 $(HANDOFF_WORK)/selftest/lib_corner.log: EXPECTED = FAIL lib func: the clk insertion does not fall
+$(HANDOFF_WORK)/selftest/lib_shift_tree.log: DAMAGE = orrville_hmb_shift_ss.lib
+$(HANDOFF_WORK)/selftest/lib_shift_tree.log: EDIT = /max_clock_tree_path/{n;n;s/values("\([0-9]*\)\./values("\19./}
+$(HANDOFF_WORK)/selftest/lib_shift_tree.log: EXPECTED = FAIL lib shift SS: clk max clock tree path
 $(HANDOFF_WORK)/selftest/spef_net.log: DAMAGE = orrville_hmb_ff.spef
 $(HANDOFF_WORK)/selftest/spef_net.log: EDIT = /^\*D_NET \*3 /,/^\*END/d
 $(HANDOFF_WORK)/selftest/spef_net.log: EXPECTED = is not annotated
@@ -106,34 +109,40 @@ $(HANDOFF_CASE_LOGS): $(HANDOFF_WORK)/selftest/%.log: $(HANDOFF_VIEWS) scripts/c
 
 handoff-check-selftest: $(HANDOFF_CASE_LOGS)
 
-# the func timing models against the netlist and SPEF on every port path, at SS and FF, under constraints that
-# the script sets itself; the model may be pessimistic by up to 5% of the period and optimistic by up to 5 ps
+# the func and shift timing models against the netlist and SPEF on every port path, at SS and FF, under
+# constraints that the script sets itself; the model may be pessimistic by up to 5% of the period and optimistic
+# by up to 5 ps
 HANDOFF_TIMING = FLOW_PLATFORM=$(FLOW_PLATFORM) openroad -no_splash -no_init -exit -threads 2 scripts/check_handoff_timing.tcl
 handoff_timing_run = HANDOFF_TIMING_WORK=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(3) \
 	HANDOFF_MODEL_LIBRARY=$(basename $(notdir $(3))) HANDOFF_NETLIST=$(HANDOFF_DIR)/orrville_hmb.v \
-	HANDOFF_SPEF=$(HANDOFF_DIR)/orrville_hmb_$(4).spef $(HANDOFF_TIMING)
+	HANDOFF_SPEF=$(HANDOFF_DIR)/orrville_hmb_$(4).spef HANDOFF_MODE=$(5) $(HANDOFF_TIMING)
 
 .PHONY: handoff-timing handoff-timing-selftest
 
 handoff-timing: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_WORK)/timing
 	mkdir -p $(HANDOFF_WORK)/timing
-	status=0; for corner in SS FF; do \
+	status=0; for mode in $(HANDOFF_LIB_MODES); do for corner in SS FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  $(call handoff_timing_run,$(HANDOFF_WORK)/timing/$$lower,$$corner,$(HANDOFF_DIR)/orrville_hmb_func_$$lower.lib,$$lower) \
-	    > $(HANDOFF_WORK)/timing/$$lower.log 2>&1 || status=1; \
-	  grep -E '^(FAIL|handoff timing)' $(HANDOFF_WORK)/timing/$$lower.log | tail -n 5; \
-	done; exit $$status
+	  $(call handoff_timing_run,$(HANDOFF_WORK)/timing/$${mode}_$$lower,$$corner,$(HANDOFF_DIR)/orrville_hmb_$${mode}_$$lower.lib,$$lower,$$mode) \
+	    > $(HANDOFF_WORK)/timing/$${mode}_$$lower.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|session netlist: registers|handoff timing)' $(HANDOFF_WORK)/timing/$${mode}_$$lower.log | tail -n 5; \
+	done; done; exit $$status
 
-# the check must fail on a model whose setup of lkup_req_valid is 50 ps too long
+# the check must fail on a model whose setup of lkup_req_valid is 50 ps too long, and in shift on a netlist
+# read with the kit's clock gates as shipped, which pass no rising edge while scan_en holds them open
 handoff-timing-selftest: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_WORK)/timing-selftest
 	mkdir -p $(HANDOFF_WORK)/timing-selftest
 	python3 tests/damage_model.py $(HANDOFF_DIR)/orrville_hmb_func_ss.lib setup \
 	  $(HANDOFF_WORK)/timing-selftest/orrville_hmb_func_ss.lib 50
-	if $(call handoff_timing_run,$(HANDOFF_WORK)/timing-selftest/run,SS,$(HANDOFF_WORK)/timing-selftest/orrville_hmb_func_ss.lib,ss) \
+	if $(call handoff_timing_run,$(HANDOFF_WORK)/timing-selftest/run,SS,$(HANDOFF_WORK)/timing-selftest/orrville_hmb_func_ss.lib,ss,func) \
 	  > $(HANDOFF_WORK)/timing-selftest/run.log 2>&1; then echo 'the timing check passed a damaged model'; exit 1; fi
 	grep -m 1 'FAIL input setup lkup_req_valid' $(HANDOFF_WORK)/timing-selftest/run.log
+	if LIBERTY_AS_SHIPPED=1 $(call handoff_timing_run,$(HANDOFF_WORK)/timing-selftest/shipped,SS,$(HANDOFF_DIR)/orrville_hmb_shift_ss.lib,ss,shift) \
+	  > $(HANDOFF_WORK)/timing-selftest/shipped.log 2>&1; then echo 'the timing check passed shift with the clock gates as shipped'; exit 1; fi
+	grep -m 1 'FAIL netlist: [0-9]* registers without a rising clock edge' $(HANDOFF_WORK)/timing-selftest/shipped.log
+	grep -c 'is timed only in the model' $(HANDOFF_WORK)/timing-selftest/shipped.log
 
 # the abstract's outline and signal pins against the routed DEF, and the GDS cell inside the outline
 HANDOFF_LAYOUT = python3 scripts/check_handoff_layout.py
