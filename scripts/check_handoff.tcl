@@ -105,6 +105,29 @@ proc clock_insertion {file} {
   return $delay
 }
 
+# the first rising entry of each clock's min and max clock tree path in a timing model, as {clock kind} delay
+proc clock_tree_paths {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set paths {}
+  foreach clock {clk cfg_clk} {
+    set start [string first "pin(\"$clock\")" $text]
+    if {$start < 0} {
+      continue
+    }
+    set end [string first "\n    pin(" $text [expr {$start + 1}]]
+    set pin [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    foreach kind {min max} {
+      set pattern [format {%s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $kind]
+      if {[regexp $pattern $pin -> delay]} {
+        dict set paths [list $clock $kind] $delay
+      }
+    }
+  }
+  return $paths
+}
+
 # kit and netlist
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -371,6 +394,32 @@ foreach mode $lib_modes {
   if {"" in $insertions || !([lindex $insertions 0] > [lindex $insertions 1] && [lindex $insertions 1] > [lindex $insertions 2])} {
     fail "lib $mode: the clk insertion does not fall from SS to TT to FF"
   }
+}
+
+# both modes run one tree, so a shift model whose clock tree paths differ from the func model's was written with
+# registers unclocked, as behind a gate that the analysis takes to be shut while scan_en holds it open
+foreach corner $corners {
+  set lower [string tolower $corner]
+  set func_paths [clock_tree_paths $views/orrville_hmb_func_$lower.lib]
+  set shift_paths [clock_tree_paths $views/orrville_hmb_shift_$lower.lib]
+  set same 0
+  foreach clock {clk cfg_clk} {
+    foreach kind {min max} {
+      set key [list $clock $kind]
+      if {![dict exists $func_paths $key] || ![dict exists $shift_paths $key]} {
+        fail "lib $corner: no $kind clock tree path of $clock in the [expr {[dict exists $func_paths $key] ? "shift" : "func"}] model"
+        continue
+      }
+      set func_delay [dict get $func_paths $key]
+      set shift_delay [dict get $shift_paths $key]
+      if {abs($shift_delay - $func_delay) > 0.5} {
+        fail "lib shift $corner: $clock $kind clock tree path $shift_delay ps, func $func_delay ps"
+      } else {
+        incr same
+      }
+    }
+  }
+  puts "lib shift $corner: $same of 4 clock tree paths as in func"
 }
 
 # parasitics, one a corner, each under its own name so that no corner sees another's

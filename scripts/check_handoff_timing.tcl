@@ -1,6 +1,7 @@
 set platform $::env(FLOW_PLATFORM)
 set work $::env(HANDOFF_TIMING_WORK)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set model $::env(HANDOFF_MODEL)
 set library $::env(HANDOFF_MODEL_LIBRARY)
 set netlist $::env(HANDOFF_NETLIST)
@@ -14,20 +15,8 @@ proc fail {message} {
 }
 
 proc finish {} {
-  puts "handoff timing $::corner: $::failures failures"
+  puts "handoff timing $::mode $::corner: $::failures failures"
   exit [expr {$::failures > 0}]
-}
-
-# kit libraries of the corner, as the hand-off check loads them
-proc kit_libraries {platform corner} {
-  set libraries {}
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_${corner}_nldm_2*.lib*]] {
-    regexp {asap7sc7p5t_([A-Z]+_[LR]VT)_} [file tail $file] -> group
-    if {![dict exists $libraries $group]} {
-      dict set libraries $group $file
-    }
-  }
-  return [dict values $libraries]
 }
 
 proc port_clock {name} {
@@ -35,15 +24,16 @@ proc port_clock {name} {
 }
 
 # the same constraints in both sessions, in ps and fF
-set periods {clk 1000 cfg_clk 2000}
+# the func model is written with scan_en held at 0, the shift model with it held at 1 and both clocks at 100 MHz
+set periods [dict get {func {clk 1000 cfg_clk 2000} shift {clk 10000 cfg_clk 10000}} $mode]
+set scan_enable [dict get {func 0 shift 1} $mode]
 set output_load 10.0
 proc constrain {} {
   dict for {clock period} $::periods {
     create_clock -name $clock -period $period [get_ports $clock]
   }
 
-  # the func model is written with scan_en held at 0
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis $::scan_enable [get_ports scan_en]
   foreach port [get_ports *] {
     set name [get_name $port]
     if {$name in {clk cfg_clk}} {
@@ -99,9 +89,8 @@ if {[info exists ::env(HANDOFF_TIMING_SESSION)] && $::env(HANDOFF_TIMING_SESSION
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_lef $platform/lef/fakeram_256x64.lef
-  foreach file [kit_libraries $platform $corner] {
-    read_liberty $file
-  }
+  source flow/scripts/handoff_liberty.tcl
+  read_kit_liberty $platform $corner
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
   read_verilog $netlist
   link_design $top
@@ -109,6 +98,32 @@ if {[info exists ::env(HANDOFF_TIMING_SESSION)] && $::env(HANDOFF_TIMING_SESSION
   check_units
   constrain
   set_propagated_clock [all_clocks]
+
+  # every register sees a rising clock edge, through its gate or not, or its ports would read untimed here
+  source /opt/signoff/sdc.tcl
+  set macros [::clock_arrival::macros]
+  set clocked {}
+  dict for {clock pins} [::clock_arrival::latencies $macros] {
+    dict for {pin corners} $pins {
+      dict set clocked [get_full_name $pin] $clock
+    }
+  }
+  set registers 0
+  set unclocked {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell in $macros || [string match ICG* $cell]} {
+      continue
+    }
+    incr registers
+    if {![dict exists $clocked [get_full_name $pin]]} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  puts "registers without a rising clock edge: [llength $unclocked] of $registers"
+  if {[llength $unclocked]} {
+    fail "netlist: [llength $unclocked] registers without a rising clock edge, such as [lindex [lsort $unclocked] 0]"
+  }
   write_slacks $work/netlist.txt
   finish
 }
@@ -219,12 +234,16 @@ foreach session {netlist model} {
 
   # the kit's own timing groups on outputs (STA-1212) are the only message let through
   set channel [open $work/$session.log]
-  foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\n]*} [read $channel]] {
+  set log [read $channel]
+  close $channel
+  foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\n]*} $log] {
     if {![string match {\[WARNING STA-1212\]*} $line]} {
       fail "session $session: $line"
     }
   }
-  close $channel
+  foreach line [regexp -all -inline -line {^(?:FAIL |registers without)[^\n]*} $log] {
+    puts "session $session: $line"
+  }
 }
 unset ::env(HANDOFF_TIMING_SESSION)
 

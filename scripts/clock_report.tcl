@@ -9,17 +9,8 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 source $platform/liberty_suppressions.tcl
 
-# one file a cell group and threshold, the oldest, as the flow reads them
-set libraries {}
-foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_${kit_corner}_nldm_2*.lib*]] {
-  regexp {asap7sc7p5t_([A-Z]+_[LR]VT)_} [file tail $file] -> group
-  if {![dict exists $libraries $group]} {
-    dict set libraries $group $file
-  }
-}
-foreach file [dict values $libraries] {
-  read_liberty $file
-}
+source flow/scripts/handoff_liberty.tcl
+read_kit_liberty $platform $kit_corner
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_def $::env(CLOCK_DEF)
 read_spef $::env(CLOCK_SPEF)
@@ -79,6 +70,31 @@ foreach clock $clocks {
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 puts [format "cfg_clk minus clk insertion: %.1f ps" [expr {[dict get $means cfg_clk] - [dict get $means clk]}]]
+
+# every register sees a rising clock edge, through its gate or not
+set clocked {}
+dict for {clock pins} $latencies {
+  dict for {pin corners} $pins {
+    dict set clocked [get_full_name $pin] $clock
+  }
+}
+set macro_names [::clock_arrival::macros]
+set registers 0
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_property [$pin instance] ref_name]
+  if {$cell in $macro_names || [string match ICG* $cell]} {
+    continue
+  }
+  incr registers
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "registers without a rising clock edge: [llength $unclocked] of $registers"
+foreach name [lrange [lsort -dictionary $unclocked] 0 9] {
+  puts "FAIL no rising clock edge at $name"
+}
 
 # registers behind clock gates, found by following each gate's output through buffers and inverters
 set block [ord::get_db_block]
@@ -156,6 +172,10 @@ if {[llength $macro_times]} {
   puts [format "macros   pins %6d      insertion mean %6.1f ps  min %6.1f  max %6.1f, against clk registers %+.1f ps" \
     [llength $macro_times] [mean $macro_times] [tcl::mathfunc::min {*}$macro_times] \
     [tcl::mathfunc::max {*}$macro_times] [expr {[mean $macro_times] - [dict get $means clk]}]]
+} else {
+  # in shift the macro gates' enables are held low, and OpenSTA takes such a gate to be shut whatever SE holds
+  puts [format "macros   pins %6d, none with a rising clock edge in this mode" \
+    [llength [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]]]
 }
 
 # registers on port paths
@@ -247,17 +267,66 @@ foreach kind $kinds {
 
 # both trees have ports, buffers, gates and registers, and clk reaches the macros through gates, so an empty
 # kind means a broken trace. the block has no clock mux, and a logic pin is read like any other.
+set failures {}
 foreach kind {port buffer gate register macro} {
   if {[dict get $counts $kind] == 0} {
-    puts "FAIL no $kind pin found on the clock networks"
-    exit 1
+    lappend failures "no $kind pin found on the clock networks"
   }
 }
 if {$limit eq ""} {
-  puts "FAIL no clock-path slew limit in the constraints"
-  exit 1
+  lappend failures "no clock-path slew limit in the constraints"
 } elseif {[llength $over]} {
-  puts "FAIL [llength $over] clock network pins over the $limit ps limit"
+  lappend failures "[llength $over] clock network pins over the $limit ps limit"
+} else {
+  puts [format "clock slew within the %s ps limit at %d pins" $limit [dict size $slews]]
+}
+
+# named leaf nets, so that one layout can be set against another
+# arrival is the rising edge midway between early and late, as above
+if {[info exists ::env(CLOCK_NETS)]} {
+  foreach name $::env(CLOCK_NETS) {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} {
+      lappend failures "no net $name"
+      continue
+    }
+    set driver ""
+    set worst [list 0.0 ""]
+    set times {}
+    foreach pin [get_pins -of_objects $net] {
+      set pin_name [get_full_name $pin]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin_name
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > [lindex $worst 0]} {
+        set worst [list $slew $pin_name]
+      }
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict size $arrivals] != 1} {
+        lappend failures "$name: $pin_name has a rising edge of [dict size $arrivals] clocks"
+        continue
+      }
+      lappend times [expr {[lindex [dict values [lindex [dict values $arrivals] 0]] 0] * 1e12}]
+    }
+    if {$driver eq "" || ![llength $times]} {
+      lappend failures "$name has no driver or no clocked sink"
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "leaf net %s  driver %s  sinks %d  worst slew %.1f ps at %s  arrival min %.1f ps  max %.1f ps  skew %.1f ps" \
+      $name $driver [llength $times] {*}$worst $low $high [expr {$high - $low}]]
+  }
+}
+
+if {[llength $unclocked]} {
+  lappend failures "[llength $unclocked] registers without a rising clock edge"
+}
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
   exit 1
 }
-puts [format "clock slew within the %s ps limit at %d pins" $limit [dict size $slews]]

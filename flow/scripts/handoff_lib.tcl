@@ -4,17 +4,8 @@ set mode $::env(HANDOFF_MODE)
 set name orrville_hmb_${mode}_[string tolower $corner]
 set file $::env(HANDOFF_DIR)/$name.lib
 
-# one corner's libraries, one file a cell group and threshold
-set libraries {}
-foreach kit_file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_${corner}_nldm_2*.lib*]] {
-  regexp {asap7sc7p5t_([A-Z]+_[LR]VT)_} [file tail $kit_file] -> group
-  if {![dict exists $libraries $group]} {
-    dict set libraries $group $kit_file
-  }
-}
-foreach kit_file [dict values $libraries] {
-  read_liberty $kit_file
-}
+source [file dirname [info script]]/handoff_liberty.tcl
+read_kit_liberty $platform $corner
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)

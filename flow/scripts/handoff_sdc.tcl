@@ -2,16 +2,8 @@ set platform $::env(FLOW_PLATFORM)
 set mode $::env(HANDOFF_MODE)
 
 # slow corner, as the port budgets are set there
-set libraries {}
-foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_SS_nldm_2*.lib*]] {
-  regexp {asap7sc7p5t_([A-Z]+_[LR]VT)_} [file tail $file] -> group
-  if {![dict exists $libraries $group]} {
-    dict set libraries $group $file
-  }
-}
-foreach file [dict values $libraries] {
-  read_liberty $file
-}
+source [file dirname [info script]]/handoff_liberty.tcl
+read_kit_liberty $platform SS
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
