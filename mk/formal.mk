@@ -65,3 +65,51 @@ formal-gates-selftest:
 	grep -m 1 'Assert failed in page_table' $(GATES_DIR)-selftest/jobs/page_table.log
 	for unit in $(filter-out page_table,$(GATE_UNITS)); do grep -q 'DONE (PASS, rc=0)' $(GATES_DIR)-selftest/jobs/$$unit.log \
 	  || { echo "$$unit failed on the copy"; exit 1; }; done
+
+# release 1.1 mutant 103 (victim_hot[0] stuck at 1 in the enable of the age gate of stream 0) changes no output of
+# stream_table, proved by induction on a mutated copy run beside the RTL, each clock gate modelled as a latch and an AND
+MUTANT_DIR := $(FORMAL_DIR)/mutant
+MUTANT_FILES := formal/stream_table_mutant.sby formal/stream_table_mutant_check.sv formal/clock_gate_latched.v
+
+# $(1) mutation
+define mutant_copy
+	rm -rf $(MUTANT_DIR)/$(1)
+	mkdir -p $(MUTANT_DIR)/$(1)
+	cp rtl/stream_table.v $(MUTANT_FILES) $(MUTANT_DIR)/$(1)/
+	python3 formal/mutate.py $(1) rtl/stream_table.v $(MUTANT_DIR)/$(1)/stream_table_mutant.v
+endef
+
+# $(1) mutation, $(2) task; the log ends in DONE (PASS) or DONE (FAIL)
+mutant_run = (cd $(MUTANT_DIR)/$(1) && TMPDIR=/tmp timeout $(FORMAL_TIMEOUT) sby -f stream_table_mutant.sby $(2) > $(2).log 2>&1)
+
+.PHONY: formal-mutant formal-mutant-selftest
+
+formal-mutant:
+	$(call mutant_copy,mutant_103)
+	$(call mutant_run,mutant_103,prove) || { tail -n 20 $(MUTANT_DIR)/mutant_103/prove.log; exit 1; }
+	grep 'Elapsed clock' $(MUTANT_DIR)/mutant_103/prove.log
+	grep 'DONE (PASS, rc=0)' $(MUTANT_DIR)/mutant_103/prove.log
+
+# the script refuses a text that it finds twice or not at all, and the proof fails on two copies whose gate
+# enables miss a load: the age gate of stream 0, and the base gate of stream 3 (release 1.1 mutant 95, which
+# the bench catches). the second copy must also show an output that differs.
+formal-mutant-selftest:
+	mkdir -p $(MUTANT_DIR)
+	rm -f $(MUTANT_DIR)/unused.v
+	sed '/wire age_load = /p' rtl/stream_table.v > $(MUTANT_DIR)/twice.v
+	! python3 formal/mutate.py mutant_103 $(MUTANT_DIR)/twice.v $(MUTANT_DIR)/unused.v 2> $(MUTANT_DIR)/twice.txt
+	grep 'occurs 2 times' $(MUTANT_DIR)/twice.txt
+	sed '/wire age_load = /d' rtl/stream_table.v > $(MUTANT_DIR)/absent.v
+	! python3 formal/mutate.py mutant_103 $(MUTANT_DIR)/absent.v $(MUTANT_DIR)/unused.v 2> $(MUTANT_DIR)/absent.txt
+	grep 'occurs 0 times' $(MUTANT_DIR)/absent.txt
+	test ! -e $(MUTANT_DIR)/unused.v
+	$(call mutant_copy,age_load_stuck_0)
+	$(call mutant_copy,base_load_stuck_0)
+	$(call mutant_run,age_load_stuck_0,prove) & $(call mutant_run,base_load_stuck_0,prove) & wait
+	for mutation in age_load_stuck_0 base_load_stuck_0; do \
+	  grep 'DONE (FAIL, rc=2)' $(MUTANT_DIR)/$$mutation/prove.log && grep -m 1 'Assert failed in' $(MUTANT_DIR)/$$mutation/prove.log \
+	    || { echo "$$mutation: the proof did not fail"; tail -n 5 $(MUTANT_DIR)/$$mutation/prove.log; exit 1; }; \
+	done
+	if $(call mutant_run,base_load_stuck_0,outputs); then echo 'base_load_stuck_0: no output differs'; exit 1; fi
+	grep 'DONE (FAIL, rc=2)' $(MUTANT_DIR)/base_load_stuck_0/outputs.log
+	grep -m 1 'Assert failed in' $(MUTANT_DIR)/base_load_stuck_0/outputs.log

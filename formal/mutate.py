@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Writes a mutated copy of rtl/stream_table.v with the module renamed to
+stream_table_mutant, so that both copies can be read into one design."""
+import argparse
+import sys
+
+AGE_LOAD = "wire age_load = rst || (hit_valid && (hit_stream == STREAM)) || (claim_pending && victim_hot[s])"
+BASE_LOAD = "wire base_load = rst || (claim_pending && victim_hot[s]) || (hit_valid && (hit_stream == STREAM))"
+
+# each mutation is a list of (text, replacement), and every text must occur exactly once
+MUTATIONS = {
+    # release 1.1 mutant 103: victim_hot[0] stuck at 1 in the enable of the age gate of stream 0
+    "mutant_103": [
+        (AGE_LOAD, AGE_LOAD.replace("victim_hot[s])", "(victim_hot[s] || (s == 0)))")),
+    ],
+    # the same term stuck at 0, so the age bank of stream 0 misses the load of a claim
+    "age_load_stuck_0": [
+        (AGE_LOAD, AGE_LOAD.replace("victim_hot[s])", "victim_hot[s] && (s != 0))")),
+    ],
+    # release 1.1 mutant 95, caught by the bench: the claim term stuck at 0 in the base gate of stream 3
+    "base_load_stuck_0": [
+        (BASE_LOAD, BASE_LOAD.replace("victim_hot[s])", "victim_hot[s] && (s != 3))")),
+    ],
+}
+
+RENAME = ("module stream_table (", "module stream_table_mutant (")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutation", choices=sorted(MUTATIONS))
+    parser.add_argument("source")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    with open(args.source) as source:
+        text = source.read()
+
+    for old, new in [RENAME] + MUTATIONS[args.mutation]:
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"{args.source}: '{old}' occurs {count} times, expected exactly once")
+        text = text.replace(old, new)
+
+    with open(args.output, "w") as output:
+        output.write(text)
+    print(f"{args.mutation}: {args.output}")
+
+
+if __name__ == "__main__":
+    main()
