@@ -12,3 +12,8 @@ $(ECO_SYNTH_DIR)/orrville_hmb.v: $(ECO_SRC)/stamp $(call content,eco-synth,tools
 	  $(CURDIR)/$(ECO_SYNTH_DIR) $(SYNTH_THREADS) > $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR)' $(ECO_SYNTH_DIR)/synth.log || true
+
+# the ECO stage's sessions: laypnr on the frozen database, and the ORFS final stages on the ECO's own variant
+ECO_RUN = FLOW_RESULTS=$(CURDIR)/$(ECO_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_WORK=$(CURDIR)/$(ECO_FLOW) \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit
+ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_FLOW) FLOW_VARIANT=eco1

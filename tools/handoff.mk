@@ -1,4 +1,6 @@
 HANDOFF_DIR = build/handoff
+HANDOFF_STAMP = $(FLOW_WORK)/finish.stamp
+HANDOFF_LAYOUT_DEF = $(FLOW_WORK)/orrville_hmb_routed.def
 HANDOFF_WORK = build/handoff-work
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func mbist shift
@@ -17,11 +19,11 @@ HANDOFF_CHECK = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_WORK=$(HANDOFF_WORK) \
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/orrville_hmb.gds: $(FLOW_WORK)/finish.stamp
+$(HANDOFF_DIR)/orrville_hmb.gds: $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
-$(HANDOFF_DIR)/orrville_hmb.lef $(HANDOFF_DIR)/orrville_hmb.v &: $(FLOW_WORK)/finish.stamp flow/scripts/handoff_abstract.tcl
+$(HANDOFF_DIR)/orrville_hmb.lef $(HANDOFF_DIR)/orrville_hmb.v &: $(HANDOFF_STAMP) flow/scripts/handoff_abstract.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(HANDOFF_RUN) flow/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log \
 	  || { tail -n 5 $(HANDOFF_WORK)/abstract.log; exit 1; }
@@ -35,7 +37,7 @@ $(HANDOFF_WORK)/constraints/flow.sdc: $(wildcard flow/constraints/*.sdc)
 	sed -i '/^ *set_driving_cell/d' $(HANDOFF_WORK)/constraints/*.sdc
 	! grep -n set_driving_cell $(HANDOFF_WORK)/constraints/*.sdc
 
-$(HANDOFF_DIR)/orrville_hmb_%.spef: $(FLOW_WORK)/finish.stamp flow/scripts/handoff_spef.tcl
+$(HANDOFF_DIR)/orrville_hmb_%.spef: $(HANDOFF_STAMP) flow/scripts/handoff_spef.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_CORNER=$* $(HANDOFF_RUN) flow/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log \
 	  || { tail -n 5 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
@@ -53,7 +55,7 @@ $(HANDOFF_DIR)/orrville_hmb_$(1)_$(2).lib: $(HANDOFF_DIR)/orrville_hmb_$(2).spef
 endef
 $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/orrville_hmb_%.sdc: $(FLOW_WORK)/finish.stamp $(HANDOFF_DIR)/orrville_hmb_ss.spef \
+$(HANDOFF_DIR)/orrville_hmb_%.sdc: $(HANDOFF_STAMP) $(HANDOFF_DIR)/orrville_hmb_ss.spef \
 	  $(wildcard flow/constraints/*.sdc) flow/scripts/handoff_sdc.tcl flow/scripts/handoff_liberty.tcl
 	HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=flow/constraints HANDOFF_SPEF=$(HANDOFF_DIR)/orrville_hmb_ss.spef \
 	  $(HANDOFF_RUN) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log \
@@ -149,7 +151,7 @@ HANDOFF_LAYOUT = python3 scripts/check_handoff_layout.py
 .PHONY: handoff-layout handoff-layout-selftest
 
 handoff-layout: $(HANDOFF_VIEWS)
-	$(HANDOFF_LAYOUT) $(HANDOFF_DIR)/orrville_hmb.lef $(FLOW_WORK)/orrville_hmb_routed.def $(HANDOFF_DIR)/orrville_hmb.gds \
+	$(HANDOFF_LAYOUT) $(HANDOFF_DIR)/orrville_hmb.lef $(HANDOFF_LAYOUT_DEF) $(HANDOFF_DIR)/orrville_hmb.gds \
 	  > $(HANDOFF_WORK)/layout.log || { grep FAIL $(HANDOFF_WORK)/layout.log | head -20; exit 1; }
 	tail -n 3 $(HANDOFF_WORK)/layout.log
 
@@ -159,7 +161,7 @@ handoff-layout-selftest: $(HANDOFF_VIEWS)
 	sed '/^  PIN lkup_req_valid$$/,/^  END lkup_req_valid$$/s/RECT .*/RECT 0 80 0.24 80.024 ;/' \
 	  $(HANDOFF_DIR)/orrville_hmb.lef > $(HANDOFF_WORK)/layout-selftest/orrville_hmb.lef
 	! cmp -s $(HANDOFF_DIR)/orrville_hmb.lef $(HANDOFF_WORK)/layout-selftest/orrville_hmb.lef
-	if $(HANDOFF_LAYOUT) $(HANDOFF_WORK)/layout-selftest/orrville_hmb.lef $(FLOW_WORK)/orrville_hmb_routed.def \
+	if $(HANDOFF_LAYOUT) $(HANDOFF_WORK)/layout-selftest/orrville_hmb.lef $(HANDOFF_LAYOUT_DEF) \
 	  $(HANDOFF_DIR)/orrville_hmb.gds > $(HANDOFF_WORK)/layout-selftest/run.log 2>&1; then \
 	  echo 'the layout check passed a moved pin'; exit 1; fi
 	grep -m 1 'FAIL pin lkup_req_valid' $(HANDOFF_WORK)/layout-selftest/run.log
