@@ -24,8 +24,9 @@ include mk/model.mk
 include mk/formal.mk
 include mk/eco.mk
 include tools/eco.mk
+include tools/eco_checks.mk
 
-.PHONY: test function function-eco selftests early signoff doc-pictures check-vt check-vt-selftest clean
+.PHONY: test function function-eco selftests early signoff signoff-scripts doc-pictures check-vt check-vt-selftest clean
 
 # what CI runs on every landing
 test: function function-eco selftests flow-ci eq early check-floorplan
@@ -44,19 +45,28 @@ selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selft
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
 
-# every check of the sign-off command on the routed layout at the release bars, then the project's own
-# layout scripts, then the hand-off views and their checks
+# both levels at the release bars: the frozen block of release 1.1, then ECO 1 on its routed database. the
+# project's own layout scripts and the hand-off views of release 1.2 run beside the two sign-off runs
 SIGNOFF_BARS ?= --release
 
 signoff: finish
+	$(MAKE) --no-print-directory eco-flow
 	status=0; \
+	$(MAKE) --no-print-directory -k signoff-scripts > build/signoff-scripts.log 2>&1 & scripts=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb || status=1; \
-	make --no-print-directory scan-shift clock-report clock-report-selftest check-floorplan check-vt xcheck \
-	  xcheck-netlist gate-activity formal-gates || status=1; \
-	make --no-print-directory -j 4 handoff || status=1; \
-	make --no-print-directory handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
-	  handoff-layout handoff-layout-selftest \
-	  pin-table-check pin-table-selftest || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_eco1 || status=1; \
+	wait $$scripts || { status=1; echo 'the project scripts failed'; }; \
+	cat build/signoff-scripts.log; \
+	exit $$status
+
+# own scripts on the frozen layout (the clock report also on the leaf nets that ECO 1 joins), then on the ECO
+# layout, then the hand-off views of release 1.2 from the ECO database and their checks
+signoff-scripts: finish
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-vt xcheck \
+	  xcheck-netlist gate-activity formal-gates CLOCK_NETS="$(ECO_CLOCK_NETS)" || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco-handoff-checks || status=1; \
 	exit $$status
 
 # SLVT share of the logic cells on the routed layout

@@ -114,9 +114,11 @@ high, so scan shifts and captures as in release 1.0.  The trees balance the
 gated registers against the others: at SS the gated ``clk`` registers arrive
 5.1 ps after the ungated ones on average, and the macros 1.8 ps before the
 registers (run 009).  The timing models carry the insertion delay of the
-gated layout.  The ``shift`` models of OpenSTA see no edge through a gate
-whose test enable is tied high, so they leave the registers behind gates
-untimed; the sign-off timed them.
+gated layout.  In ``shift`` every gate is held open by ``scan_en``, and the
+``shift`` models time every register behind a gate with its chain's scan
+inputs and outputs.  ``make handoff-check`` holds the clock tree paths of each
+``shift`` model to those of the ``func`` model, and ``make handoff-timing``
+fails on any register without a rising clock edge in the netlist's session.
 
 Port budgets
 ------------

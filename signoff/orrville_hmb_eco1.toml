@@ -6,8 +6,17 @@ related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/eco1/synth/orrville_hmb.v"
-def = "build/eco1/flow/orrville_hmb_eco1_routed.def"
-gds = "build/eco1/flow/orrville_hmb_eco1.gds"
+def = "build/eco1/flow/orrville_hmb_routed.def"
+gds = "build/eco1/flow/results/asap7/orrville_hmb/eco1/6_final.gds"
+
+# the ECO stage starts from the routed layout of release 1.1. the leaf net that the two flops join,
+# clknet_leaf_1_cfg_clk, keeps its buffer and its other sinks, so the check reports the change under the
+# flops' names and an entry for the net would match nothing.
+[frozen]
+start = "build/flow/orrville_hmb_routed.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_cfg.write_error_q$_SDFFE_PP0P_", "u_cfg.read_error_q$_SDFFE_PP0P_", "orrville_hmb_16", "orrville_hmb_18"]
+reason = "the two response registers are new scan flops whose clock pins join the ungated cfg_clk leaf net clknet_leaf_1_cfg_clk of the neighbouring configuration registers, and the tie cells orrville_hmb_16 and orrville_hmb_18, which drove s_axil_bresp[1] and s_axil_rresp[1], are left without a load and removed"
 
 [[mode]]
 name = "func"
@@ -37,6 +46,31 @@ workload = "test=workload"
 [[goal]]
 figure = "power_mw"
 max = 55
+
+# the ECO's own targets, against the start layout. the two cones in the patched netlist hold 47 cells
+# (45 gates and the two flops), and the stage adds two output buffers and no hold cell.
+[[goal]]
+figure = "cells_added"
+max = 94
+
+# only new cells may be resized, and the figure counts start cells
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the two tie cells of the response ports
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+# the nets on the new cells and the two ports, which the stage lists in its changed_nets.txt, and no other
+[[goal]]
+figure = "nets_rerouted"
+max = 77
 
 [[allow]]
 what = "constant_output"
