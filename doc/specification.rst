@@ -713,34 +713,46 @@ A scripted stage then changes the routed database of release 1.1:
 4. The new registers become scan flops and are stitched into the
    ``cfg_clk`` chain.
 5. Their clock pins join ungated ``cfg_clk`` leaf nets.
-6. Hold on the new read path is repaired with delay cells.
+6. Hold on the new paths is checked at FF against the flow's margin of 15 ps,
+   and a path under it gets delay cells on its new branch.
 7. The changed nets are routed again, globally and in detail, fill is
    inserted and the GDS is written again.
 
 In the layout of release 1.1 each of ``s_axil_bresp[1]`` and
 ``s_axil_rresp[1]`` is driven by a tie cell directly, with no output buffer
-between the tie cell and the pin.  The ECO drives each pin net from its new
-register, and a tie cell that is left with no load is removed.  These tie cells
+between the tie cell and the pin, while the other 38 outputs of the slave
+each have a ``BUFx2`` output buffer.  The ECO gives each of the two pins a
+new ``BUFx2`` driven from its register, and removes each tie cell that is left
+with no load (``orrville_hmb_16`` and ``orrville_hmb_18``).  These tie cells
 are the only start cells that may be removed.
 
 A chain never crosses clocks (see Scan chains), so both new flops go into the
-chain of the 213 ``cfg_clk`` flops, which then holds 215.  The scan shift
-simulation runs on the ECO netlist.
+chain of the 213 ``cfg_clk`` flops (chain 25), which then holds 215.  Each
+flop is stitched between the two neighbours of that chain that lie nearest
+to it.  The scan shift simulation runs on the ECO netlist with the ECO's own
+chain report.
 
 Each new clock pin joins an ungated ``cfg_clk`` leaf net that already clocks
 neighbouring configuration registers, so the new register is clocked at their
 depth in the tree.  On a gate's output net the pin would load a start gate
 that the ECO may not resize, and the register would be clocked a stage early.
-The join reroutes the leaf net and can move its other sinks, so the slew,
-arrival and skew on every joined net are read at SS and FF with ``make
-clock-report`` and compared with run 009.
+The stage takes the nearest ungated leaf net among those that clock the
+cone's registers.  Both flops join ``clknet_leaf_1_cfg_clk``, eleven buffers
+below ``cfg_clk``, which clocks ``u_cfg.aw_full_q``, ``u_cfg.bvalid_q`` and
+part of ``u_cfg.aw_index_q``.  The join reroutes the leaf net and can move
+its other sinks, so the slew, arrival and skew on the joined net and on its
+neighbour ``clknet_leaf_2_cfg_clk`` are read at SS and FF with ``make
+eco-clock-report`` and compared with the same report on the layout of
+release 1.1.
 
 The ECO is signed off as the level ``orrville_hmb_eco1``, with its own
 configuration, the limits of the block, a ``[frozen]`` table and targets of
 its own.  The frozen table starts from the routed database of release 1.1 and
 keeps the ports, pins, pin order, outline, placement and clock tree.  Its
-exceptions are the two tie cells, and the new registers with the leaf nets
-that they join, each with its reason.  Equivalence at this level is checked
+exceptions are the two tie cells and the two new registers, with a reason
+that names the leaf net they join.  The frozen check reports the join under
+the registers' names, and an exception that names the net would match
+nothing, which the check rejects.  Equivalence at this level is checked
 against the synthesized netlist of the patched RTL and against the patched
 RTL.  ``make signoff`` builds and signs off the block of release 1.1 first and
 the ECO level after it, and both must pass.  The hand-off views of release
@@ -772,11 +784,11 @@ Targets
        ``s_axil_rresp[1]``
      - They are the only start cells left with no load.
    * - nets rerouted
-     - at most twice the nets that a new cell connects to
-     - These are the new nets and the start nets that gain a pin (address
-       inputs, held write address, handshake terms, configuration reset,
-       scan, the joined leaf nets and the two pin nets).  The factor leaves
-       room for neighbours that the detailed router moves to fit them.
+     - the nets that a new cell connects to, 77 in this ECO
+     - These are the new nets and the start nets that gain or lose a pin
+       (address inputs, held write address, handshake terms, configuration
+       reset, scan, the joined leaf net and the two pin nets).  No other net
+       may be rerouted, so a neighbour that the router moves shows up.
    * - workload power at TT
      - at most 55 mW
      - The goal of release 1.1, kept with every limit of the block.  Two
@@ -811,9 +823,11 @@ decodes the same pins into ``u_cfg.rdata_q`` in the same budget.
 The write path starts at ``u_cfg.aw_index_q`` and the handshake registers and
 has the whole period less the uncertainty.  The minimum input delay of
 ``s_axil_araddr`` is 0, so at FF the new read path can be shorter than the
-clock arrival at ``u_cfg.read_error_q`` and the hold uncertainty, and needs
-delay cells.  They are placed on the new branch after it leaves the start
-nets, so the paths of release 1.1 keep their timing.
+clock arrival at ``u_cfg.read_error_q`` and the hold uncertainty.  The stage
+checks every new path at FF against the flow's hold margin of 15 ps and would
+put delay cells on the new branch after it leaves the start nets, so the
+paths of release 1.1 keep their timing.  The decode in front of the register
+is deep enough that no new path needed one (run 010).
 
 The size of the cones, the cells and nets that the ECO changes, the slack of
 the new paths and the clock figures of the joined nets are given in the
