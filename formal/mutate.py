@@ -6,6 +6,8 @@ import sys
 
 AGE_LOAD = "wire age_load = rst || (hit_valid && (hit_stream == STREAM)) || (claim_pending && victim_hot[s])"
 BASE_LOAD = "wire base_load = rst || (claim_pending && victim_hot[s]) || (hit_valid && (hit_stream == STREAM))"
+SCAN_OFFSET_RESET = "scan_offset[i] <= 5'd0;"
+PREFETCH_RESET = "pf_chunk_q <= 25'd0;"
 
 # each mutation is a list of (text, replacement), and every text must occur exactly once
 MUTATIONS = {
@@ -20,6 +22,14 @@ MUTATIONS = {
     # release 1.1 mutant 95, caught by the bench: the claim term stuck at 0 in the base gate of stream 3
     "base_load_stuck_0": [
         (BASE_LOAD, BASE_LOAD.replace("victim_hot[s])", "victim_hot[s] && (s != 3))")),
+    ],
+    # release 1.1 mutant 15: bit 3 of the reset value of scan_offset[0] inverted
+    "mutant_15": [
+        (SCAN_OFFSET_RESET, "scan_offset[i] <= (i == 0) ? 5'd8 : 5'd0;"),
+    ],
+    # the same bit of the reset value of pf_chunk_q, which drives pf_chunk
+    "pf_chunk_reset": [
+        (PREFETCH_RESET, "pf_chunk_q <= 25'd8;"),
     ],
 }
 

@@ -113,3 +113,53 @@ formal-mutant-selftest:
 	if $(call mutant_run,base_load_stuck_0,outputs); then echo 'base_load_stuck_0: no output differs'; exit 1; fi
 	grep 'DONE (FAIL, rc=2)' $(MUTANT_DIR)/base_load_stuck_0/outputs.log
 	grep -m 1 'Assert failed in' $(MUTANT_DIR)/base_load_stuck_0/outputs.log
+
+# release 1.1 mutant 15 (bit 3 of the reset value of scan_offset[0] inverted) changes no output of stream_table.
+# the copies differ in that entry from reset until the next edge, so the induction leaves it out of the registers
+# asserted equal and asserts instead that candidate_active is low while it differs.
+MUTANT_15_FILES := formal/stream_table_mutant_15.sby formal/stream_table_mutant_15_check.sv formal/clock_gate_latched.v
+
+# $(1) folder, $(2) mutation, $(3) source of both copies
+define mutant_15_copy
+	rm -rf $(MUTANT_DIR)/$(1)
+	mkdir -p $(MUTANT_DIR)/$(1)
+	cp $(3) $(MUTANT_DIR)/$(1)/stream_table.v
+	cp $(MUTANT_15_FILES) $(MUTANT_DIR)/$(1)/
+	python3 formal/mutate.py $(2) $(3) $(MUTANT_DIR)/$(1)/stream_table_mutant.v
+endef
+
+mutant_15_run = (cd $(MUTANT_DIR)/$(1) && TMPDIR=/tmp timeout $(FORMAL_TIMEOUT) sby -f stream_table_mutant_15.sby $(2) > $(2).log 2>&1)
+
+.PHONY: formal-mutant-15 formal-mutant-15-selftest
+
+formal-mutant-15:
+	$(call mutant_15_copy,mutant_15,mutant_15,rtl/stream_table.v)
+	$(call mutant_15_run,mutant_15,prove) || { tail -n 20 $(MUTANT_DIR)/mutant_15/prove.log; exit 1; }
+	grep 'Elapsed clock' $(MUTANT_DIR)/mutant_15/prove.log
+	grep 'DONE (PASS, rc=0)' $(MUTANT_DIR)/mutant_15/prove.log
+
+# the script refuses the reset line found twice or not at all. the proof must fail on a copy whose reset value
+# of pf_chunk_q differs, where the outputs task must also show pf_chunk differ, and on the mutant when both
+# copies leave candidate_active out of the reset.
+formal-mutant-15-selftest:
+	mkdir -p $(MUTANT_DIR)
+	rm -f $(MUTANT_DIR)/unused.v
+	sed "/scan_offset\[i\] <= 5'd0;/p" rtl/stream_table.v > $(MUTANT_DIR)/twice_15.v
+	! python3 formal/mutate.py mutant_15 $(MUTANT_DIR)/twice_15.v $(MUTANT_DIR)/unused.v 2> $(MUTANT_DIR)/twice_15.txt
+	grep 'occurs 2 times' $(MUTANT_DIR)/twice_15.txt
+	sed "/scan_offset\[i\] <= 5'd0;/d" rtl/stream_table.v > $(MUTANT_DIR)/absent_15.v
+	! python3 formal/mutate.py mutant_15 $(MUTANT_DIR)/absent_15.v $(MUTANT_DIR)/unused.v 2> $(MUTANT_DIR)/absent_15.txt
+	grep 'occurs 0 times' $(MUTANT_DIR)/absent_15.txt
+	test ! -e $(MUTANT_DIR)/unused.v
+	sed "/candidate_active <= 1'b0;/d" rtl/stream_table.v > $(MUTANT_DIR)/candidate_held.v
+	test $$(diff rtl/stream_table.v $(MUTANT_DIR)/candidate_held.v | grep -c '^<') -eq 1
+	$(call mutant_15_copy,pf_chunk_reset,pf_chunk_reset,rtl/stream_table.v)
+	$(call mutant_15_copy,candidate_held,mutant_15,$(MUTANT_DIR)/candidate_held.v)
+	$(call mutant_15_run,pf_chunk_reset,prove) & $(call mutant_15_run,candidate_held,prove) & wait
+	for copy in pf_chunk_reset candidate_held; do \
+	  grep 'DONE (FAIL, rc=2)' $(MUTANT_DIR)/$$copy/prove.log && grep -m 1 'Assert failed in' $(MUTANT_DIR)/$$copy/prove.log \
+	    || { echo "$$copy: the proof did not fail"; tail -n 5 $(MUTANT_DIR)/$$copy/prove.log; exit 1; }; \
+	done
+	if $(call mutant_15_run,pf_chunk_reset,outputs); then echo 'pf_chunk_reset: no output differs'; exit 1; fi
+	grep 'DONE (FAIL, rc=2)' $(MUTANT_DIR)/pf_chunk_reset/outputs.log
+	grep -m 1 'Assert failed in' $(MUTANT_DIR)/pf_chunk_reset/outputs.log
