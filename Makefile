@@ -64,8 +64,8 @@ signoff: finish
 signoff-scripts: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-vt xcheck \
-	  xcheck-netlist gate-activity formal-gates formal-mutant formal-mutant-15 CLOCK_NETS="$(ECO_CLOCK_NETS)" || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	  xcheck-netlist gate-activity formal-gates formal-mutant formal-mutant-15 CLOCK_NETS="$(ECO_CLOCK_NETS)" CLOCK_JOBS=2 || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -k eco-handoff-checks || status=1; \
 	exit $$status
 

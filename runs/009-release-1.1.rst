@@ -132,7 +132,9 @@ clock edge through a gate whose test enable is tied high.  The sign-off
 command times those registers all the same (the scan inputs of ``f_data``
 have 4.7 ns of setup slack and more), but the project's clock report sees
 only the 3,210 ungated ``clk`` registers in ``shift``.  The same holds for the
-``shift`` timing models of the hand-off.
+``shift`` timing models of the hand-off.  (Corrected in run 010: the models
+are written by the place-and-route tool's timer, which clocks those
+registers, and only the project's clock report left them out.)
 
 Macro clock gates
 -----------------

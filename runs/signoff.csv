@@ -15,3 +15,19 @@ orrville_hmb,setup_slack_ns,0.050145
 orrville_hmb,synth_cells,59146
 orrville_hmb,timed_endpoints,74991
 orrville_hmb,wire_length_um,683334
+orrville_hmb_eco1,bench_bist_cycles,5123
+orrville_hmb_eco1,bench_hit_latency_max_cycles,4
+orrville_hmb_eco1,bench_hit_lookups_per_cycle,1
+orrville_hmb_eco1,bench_prefetch_bytes_per_cycle,15.998
+orrville_hmb_eco1,cell_area_um2,10786.7
+orrville_hmb_eco1,core_area_um2,38206.8
+orrville_hmb_eco1,die_area_um2,41372.4
+orrville_hmb_eco1,excepted_endpoints,0
+orrville_hmb_eco1,exceptions,5
+orrville_hmb_eco1,hold_slack_ns,0.012124
+orrville_hmb_eco1,period_ns,1
+orrville_hmb_eco1,power_mw,20.6396
+orrville_hmb_eco1,setup_slack_ns,0.050145
+orrville_hmb_eco1,synth_cells,58900
+orrville_hmb_eco1,timed_endpoints,75009
+orrville_hmb_eco1,wire_length_um,683790
