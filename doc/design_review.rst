@@ -14,9 +14,8 @@ fix is part of *Orrville-HMB specification*.
 The last column gives the result of the covering test or run.  The bench
 runs named there passed in the whole sign-off of run 007 and in the
 sign-off's bench check at the commit named in tb/README.rst (Coverage and
-mutants).
-The rows R23 to R25 name the release run of release 1.2 (run 010), which
-has not been run yet, and their status says so.
+mutants).  The rows R23 to R25 give the release run of release 1.2 (run
+010).
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +291,11 @@ has not been run yet, and their status says so.
        writable offsets, the address pins changed after the AW handshake, a
        configuration reset in mid-access and a write in the first cycle
        after it).  The run must fail on the RTL of release 1.1.
-     - not run yet, result from run 010
+     - run 010: passes on the patched RTL and, in gate simulation, on the
+       ECO netlist, with 1,404 B and 1,483 R responses checked.  Built by
+       hand in Verilator (tb/README.rst), it fails on the RTL of release 1.1
+       (22,308 failed checks), on a copy that decodes from the pins (6,393)
+       and on one that loads at the W handshake (298)
 
    * - R24
      - Replacing the constant drivers of ``s_axil_bresp[1]`` and
@@ -300,13 +303,14 @@ has not been run yet, and their status says so.
        against the rule that no start cell is removed.
      - minor
      - The layout of release 1.1 has no output buffer on these pins, and each
-       tie cell drives its pin directly.  Each pin net is driven from its new
-       register, a tie cell left with no load is removed and named in the
-       frozen table's exceptions with its reason, and only new cells are
-       resized.
+       tie cell drives its pin directly.  Each pin gets a new ``BUFx2``
+       driven from its new register, as the other slave outputs have, a tie
+       cell left with no load is removed and named in the frozen table's
+       exceptions with its reason, and only new cells are resized.
      - frozen check of ``orrville_hmb_eco1`` (cells removed, moved and
        resized)
-     - not run yet, result from run 010
+     - run 010: 2 cells removed (``orrville_hmb_16`` and ``_18``), 0 moved,
+       0 resized, 49 added
 
    * - R25
      - The clock-tree exception named the new flops but not the net that they
@@ -316,11 +320,17 @@ has not been run yet, and their status says so.
      - minor
      - The flops join ungated ``cfg_clk`` leaf nets at the depth of their
        neighbouring configuration registers.  The exception names the flops
-       and those nets, and slew, arrival and skew on the nets are read at SS
-       and FF against release 1.1.
-     - ``make clock-report`` at SS and FF on the ECO layout (the joined leaf
-       nets against run 009), frozen check of ``orrville_hmb_eco1``
-     - not run yet, result from run 010
+       and its reason names the net, because the frozen check reports the
+       join under the flops' names and rejects an exception that matches
+       nothing.  Slew, arrival and skew on the nets are read at SS and FF
+       against release 1.1.
+     - ``make eco-clock-report`` and ``make clock-report`` at SS and FF (the
+       joined leaf net on both layouts), frozen check of
+       ``orrville_hmb_eco1``
+     - run 010: both flops on ``clknet_leaf_1_cfg_clk``, 11 buffers deep;
+       worst slew 16.9 to 22.8 ps at SS and 9.5 to 13.0 ps at FF, arrival
+       2.6 ps later at SS and 1.3 ps at FF, skew on the net 1.0 ps; frozen
+       check passes
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

@@ -200,8 +200,11 @@ Hand-off views
 
 ``make handoff`` writes the views below into build/handoff/ from the final
 layout, and ``make signoff`` builds them after the sign-off run and checks
-them.  The views of release 1.1 come from its release run (run 009), those of
-release 1.0 from run 008.
+them.  From release 1.2 on, ``make signoff`` writes them from the database of
+ECO 1 (``make eco-handoff``), so they hold the two response registers.  The
+views of release 1.2 come from its release run (run 010), those of release
+1.1 from run 009 and those of release 1.0 from run 008.  The pins, their
+order and the outline are the same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +254,7 @@ In ``func`` ``scan_en`` is held at 0, so the scan inputs have no check; in
 
 Ports that hold a constant or drive no logic have no arc in the timing models.
 These are the outputs ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wlast``,
-``s_axil_bresp`` and ``s_axil_rresp``, which are tied, and the inputs
+``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, which are tied, and the inputs
 ``m_axi_bresp[0]``, ``m_axi_rresp[0]``, ``s_axil_araddr[1:0]`` and
 ``s_axil_awaddr[1:0]``, which are not read.
 
@@ -266,15 +269,17 @@ These are the outputs ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wlast``,
        leaves the reserved M7 tracks free; each timing model reads without a
        warning, has every port with its direction, a setup and a hold check
        on every timed input and an arc from a clock to every timed output,
-       and the clock insertion falls from ``ss`` to ``tt`` to ``ff``; the
+       and the clock insertion falls from ``ss`` to ``tt`` to ``ff``; each
+       ``shift`` model has the clock tree paths of the ``func`` model; the
        netlist links against the kit's cells and the macro; each SPEF
        annotates every driver that has a load; each SDC file reads on the
        netlist without a warning
    * - ``handoff-timing``
-     - on every port, the ``func`` model at ``ss`` and ``ff`` and the netlist
-       with that corner's SPEF, timed under the same constraints, agree
-       within 5 ps where the model is optimistic and 5% of the period where
-       it is pessimistic
+     - on every port, the ``func`` and ``shift`` models at ``ss`` and ``ff``
+       and the netlist with that corner's SPEF, timed under the same
+       constraints, agree within 5 ps where the model is optimistic and 5% of
+       the period where it is pessimistic, and the netlist's session finds
+       every register clocked
    * - ``handoff-layout``
      - the abstract's outline equals the routed DEF's die, every signal pin
        of the abstract has the DEF pin's direction, layer and shape, and the
