@@ -1,7 +1,3 @@
-// clock_gate as the kit's cell acts for a rising-edge register, for the
-// mutant proof, which runs with every clock as a signal. the latch is open
-// while clk is low and holds through the high phase, so the enable is sampled
-// at the rising edge and gclk cannot glitch.
 module clock_gate #(
   parameter integer DRIVE = 1
 ) (
@@ -11,6 +7,10 @@ module clock_gate #(
   output gclk
 );
 
+  // clock_gate as the kit's cell acts for a rising-edge register, for the
+  // mutant proof, which runs with every clock as a signal. the latch is open
+  // while clk is low and holds through the high phase, so the enable is sampled
+  // at the rising edge and gclk cannot glitch.
   reg enable_latched;
 
   always_latch

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a mutated copy of rtl/stream_table.v with the module renamed to
-stream_table_mutant, so that both copies can be read into one design."""
 import argparse
 import sys
 

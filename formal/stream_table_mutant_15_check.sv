@@ -1,5 +1,3 @@
-// the miter's trigger covers every register but entry 0 of scan_offset, which
-// it brings out from each copy on its own port
 module stream_table_mutant_15_check (
     input         clk,
     input         rst,
@@ -28,6 +26,8 @@ module stream_table_mutant_15_check (
     input         pf_take
 );
 
+    // the miter's trigger covers every register but entry 0 of scan_offset, which
+    // it brings out from each copy on its own port
     wire        trigger;
     wire        candidate_active;
     wire [4:0]  original_scan_offset;

@@ -1,6 +1,3 @@
-// miter is built by the job from the RTL and the mutated copy, with every
-// register exposed as an output. its trigger is high in a step where any
-// output or register of the two differs.
 module stream_table_mutant_check (
     input         clk,
     input         rst,
@@ -29,6 +26,9 @@ module stream_table_mutant_check (
     input         pf_take
 );
 
+    // miter is built by the job from the RTL and the mutated copy, with every
+    // register exposed as an output. its trigger is high in a step where any
+    // output or register of the two differs.
     wire        trigger;
 
     wire [3:0]  original_query_hit;

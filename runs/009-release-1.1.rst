@@ -279,7 +279,7 @@ Open and unchecked
   text drew survive it (see tb/README.rst, Coverage and mutants).  The
   sign-off could not try survivors for equivalence, because the stream table
   now holds an array that Yosys reads as a memory (``$mem_v2``).
-- eqcheck could not compare the gated netlist with the RTL whose gates are
+- The equivalence tool could not compare the gated netlist with the RTL whose gates are
   held open (tools/README.rst, Equivalence).  ``make formal-gates`` proves that
   claim on the RTL instead.
 - The macro views are typical only, so the macro clock pins' power and the

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Windows that sign-off DRC runs read, from the window GDS files they left.
-
-Each argument is the drc folder of one run.  A window file holds the whole
-die's cell, with each layer clipped to the window in one direction or both,
-so the window is the union of the bounding boxes of the layers that are
-clipped in both, none over 12 um on a side.  It is
-named by the column and row of its centre on the 10 um grid of the windows.  Prints the
-windows of each run, how many were read in all, and the markers of each run.
-"""
 import glob
 import re
 import sys

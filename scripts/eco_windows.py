@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""DRC windows that an ECO touches, and whether sign-off DRC runs read them.
-
-The first two arguments are the start and ECO routed DEF files, the rest the
-drc folders of sign-off runs on the ECO layout.  A window is touched when a
-component that was added, removed, moved or swapped lies in it, or a point or
-segment of a net whose routing changed.  Windows are the 10 um grid of
-scripts/drc_windows.py.  Fails when a touched window was read by no run.
-"""
 import re
 import sys
 
