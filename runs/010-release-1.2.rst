@@ -351,27 +351,60 @@ default draw and the seeds below ran, each in a folder of its own, with
      - 5
      - 0
      - 44,709
+   * - seed 9
+     - 85
+     - 4
+     - 0
+     - 44,642
+   * - seed 10
+     - 85
+     - 3
+     - 0
+     - 46,269
+   * - seed 11
+     - 85
+     - 6
+     - 0
+     - 42,686
+   * - seed 12
+     - 85
+     - 5
+     - 0
+     - 45,306
+   * - seed 13
+     - 85
+     - 4
+     - 0
+     - 43,408
+   * - seed 14
+     - 85
+     - 4
+     - 0
+     - 41,887
 
-The eight draws read 247 distinct windows, 58% of the die, and found no
+The 14 draws read 273 distinct windows, 64% of the die, and found no
 marker beyond the classes that stock blocks break too.  The default draw
 reads the same 85 windows on the ECO layout as on the layout of release 1.1,
-and each seed draws the same windows on both.
+and each seed draws the same windows on both.  The seeds ran on the ECO
+layout of the project's working build (2 to 6 before the release run, 7 to 9
+beside it and 10 to 14 after it), which has the release run's DEF and a GDS
+with the same cells and shapes (KLayout's layout comparison).
 
 ``scripts/eco_windows.py`` lists the windows that the ECO touches (a
 component added, removed or moved, or a point of a net whose routing
 changed): 15 windows in the south-west corner, columns 0 to 3 and rows 0 to
-4.  Nine of them were read (0,3, 1,2, 1,3, 2,0, 2,2, 2,3, 2,4, 3,2 and 3,3),
-and six were read by no draw: 0,0, 0,1, 0,2, 1,0, 1,1 and 2,1, at the die's
-south-west corner.  The read windows hold 15 of the 49 new cells (12 in
-2,2), and the unread ones the other 34 (20 in 1,0) with most of the new
-fill.  So the ECO's windows are not all among those
-read, and ``python3 scripts/eco_windows.py`` with the eight folders fails
-and names those six.
+4.  Twelve of them were read, and three were read by no draw: 0,0, 1,0 and 1,1,
+at the die's south-west corner.  The read windows hold 21 of the 49 new
+cells (12 in 2,2), and the unread ones the other 28 (20 in 1,0, next to the
+two response pins) with most of the new fill.  So the ECO's windows are not
+all among those read, and ``python3 scripts/eco_windows.py`` with the 14
+folders fails and names those three.
 
-The draws do not spread evenly: seeds 5 and 6 added 13 new windows each,
-and windows at the die's edge and over the macros come up rarely.  Reading
-every window would take far more draws than a session allows at about 21
-minutes of three cores each, so 178 windows remain unread.
+The draws do not spread evenly: seeds 8 to 14 added 3 to 6 new windows
+each, and windows at the die's edge and over the macros come up rarely.
+Reading every window would take far more draws than a session allows, at
+15 to 30 minutes of three or four cores each, so 152 windows remain unread,
+three of them the ECO's.
 
 Other findings
 --------------
@@ -397,7 +430,7 @@ applied the patches, synthesized the patched RTL and ran the ECO stage
 (routed DEF sha1 a60d2e34, as in every trial), then ran the sign-off
 command at the release bars on both levels, one after the other, with the
 project's own scripts and the hand-off views of the ECO layout beside them.
-It took 67 minutes on 8 threads, with DRC draws running beside it, and
+It took 67 minutes on 8 threads, with one DRC draw at a time beside it, and
 ended with exit code 0.
 
 .. code-block:: text
@@ -446,8 +479,8 @@ The project's scripts passed on both layouts:
 Open and unchecked
 ------------------
 
-- Six of the 15 windows that the ECO touches, holding 34 of the 49 new
-  cells, were read by none of the eight DRC draws, and 178 of the die's 425
+- Three of the 15 windows that the ECO touches, holding 28 of the 49 new
+  cells, were read by none of the 14 DRC draws, and 152 of the die's 425
   windows remain unread.  The draws are the sign-off command's own and
   cannot be pointed at a window.
 - The sign-off's mutant check still counts mutants 15 and 103 as survivors
