@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := test
 
-CONFIG := signoff/orrville_hmb.toml
+CONFIG := signoff/orrville_hmb_1100mhz.toml
 SIGNOFF_CORES ?= 8
 
 # a stage is redone when its inputs' content changes, not their dates: $(call content,NAME,FILES) names a
@@ -22,21 +22,14 @@ include tools/handoff.mk
 include mk/pins.mk
 include mk/model.mk
 include mk/formal.mk
-include mk/eco.mk
-include tools/eco.mk
-include tools/eco_checks.mk
 
-.PHONY: test function function-eco selftests early signoff signoff-scripts doc-pictures check-vt check-vt-selftest clean
+.PHONY: test function selftests early signoff signoff-scripts doc-pictures check-vt check-vt-selftest clean
 
 # what CI runs on every landing
-test: function function-eco selftests flow-ci eq early check-floorplan
+test: function selftests flow-ci eq early check-floorplan
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
-
-# the ECO level's lock, design and bench on the patched copies
-function-eco: eco-sources
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function-eco
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
 	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest \
@@ -45,28 +38,26 @@ selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selft
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
 
-# both levels at the release bars: the frozen block of release 1.1, then ECO 1 on its routed database. the
-# project's own layout scripts and the hand-off views of release 1.2 run beside the two sign-off runs
+# the grade at the release bars, with the project's own layout scripts and the hand-off views and their checks
+# beside the sign-off run
 SIGNOFF_BARS ?= --release
 
 signoff: finish
-	$(MAKE) --no-print-directory eco-flow
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-scripts > build/signoff-scripts.log 2>&1 & scripts=$$!; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_eco1 || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_1100mhz || status=1; \
 	wait $$scripts || { status=1; echo 'the project scripts failed'; }; \
 	cat build/signoff-scripts.log; \
 	exit $$status
 
-# own scripts on the frozen layout (the clock report also on the leaf nets that ECO 1 joins), then on the ECO
-# layout, then the hand-off views of release 1.2 from the ECO database and their checks
 signoff-scripts: finish
 	status=0; \
-	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-vt xcheck \
-	  xcheck-netlist gate-activity formal-gates formal-mutant formal-mutant-15 CLOCK_NETS="$(ECO_CLOCK_NETS)" CLOCK_JOBS=2 || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks CLOCK_JOBS=2 || status=1; \
-	$(MAKE) --no-print-directory -k eco-handoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-floorplan-routed \
+	  check-vt xcheck xcheck-netlist bist-macros gate-activity formal-gates formal-mutant formal-mutant-15 \
+	  CLOCK_JOBS=2 || status=1; \
+	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
+	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
+	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \
 	exit $$status
 
 # SLVT share of the logic cells on the routed layout

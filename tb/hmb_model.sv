@@ -293,6 +293,31 @@ module hmb_model (
     end
   endfunction
 
+  // AXI4-Lite responses: reads of unmapped words and writes of unmapped or
+  // read-only words answer SLVERR, everything else OKAY
+  function automatic bit register_mapped(logic [11:0] address);
+    case (address[11:2])
+      10'h000, 10'h001, 10'h002, 10'h003, 10'h004, 10'h005, 10'h006, 10'h007,
+      10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h010, 10'h011, 10'h012: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit register_writable(logic [11:0] address);
+    case (address[11:2])
+      10'h001, 10'h002, 10'h004, 10'h005, 10'h006, 10'h007, 10'h009: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] read_response(logic [11:0] address);
+    return register_mapped(address) ? OKAY : SLVERR;
+  endfunction
+
+  function automatic logic [1:0] write_response(logic [11:0] address);
+    return register_writable(address) ? OKAY : SLVERR;
+  endfunction
+
   function automatic int unsigned entry_value(int unsigned lpn);
     return current_value(map_base + 4 * longint'(lpn));
   endfunction

@@ -417,8 +417,9 @@ module orrville_hmb_tb;
       if (s_axil_wvalid && s_axil_wready === 1'b1)
         w_done = 1;
       if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
-        if (s_axil_bresp !== 2'b00)
-          fail($sformatf("AXI4-Lite write to %h answered with BRESP %b", address, s_axil_bresp));
+        if (s_axil_bresp !== u_model.write_response(address))
+          fail($sformatf("AXI4-Lite write to %h answered with BRESP %b, expected %b",
+                         address, s_axil_bresp, u_model.write_response(address)));
         cfg_drive_point();
         s_axil_bready = 0;
         done = 1;
@@ -457,8 +458,9 @@ module orrville_hmb_tb;
       if (s_axil_arvalid && s_axil_arready === 1'b1)
         address_done = 1;
       if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
-        if (s_axil_rresp !== 2'b00)
-          fail($sformatf("AXI4-Lite read of %h answered with RRESP %b", address, s_axil_rresp));
+        if (s_axil_rresp !== u_model.read_response(address))
+          fail($sformatf("AXI4-Lite read of %h answered with RRESP %b, expected %b",
+                         address, s_axil_rresp, u_model.read_response(address)));
         data = s_axil_rdata;
         cfg_drive_point();
         s_axil_rready = 0;
@@ -519,6 +521,146 @@ module orrville_hmb_tb;
         fail("AXI4-Lite slave ready before its fourth cfg_clk edge out of reset");
       if (cfg_low_edges >= 4 && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
         fail("AXI4-Lite response valid in configuration reset");
+    end
+  end
+
+  // AXI4-Lite responses of every access against the model. a response is
+  // formed at the edge that accepts the read or performs the write, so BRESP
+  // and RRESP must hold it until the next one, and read 0 after a
+  // configuration reset
+  bit axil_aw_held;
+  bit axil_w_held;
+  logic [11:0] axil_aw_address;
+  bit axil_b_owed;
+  logic [11:0] axil_b_address;
+  logic [1:0] axil_b_expected;
+  logic [1:0] axil_bresp_kept;
+  bit axil_r_owed;
+  logic [11:0] axil_r_address;
+  logic [1:0] axil_r_expected;
+  logic [1:0] axil_rresp_kept;
+  bit axil_responses_known;
+  int axil_low_edges;
+  longint axil_b_checked[4];
+  longint axil_r_checked[4];
+
+  // a slave that answers wrong fails on every edge: report the first few
+  int axil_reported;
+
+  function automatic void axil_fail(string text);
+    if (axil_reported < 20)
+      fail(text);
+    else
+      failures++;
+    axil_reported++;
+  endfunction
+
+  initial begin
+    axil_aw_held = 0;
+    axil_w_held = 0;
+    axil_aw_address = 0;
+    axil_b_owed = 0;
+    axil_b_address = 0;
+    axil_b_expected = OKAY;
+    axil_bresp_kept = OKAY;
+    axil_r_owed = 0;
+    axil_r_address = 0;
+    axil_r_expected = OKAY;
+    axil_rresp_kept = OKAY;
+    axil_responses_known = 0;
+    axil_low_edges = 0;
+    axil_reported = 0;
+    foreach (axil_b_checked[index]) begin
+      axil_b_checked[index] = 0;
+      axil_r_checked[index] = 0;
+    end
+  end
+
+  always begin
+    @(posedge cfg_clk);
+    #(period_ns * 1.5);
+    axil_low_edges = cfg_rst_n === 1'b1 ? 0 : axil_low_edges + 1;
+    if (cfg_rst_n !== 1'b1) begin
+      axil_aw_held = 0;
+      axil_w_held = 0;
+      axil_b_owed = 0;
+      axil_r_owed = 0;
+      // the reset reaches the slave's registers at the third edge
+      if (axil_low_edges >= 4) begin
+        axil_responses_known = 1;
+        axil_bresp_kept = OKAY;
+        axil_rresp_kept = OKAY;
+        if (s_axil_bresp !== OKAY || s_axil_rresp !== OKAY)
+          axil_fail($sformatf("AXI4-Lite BRESP %b RRESP %b in configuration reset", s_axil_bresp, s_axil_rresp));
+      end else begin
+        axil_responses_known = 0;
+      end
+    end else if (axil_responses_known) begin
+
+      // write response
+      if (s_axil_bvalid === 1'b1) begin
+        if (!axil_b_owed)
+          axil_fail("AXI4-Lite B with no write performed");
+        else if (s_axil_bresp !== axil_b_expected)
+          axil_fail($sformatf("AXI4-Lite write to %h: BRESP %b, expected %b",
+                         axil_b_address, s_axil_bresp, axil_b_expected));
+        if (s_axil_bready === 1'b1 && axil_b_owed) begin
+          axil_b_owed = 0;
+          axil_bresp_kept = axil_b_expected;
+          axil_b_checked[axil_b_expected]++;
+        end
+      end else if (s_axil_bresp !== axil_bresp_kept) begin
+        axil_fail($sformatf("AXI4-Lite BRESP %b between responses, expected %b held", s_axil_bresp, axil_bresp_kept));
+      end
+
+      // a write is performed on the edge after both its AW and W are taken
+      if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
+        if (axil_aw_held)
+          axil_fail("AXI4-Lite slave took a second AW before performing the first");
+        axil_aw_held = 1;
+        axil_aw_address = s_axil_awaddr;
+      end
+      if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) begin
+        if (axil_w_held)
+          axil_fail("AXI4-Lite slave took a second W before performing the first");
+        axil_w_held = 1;
+      end
+      if (axil_aw_held && axil_w_held) begin
+        if (axil_b_owed)
+          axil_fail("AXI4-Lite write performed before the previous B was taken");
+        axil_aw_held = 0;
+        axil_w_held = 0;
+        axil_b_owed = 1;
+        axil_b_address = axil_aw_address;
+        axil_b_expected = u_model.write_response(axil_aw_address);
+      end
+
+      // read response, with zero data from an unmapped address
+      if (s_axil_rvalid === 1'b1) begin
+        if (!axil_r_owed) begin
+          axil_fail("AXI4-Lite R with no read accepted");
+        end else begin
+          if (s_axil_rresp !== axil_r_expected)
+            axil_fail($sformatf("AXI4-Lite read of %h: RRESP %b, expected %b",
+                           axil_r_address, s_axil_rresp, axil_r_expected));
+          if (!u_model.register_mapped(axil_r_address) && s_axil_rdata !== 32'd0)
+            axil_fail($sformatf("AXI4-Lite read of unmapped %h returns %h", axil_r_address, s_axil_rdata));
+        end
+        if (s_axil_rready === 1'b1 && axil_r_owed) begin
+          axil_r_owed = 0;
+          axil_rresp_kept = axil_r_expected;
+          axil_r_checked[axil_r_expected]++;
+        end
+      end else if (s_axil_rresp !== axil_rresp_kept) begin
+        axil_fail($sformatf("AXI4-Lite RRESP %b between responses, expected %b held", s_axil_rresp, axil_rresp_kept));
+      end
+      if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
+        if (axil_r_owed)
+          axil_fail("AXI4-Lite slave took a read before the previous R was taken");
+        axil_r_owed = 1;
+        axil_r_address = s_axil_araddr;
+        axil_r_expected = u_model.read_response(s_axil_araddr);
+      end
     end
   end
 
@@ -726,6 +868,7 @@ module orrville_hmb_tb;
 
   `include "orrville_hmb_tests.svh"
   `include "drain_case.svh"
+  `include "slave_errors_case.svh"
 
   // watchdog
   initial begin
@@ -754,6 +897,7 @@ module orrville_hmb_tb;
       "bist": test_bist();
       "streams": test_streams();
       "registers": test_registers();
+      "slave_errors": test_slave_errors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (u_model.lookups.size() != 0)
@@ -761,6 +905,8 @@ module orrville_hmb_tb;
     $display("test %s ended at cycle %0d: %0d lookups, %0d updates, %0d chunk reads, %0d line reads",
              test_name, cycle, u_model.lookups_accepted, u_model.updates_accepted,
              u_model.chunk_reads, u_model.line_reads);
+    $display("AXI4-Lite responses checked: B %0d OKAY %0d SLVERR, R %0d OKAY %0d SLVERR",
+             axil_b_checked[OKAY], axil_b_checked[SLVERR], axil_r_checked[OKAY], axil_r_checked[SLVERR]);
     if (failures != 0) begin
       $display("BENCH FAIL %0d checks failed", failures);
       $fatal(1, "bench failed");

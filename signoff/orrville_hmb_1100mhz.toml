@@ -1,4 +1,4 @@
-include = "signoff/orrville_hmb.limits.toml"
+include = "signoff/orrville_hmb_1100mhz.limits.toml"
 design = "design.json"
 
 # cfg_clk is clk divided by two outside the block, rising edges aligned
@@ -35,15 +35,15 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 workload = "test=workload"
 
-# release 1.1: workload power at the typical corner, with the clocks gated
+# workload power at the typical corner, with the clocks gated
 [[goal]]
 figure = "power_mw"
 max = 55
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_awid", "m_axi_awlen", "m_axi_wlast", "s_axil_bresp", "s_axil_rresp"]
-reason = "every delta write is one beat on AWID 0, and the configuration slave always answers OKAY, as the interface specifies"
+names = ["m_axi_awid", "m_axi_awlen", "m_axi_wlast", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every delta write is one beat on AWID 0, and the configuration slave answers OKAY or SLVERR, never EXOKAY or DECERR"
 
 [[allow]]
 what = "unread_input"
