@@ -22,13 +22,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "cfg_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.818,
+      "target_ns": 1.818
     }
   ],
   "reset": {
@@ -67,7 +67,8 @@
       "+test=bist +sram_stuck=u_ring1.u_collar_b0h1",
       "+test=bist +sram_stuck0=u_journal.u_collar_1",
       "+test=streams",
-      "+test=registers"
+      "+test=registers",
+      "+test=slave_errors"
     ]
   },
   "spec": "doc/specification.rst",

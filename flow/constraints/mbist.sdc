@@ -1,6 +1,6 @@
 set constraints [file dirname [info script]]
 
-set core_period 1000
+set core_period 909
 set config_divide 2
 source $constraints/clocks.sdc
 
