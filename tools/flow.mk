@@ -6,7 +6,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/orrville_hmb/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/orrville_hmb/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_SOURCES := flow/config.mk $(wildcard flow/constraints/*.sdc) $(filter-out \
-	$(addprefix flow/scripts/,handoff_% picture% report_placement.tcl write_views.tcl ci_% eco1%), $(wildcard flow/scripts/*.tcl))
+	$(addprefix flow/scripts/,handoff_% picture% report_placement.tcl write_views.tcl ci_%), $(wildcard flow/scripts/*.tcl))
 
 # place and route runs the stock ORFS stages with the project's hooks
 LAYPNR = /usr/local/bin/laypnr
@@ -23,7 +23,7 @@ FLOW_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_PLATFORM=$(FLOW_
 FLOW_CHECK = openroad -python -exit scripts/check_floorplan.py --platform $(FLOW_PLATFORM) \
 	--config flow/config.mk --netlist $(FLOW_NETLIST)
 
-.PHONY: floorplan place cts grt route finish clock-report clock-report-selftest flow-ci flow-ci-selftest picture check-floorplan check-floorplan-selftest
+.PHONY: floorplan place cts grt route finish clock-report clock-report-selftest flow-ci flow-ci-selftest picture check-floorplan check-floorplan-routed check-floorplan-selftest
 
 floorplan: $(FLOW_WORK)/floorplan.stamp
 
@@ -142,6 +142,10 @@ picture: $(FLOW_WORK)/place.stamp
 
 check-floorplan: $(FLOW_WORK)/place.stamp
 	$(FLOW_CHECK) --def $(FLOW_WORK)/orrville_hmb_placed.def
+
+# the same rules on the routed layout, where timing repair after the tree and after routing has added cells
+check-floorplan-routed: $(FLOW_WORK)/finish.stamp
+	$(FLOW_CHECK) --def $(FLOW_WORK)/orrville_hmb_routed.def
 
 check-floorplan-selftest: $(FLOW_WORK)/place.stamp
 	$(FLOW_CHECK) --def $(FLOW_WORK)/orrville_hmb_placed.def --selftest $(FLOW_WORK)/selftest
