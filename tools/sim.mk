@@ -64,7 +64,7 @@ BENCH_TB := tb/hmb_bench_pkg.sv tb/hmb_host.sv tb/hmb_model.sv tb/orrville_hmb_t
 BENCH_SOURCES := $(BENCH_TB) $(BENCH_RTL) tb/fakeram_256x64.v
 BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=hazards test=errors \
   test=resets test=bist test=bist,sram_stuck=u_ring1.u_collar_b0h1 test=bist,sram_stuck0=u_journal.u_collar_1 \
-  test=streams test=registers
+  test=streams test=registers test=slave_errors
 POPPY_BENCH := poppy sim --threads 1 --timescale 1ns/1ps -Itb
 
 # one run: plusargs from the run name, log named after it; passes on a last
