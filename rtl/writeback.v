@@ -63,6 +63,12 @@ module writeback (
     reg  [15:0]  w_strb_q;
     reg          b_ready_q;
 
+    // the B channel is taken into registers first: m_axi_bid into the outstanding count missed 909 ps by
+    // 42.5 ps at SS (ten stages after the port), and BREADY is held at 1, so no beat waits on the count
+    reg          b_valid_q;
+    reg          b_id_zero_q;
+    reg          b_error_q;
+
     // slots of the writes awaiting B, oldest at b_read
     reg  [3:0]   b_slot [0:7];
     reg  [2:0]   b_write;
@@ -90,7 +96,7 @@ module writeback (
         pick = (|upper) ? pick_upper : pick_any;
     end
 
-    wire b_take = m_axi_bvalid && b_ready_q && (m_axi_bid == 6'd0) && (outstanding != 4'd0);
+    wire b_take = b_valid_q && b_id_zero_q && (outstanding != 4'd0);
     wire load = (state == LOAD) && !aw_valid_q && !w_valid_q;
 
     assign slot = current;
@@ -177,6 +183,9 @@ module writeback (
 
     always @(posedge clk) begin
         if (rst) begin
+            b_valid_q <= 1'b0;
+            b_id_zero_q <= 1'b0;
+            b_error_q <= 1'b0;
             b_write <= 3'd0;
             b_read <= 3'd0;
             outstanding <= 4'd0;
@@ -187,6 +196,9 @@ module writeback (
             for (i = 0; i < 8; i = i + 1)
                 b_slot[i] <= 4'd0;
         end else begin
+            b_valid_q <= m_axi_bvalid && b_ready_q;
+            b_id_zero_q <= m_axi_bid == 6'd0;
+            b_error_q <= m_axi_bresp_error;
             outstanding <= outstanding + {3'd0, load} - {3'd0, b_take};
             if (load) begin
                 b_slot[b_write] <= current;
@@ -196,8 +208,8 @@ module writeback (
                 b_read <= b_read + 3'd1;
             retire_valid <= b_take;
             retire_slot <= b_slot[b_read];
-            retire_error <= m_axi_bresp_error;
-            write_error <= b_take && m_axi_bresp_error;
+            retire_error <= b_error_q;
+            write_error <= b_take && b_error_q;
         end
     end
 
