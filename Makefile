@@ -23,7 +23,7 @@ include mk/pins.mk
 include mk/model.mk
 include mk/formal.mk
 
-.PHONY: test function selftests early signoff signoff-scripts doc-pictures check-vt check-vt-selftest clean
+.PHONY: test function selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 
 # what CI runs on every landing
 test: function selftests flow-ci eq early check-floorplan
@@ -59,6 +59,22 @@ signoff-scripts: finish
 	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \
 	exit $$status
+
+# failing setup endpoints of a routed layout by class, at SS in func and mbist
+CLASSES_DIR = build/backend/classes
+CLASSES_LAYOUT ?= $(FLOW_WORK)/orrville_hmb_routed.def
+CLASSES_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
+CLASSES_SLACK ?= 0
+
+timing-classes: $(CLASSES_LAYOUT)
+	mkdir -p $(CLASSES_DIR)
+	for mode in func mbist; do \
+	  FLOW_PLATFORM=$(FLOW_PLATFORM) CLASSES_DEF=$(CLASSES_LAYOUT) CLASSES_SPEF=$(CLASSES_PARASITICS) CLASSES_MODE=$$mode \
+	    CLASSES_CORNER=slow CLASSES_SLACK=$(CLASSES_SLACK) CLASSES_OUT=$(CLASSES_DIR)/$${mode}_slow.txt \
+	    openroad -threads 4 -exit scripts/timing_classes.tcl > $(CLASSES_DIR)/$${mode}_slow.log 2>&1 \
+	    || { tail -n 5 $(CLASSES_DIR)/$${mode}_slow.log; exit 1; }; \
+	  cat $(CLASSES_DIR)/$${mode}_slow.txt; \
+	done
 
 # SLVT share of the logic cells on the routed layout
 check-vt: finish
