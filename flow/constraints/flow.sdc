@@ -1,7 +1,6 @@
 set constraints [file dirname [info script]]
 
 # scan_en and the collar select stay free, so one layout meets the timing of every mode.
-# scan_en then takes the 500 ps budget of the core clock, which is stricter than in shift.
 set core_period 909
 set config_divide 2
 source $constraints/clocks.sdc
@@ -10,3 +9,8 @@ source $constraints/derates.sdc
 
 set scan_shift 0
 source $constraints/ports.sdc
+
+# scan_en switches only between shift and capture, and every sign-off mode holds it constant. here it is
+# timed against clk only so that its tree is buffered and the shift paths get hold repair, so it takes the
+# whole period, not the 500 ps budget, which at 909 ps sent repair after its 11,780 loads
+set_input_delay {*}[dict get $outside clk] -max 0 [get_ports scan_en]
