@@ -100,12 +100,13 @@ if {[info exists ::env(HANDOFF_TIMING_SESSION)] && $::env(HANDOFF_TIMING_SESSION
   set_propagated_clock [all_clocks]
 
   # every register sees a rising clock edge, through its gate or not, or its ports would read untimed here
-  source /opt/signoff/sdc.tcl
-  set macros [::clock_arrival::macros]
-  set clocked {}
-  dict for {clock pins} [::clock_arrival::latencies $macros] {
-    dict for {pin corners} $pins {
-      dict set clocked [get_full_name $pin] $clock
+  # an arrival report that is not understood counts as no edge
+  set macros {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        lappend macros [$master getName]
+      }
     }
   }
   set registers 0
@@ -116,7 +117,8 @@ if {[info exists ::env(HANDOFF_TIMING_SESSION)] && $::env(HANDOFF_TIMING_SESSION
       continue
     }
     incr registers
-    if {![dict exists $clocked [get_full_name $pin]]} {
+    with_output_to_variable arrivals [list report_arrival $pin]
+    if {![regexp -line {^\s*\(\S+ \^\) r -?[0-9.]+:-?[0-9.]+ } $arrivals]} {
       lappend unclocked [get_full_name $pin]
     }
   }
@@ -147,7 +149,8 @@ if {[info exists ::env(HANDOFF_TIMING_SESSION)] && $::env(HANDOFF_TIMING_SESSION
     }
     set name [get_name $pin]
     set direction [get_property $pin direction]
-    append pins "  PIN $name\n    DIRECTION [string toupper $direction] ;\n    USE SIGNAL ;\n  END $name\n"
+    append pins "  PIN $name\n    DIRECTION [string toupper $direction] ;\n    USE SIGNAL ;\n\
+    PORT\n      LAYER M1 ;\n        RECT 0 0 0.018 0.018 ;\n    END\n  END $name\n"
     set index ""
     regexp {^(.*)\[(\d+)\]$} $name -> name index
     dict set directions $name $direction
@@ -173,7 +176,7 @@ if {[info exists ::env(HANDOFF_TIMING_SESSION)] && $::env(HANDOFF_TIMING_SESSION
   puts $channel "endmodule"
   close $channel
 
-  # an abstract without shapes, which linking in the database needs
+  # an abstract for linking, each pin with one small shape
   set channel [open $work/wrapper.lef w]
   puts $channel "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
   puts $channel "MACRO $top\n  CLASS BLOCK ;\n  SIZE 10 BY 10 ;\n$pins\END $top\nEND LIBRARY"
@@ -232,12 +235,14 @@ foreach session {netlist model} {
     fail "session $session stopped: [lindex [split $result \n] 0]"
   }
 
-  # the kit's own timing groups on outputs (STA-1212) are the only message let through
+  # the kit's own timing groups on outputs (STA-1212) and the warnings named in HANDOFF_TIMING_ALLOW are the
+  # only messages let through
+  set allowed [list STA-1212 {*}[expr {[info exists ::env(HANDOFF_TIMING_ALLOW)] ? $::env(HANDOFF_TIMING_ALLOW) : ""}]]
   set channel [open $work/$session.log]
   set log [read $channel]
   close $channel
   foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\n]*} $log] {
-    if {![string match {\[WARNING STA-1212\]*} $line]} {
+    if {![regexp {^\[WARNING (\S+)\]} $line -> id] || $id ni $allowed} {
       fail "session $session: $line"
     }
   }

@@ -49,36 +49,40 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# register clock latency, midway between early and late as sign-off takes it
-# macros are left out, as in the port budgets, and reported on their own
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set clocks {clk cfg_clk}
-set means {}
-puts "clock report: mode $mode, corner $corner"
-foreach clock $clocks {
-  if {![dict exists $latencies $clock]} {
-    puts "FAIL $clock reaches no register"
-    exit 1
-  }
-  set times {}
-  dict for {pin corners} [dict get $latencies $clock] {
-    lappend times [expr {[lindex [dict values $corners] 0] * 1e12}]
-  }
-  dict set means $clock [mean $times]
-  puts [format "%-8s registers %6d  insertion mean %6.1f ps  min %6.1f  max %6.1f  spread %5.1f ps" $clock \
-    [llength $times] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+# rising clock edges at a pin, as {clock ps}, midway between early and late as sign-off takes it
+# an arrival line that is not understood stops the report, so that a change of format cannot read as unclocked.
+# timing is brought up to date first, so that its messages stay out of the arrival reports.
+worst_slack -max
+set rise_times {}
+foreach clock [all_clocks] {
+  dict set rise_times [get_name $clock] [sta::time_sta_ui [lindex [$clock waveform] 0]]
 }
-puts [format "cfg_clk minus clk insertion: %.1f ps" [expr {[dict get $means cfg_clk] - [dict get $means clk]}]]
+proc rising_edges {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set found {}
+  foreach line [split [string trim $text] \n] {
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f \S+:\S+$} [string trim $line] -> clock edge early late]} {
+      puts "FAIL arrival at [get_full_name $pin] not understood: $line"
+      exit 1
+    }
+    if {$edge eq "^" && [string is double -strict $early] && [string is double -strict $late]} {
+      dict set found $clock [expr {($early + $late) / 2 - [dict get $::rise_times $clock]}]
+    }
+  }
+  return $found
+}
 
-# every register sees a rising clock edge, through its gate or not
-set clocked {}
-dict for {clock pins} $latencies {
-  dict for {pin corners} $pins {
-    dict set clocked [get_full_name $pin] $clock
+# register clock latency
+# macros are left out, as in the port budgets, and reported on their own
+set macro_names {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      lappend macro_names [$master getName]
+    }
   }
 }
-set macro_names [::clock_arrival::macros]
+set latencies {}
 set registers 0
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -87,10 +91,32 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   incr registers
-  if {![dict exists $clocked [get_full_name $pin]]} {
+  set edges [rising_edges $pin]
+  if {![dict size $edges]} {
     lappend unclocked [get_full_name $pin]
   }
+  dict for {clock time} $edges {
+    dict set latencies $clock $pin $time
+  }
 }
+
+set clocks {clk cfg_clk}
+set means {}
+puts "clock report: mode $mode, corner $corner"
+foreach clock $clocks {
+  if {![dict exists $latencies $clock]} {
+    puts "FAIL $clock reaches no register"
+    exit 1
+  }
+  set times [dict values [dict get $latencies $clock]]
+  dict set means $clock [mean $times]
+  puts [format "%-8s registers %6d  insertion mean %6.1f ps  min %6.1f  max %6.1f  spread %5.1f ps" $clock \
+    [llength $times] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+puts [format "cfg_clk minus clk insertion: %.1f ps" [expr {[dict get $means cfg_clk] - [dict get $means clk]}]]
+
+# every register sees a rising clock edge, through its gate or not
 puts "registers without a rising clock edge: [llength $unclocked] of $registers"
 foreach name [lrange [lsort -dictionary $unclocked] 0 9] {
   puts "FAIL no rising clock edge at $name"
@@ -132,8 +158,7 @@ foreach inst [$block getInsts] {
 foreach clock $clocks {
   set gated {}
   set free {}
-  dict for {pin corners} [dict get $latencies $clock] {
-    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+  dict for {pin time} [dict get $latencies $clock] {
     if {[dict exists $behind_gate [string map {\\ ""} [get_full_name [$pin instance]]]]} {
       lappend gated $time
     } else {
@@ -159,23 +184,26 @@ puts "clock gates $gate_count, registers behind them [dict size $behind_gate]"
 
 # macro clock pins
 set macro_times {}
+set macro_pins 0
+set macro_unclocked {}
 foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
   set pin [get_pins -of_objects $inst -filter "name == clk"]
-  set vertex [lindex [$pin vertices] 0]
-  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
-    if {$clock eq "clk"} {
-      lappend macro_times [expr {[lindex [dict values $corners] 0] * 1e12}]
-    }
+  incr macro_pins
+  set edges [rising_edges $pin]
+  if {[dict exists $edges clk]} {
+    lappend macro_times [dict get $edges clk]
+  } else {
+    lappend macro_unclocked [get_full_name $pin]
   }
 }
 if {[llength $macro_times]} {
   puts [format "macros   pins %6d      insertion mean %6.1f ps  min %6.1f  max %6.1f, against clk registers %+.1f ps" \
     [llength $macro_times] [mean $macro_times] [tcl::mathfunc::min {*}$macro_times] \
     [tcl::mathfunc::max {*}$macro_times] [expr {[mean $macro_times] - [dict get $means clk]}]]
-} else {
-  # in shift the macro gates' enables are held low, and OpenSTA takes such a gate to be shut whatever SE holds
-  puts [format "macros   pins %6d, none with a rising clock edge in this mode" \
-    [llength [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]]]
+}
+puts "macro clock pins without a rising clk edge: [llength $macro_unclocked] of $macro_pins"
+foreach name [lsort -dictionary $macro_unclocked] {
+  puts "FAIL no rising clk edge at $name"
 }
 
 # registers on port paths
@@ -199,12 +227,12 @@ foreach clock $clocks {
   set worst 0.0
   set worst_pin ""
   set count 0
-  dict for {pin corners} [dict get $latencies $clock] {
+  dict for {pin time} [dict get $latencies $clock] {
     if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
       continue
     }
     incr count
-    set off [expr {[lindex [dict values $corners] 0] * 1e12 - [dict get $means $clock]}]
+    set off [expr {$time - [dict get $means $clock]}]
     if {abs($off) > abs($worst)} {
       set worst $off
       set worst_pin [get_full_name $pin]
@@ -303,12 +331,12 @@ if {[info exists ::env(CLOCK_NETS)]} {
       if {$slew > [lindex $worst 0]} {
         set worst [list $slew $pin_name]
       }
-      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {[dict size $arrivals] != 1} {
-        lappend failures "$name: $pin_name has a rising edge of [dict size $arrivals] clocks"
+      set edges [rising_edges $pin]
+      if {[dict size $edges] != 1} {
+        lappend failures "$name: $pin_name has a rising edge of [dict size $edges] clocks"
         continue
       }
-      lappend times [expr {[lindex [dict values [lindex [dict values $arrivals] 0]] 0] * 1e12}]
+      lappend times [lindex [dict values $edges] 0]
     }
     if {$driver eq "" || ![llength $times]} {
       lappend failures "$name has no driver or no clocked sink"
@@ -323,6 +351,9 @@ if {[info exists ::env(CLOCK_NETS)]} {
 
 if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] registers without a rising clock edge"
+}
+if {[llength $macro_unclocked]} {
+  lappend failures "[llength $macro_unclocked] macro clock pins without a rising clk edge"
 }
 foreach failure $failures {
   puts "FAIL $failure"
