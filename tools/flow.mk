@@ -74,47 +74,59 @@ $(FLOW_WORK)/finish.stamp: $(FLOW_WORK)/route.stamp
 	touch $@
 
 # clock latency, skew and slew on the routed layout, one session for each mode and corner
-# CLOCK_NETS names leaf nets to measure on their own, and CLOCK_LAYOUT and CLOCK_PARASITICS point at another layout
+# the report runs in laypnr, because openroad takes an ICG cell whose SE is held at 1 to pass no rising edge, so
+# in shift it would leave every register behind a gate unclocked
+# CLOCK_NETS names leaf nets to measure on their own. CLOCK_LAYOUT and CLOCK_PARASITICS point at another routed
+# layout, and CLOCK_STAMP= then leaves the flow out
 CLOCK_DIR = build/backend/clock
 CLOCK_RUNS = func:slow func:typical func:fast mbist:slow mbist:typical mbist:fast shift:slow shift:typical shift:fast
 CLOCK_JOBS ?= 4
+CLOCK_STAMP ?= $(FLOW_WORK)/finish.stamp
 CLOCK_LAYOUT ?= $(FLOW_WORK)/orrville_hmb_routed.def
 CLOCK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
 CLOCK_NETS ?=
-CLOCK_REPORT = FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_PARASITICS) \
-	CLOCK_NETS="$(CLOCK_NETS)" openroad -threads 2 -exit scripts/clock_report.tcl
+clock_report = FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_DEF=$(1) CLOCK_SPEF=$(CLOCK_PARASITICS) \
+	CLOCK_NETS="$(CLOCK_NETS)" $(LAYPNR) -threads 2 -exit scripts/clock_report.tcl
 
-clock-report: $(FLOW_WORK)/finish.stamp
+clock-report: $(CLOCK_STAMP)
 	rm -rf $(CLOCK_DIR)
 	mkdir -p $(CLOCK_DIR)
 	printf '%s\n' $(CLOCK_RUNS) | xargs -P $(CLOCK_JOBS) -I RUN sh -c 'mode=$${0%:*}; corner=$${0#*:}; \
-	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(call clock_report,$(CLOCK_LAYOUT)) > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 \
 	  || { grep -h FAIL $(CLOCK_DIR)/$${mode}_$$corner.log; echo "clock report $$0 failed"; exit 1; }' RUN
 	for run in $(subst :,_,$(CLOCK_RUNS)); do sed -n '/^clock report:/,$$p' $(CLOCK_DIR)/$$run.log; done \
 	  | tee $(CLOCK_DIR)/summary.txt
 
-# the report must fail on a layout whose widest clk buffer is swapped for the smallest one, and in shift on the
-# kit's clock gates as shipped, which pass no rising edge while scan_en holds them open
-clock-report-selftest: $(FLOW_WORK)/finish.stamp
+# the report must fail on a layout whose widest clk buffer is swapped for the smallest one, and in shift on one
+# in which the clock pin of the first register behind a gate is cut from its net, and name that buffer and register
+clock-report-selftest: $(CLOCK_STAMP)
 	rm -rf $(CLOCK_DIR)-selftest
 	mkdir -p $(CLOCK_DIR)-selftest
-	buffer=$$(grep -m 1 -o -E '^ +- clkbuf_[0-9_]+_clk BUFx1[26]f_ASAP7_75t_L' $(FLOW_WORK)/orrville_hmb_routed.def | awk '{print $$2}'); \
+	buffer=$$(grep -m 1 -o -E '^ +- clkbuf_[0-9_]+_clk BUFx1[26]f_ASAP7_75t_L' $(CLOCK_LAYOUT) | awk '{print $$2}'); \
 	test -n "$$buffer" || { echo 'no clock buffer to damage'; exit 1; }; \
-	sed -E "s/^( +- $$buffer )BUFx1[26]f_ASAP7_75t_L /\1BUFx2_ASAP7_75t_L /" $(FLOW_WORK)/orrville_hmb_routed.def \
+	sed -E "s/^( +- $$buffer )BUFx1[26]f_ASAP7_75t_L /\1BUFx2_ASAP7_75t_L /" $(CLOCK_LAYOUT) \
 	  > $(CLOCK_DIR)-selftest/damaged.def; \
-	cmp -s $(FLOW_WORK)/orrville_hmb_routed.def $(CLOCK_DIR)-selftest/damaged.def && { echo 'the damaged layout is unchanged'; exit 1; }; \
-	if CLOCK_DEF=$(CLOCK_DIR)-selftest/damaged.def CLOCK_MODE=func CLOCK_CORNER=slow \
-	  FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef openroad -threads 2 -exit scripts/clock_report.tcl \
+	cmp -s $(CLOCK_LAYOUT) $(CLOCK_DIR)-selftest/damaged.def && { echo 'the damaged layout is unchanged'; exit 1; }; \
+	if CLOCK_MODE=func CLOCK_CORNER=slow $(call clock_report,$(CLOCK_DIR)-selftest/damaged.def) \
 	  > $(CLOCK_DIR)-selftest/damaged.log 2>&1; then echo "the clock report passed $$buffer as BUFx2"; exit 1; fi; \
 	grep -q "FAIL clock slew .* at $$buffer/Y" $(CLOCK_DIR)-selftest/damaged.log \
 	  || { tail -n 5 $(CLOCK_DIR)-selftest/damaged.log; echo "the failure does not name $$buffer"; exit 1; }
 	grep -m 3 'FAIL clock slew' $(CLOCK_DIR)-selftest/damaged.log
 	tail -n 1 $(CLOCK_DIR)-selftest/damaged.log
-	if LIBERTY_AS_SHIPPED=1 CLOCK_MODE=shift CLOCK_CORNER=slow $(CLOCK_REPORT) > $(CLOCK_DIR)-selftest/shipped.log 2>&1; then \
-	  echo 'the clock report passed shift with the clock gates as shipped'; exit 1; fi
-	grep -q -E '^FAIL [0-9]+ registers without a rising clock edge' $(CLOCK_DIR)-selftest/shipped.log \
-	  || { tail -n 5 $(CLOCK_DIR)-selftest/shipped.log; echo 'the shift failure does not count unclocked registers'; exit 1; }
-	grep -E -m 3 'registers without a rising clock edge|FAIL no rising clock edge' $(CLOCK_DIR)-selftest/shipped.log
+	line=$$(awk '/^NETS /{nets = 1} nets && $$1 == "-" && $$5 == "GCLK" && $$9 == "CLK" {print NR; exit}' $(CLOCK_LAYOUT)); \
+	test -n "$$line" || { echo 'no gated register to cut'; exit 1; }; \
+	register=$$(awk -v line=$$line 'NR == line {print $$8}' $(CLOCK_LAYOUT)); \
+	cut="( $$register CLK ) " awk -v line=$$line 'NR == line {at = index($$0, ENVIRON["cut"]); \
+	  $$0 = substr($$0, 1, at - 1) substr($$0, at + length(ENVIRON["cut"]))} {print}' $(CLOCK_LAYOUT) \
+	  > $(CLOCK_DIR)-selftest/unclocked.def; \
+	cmp -s $(CLOCK_LAYOUT) $(CLOCK_DIR)-selftest/unclocked.def && { echo 'the cut layout is unchanged'; exit 1; }; \
+	name=$$(printf '%s' "$$register" | tr -d '\\'); \
+	if CLOCK_MODE=shift CLOCK_CORNER=slow $(call clock_report,$(CLOCK_DIR)-selftest/unclocked.def) \
+	  > $(CLOCK_DIR)-selftest/unclocked.log 2>&1; then echo "the clock report passed $$name without a clock"; exit 1; fi; \
+	grep -F -x "FAIL no rising clock edge at $$name/CLK" $(CLOCK_DIR)-selftest/unclocked.log \
+	  && grep -E '^registers without a rising clock edge: 1 of ' $(CLOCK_DIR)-selftest/unclocked.log \
+	  || { tail -n 5 $(CLOCK_DIR)-selftest/unclocked.log; echo "the failure does not name $$name alone"; exit 1; }
+	tail -n 1 $(CLOCK_DIR)-selftest/unclocked.log
 
 flow-ci: $(FLOW_WORK)/place.stamp
 	FLOW_STAGE=3_3_place_gp FLOW_SDC=$(FLOW_SDC) $(FLOW_RUN) flow/scripts/ci_checks.tcl > $(FLOW_WORK)/ci_checks.log \

@@ -1,13 +1,15 @@
+# views of another routed layout: HANDOFF_STAMP= with FLOW_RESULTS at its 6_final.odb and 6_final.gds
 HANDOFF_DIR = build/handoff
-HANDOFF_STAMP = $(FLOW_WORK)/finish.stamp
-HANDOFF_LAYOUT_DEF = $(FLOW_WORK)/orrville_hmb_routed.def
+HANDOFF_STAMP ?= $(FLOW_WORK)/finish.stamp
+HANDOFF_LAYOUT_DEF ?= $(FLOW_WORK)/orrville_hmb_routed.def
 HANDOFF_WORK = build/handoff-work
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func mbist shift
 HANDOFF_LIB_MODES = func shift
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib))
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/orrville_hmb,.gds .lef .v $(HANDOFF_LIBS) \
+HANDOFF_MODELS = $(addprefix $(HANDOFF_DIR)/orrville_hmb,.lef .v $(HANDOFF_LIBS) \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_VIEWS = $(HANDOFF_DIR)/orrville_hmb.gds $(HANDOFF_MODELS)
 
 # views are written by laypnr from its own final database, one session each, so make -j4 runs four at a time
 HANDOFF_RUN = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
@@ -61,7 +63,7 @@ $(HANDOFF_DIR)/orrville_hmb_%.sdc: $(HANDOFF_STAMP) $(HANDOFF_DIR)/orrville_hmb_
 	  $(HANDOFF_RUN) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log \
 	  || { tail -n 5 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 
-handoff-check: $(HANDOFF_VIEWS)
+handoff-check: $(HANDOFF_MODELS)
 	HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_CHECK) > $(HANDOFF_WORK)/check.log \
 	  || { grep FAIL $(HANDOFF_WORK)/check.log | head -20; tail -n 3 $(HANDOFF_WORK)/check.log; exit 1; }
 	grep -E '^(netlist|lef|lib|spef|sdc|handoff check)[ :]' $(HANDOFF_WORK)/check.log
@@ -97,10 +99,10 @@ $(HANDOFF_WORK)/selftest/sdc_port.log: EDIT = $$a set_input_delay 1 -clock clk [
 $(HANDOFF_WORK)/selftest/sdc_port.log: EXPECTED = FAIL sdc shift: [WARNING STA-0366] port 'no_such_port' not found
 
 .PHONY: handoff-selftest-always
-$(HANDOFF_CASE_LOGS): $(HANDOFF_WORK)/selftest/%.log: $(HANDOFF_VIEWS) scripts/check_handoff.tcl handoff-selftest-always
+$(HANDOFF_CASE_LOGS): $(HANDOFF_WORK)/selftest/%.log: $(HANDOFF_MODELS) scripts/check_handoff.tcl handoff-selftest-always
 	rm -rf $(HANDOFF_WORK)/selftest/$* $@
 	mkdir -p $(HANDOFF_WORK)/selftest/$*
-	ln -s $(abspath $(HANDOFF_VIEWS)) $(HANDOFF_WORK)/selftest/$*/
+	ln -s $(abspath $(HANDOFF_MODELS)) $(HANDOFF_WORK)/selftest/$*/
 	rm $(HANDOFF_WORK)/selftest/$*/$(DAMAGE)
 	sed '$(EDIT)' $(HANDOFF_DIR)/$(or $(SOURCE),$(DAMAGE)) > $(HANDOFF_WORK)/selftest/$*/$(DAMAGE)
 	! cmp -s $(HANDOFF_DIR)/$(DAMAGE) $(HANDOFF_WORK)/selftest/$*/$(DAMAGE)
@@ -114,14 +116,18 @@ handoff-check-selftest: $(HANDOFF_CASE_LOGS)
 # the func and shift timing models against the netlist and SPEF on every port path, at SS and FF, under
 # constraints that the script sets itself; the model may be pessimistic by up to 5% of the period and optimistic
 # by up to 5 ps
-HANDOFF_TIMING = FLOW_PLATFORM=$(FLOW_PLATFORM) openroad -no_splash -no_init -exit -threads 2 scripts/check_handoff_timing.tcl
+# both sessions run in laypnr, because openroad leaves the registers behind a gate unclocked in shift. laypnr
+# warns (STA-9716) of every model pin without a timing group, which are the tied and unused ports, and the script
+# still fails where such a port is timed in the netlist
+HANDOFF_TIMING = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_TIMING_ALLOW=STA-9716 \
+	$(LAYPNR) -no_splash -no_init -exit -threads 2 scripts/check_handoff_timing.tcl
 handoff_timing_run = HANDOFF_TIMING_WORK=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(3) \
-	HANDOFF_MODEL_LIBRARY=$(basename $(notdir $(3))) HANDOFF_NETLIST=$(HANDOFF_DIR)/orrville_hmb.v \
+	HANDOFF_MODEL_LIBRARY=$(basename $(notdir $(3))) HANDOFF_NETLIST=$(or $(6),$(HANDOFF_DIR)/orrville_hmb.v) \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/orrville_hmb_$(4).spef HANDOFF_MODE=$(5) $(HANDOFF_TIMING)
 
 .PHONY: handoff-timing handoff-timing-selftest
 
-handoff-timing: $(HANDOFF_VIEWS)
+handoff-timing: $(HANDOFF_MODELS)
 	rm -rf $(HANDOFF_WORK)/timing
 	mkdir -p $(HANDOFF_WORK)/timing
 	status=0; for mode in $(HANDOFF_LIB_MODES); do for corner in SS FF; do \
@@ -131,9 +137,9 @@ handoff-timing: $(HANDOFF_VIEWS)
 	  grep -E '^(FAIL|session netlist: registers|handoff timing)' $(HANDOFF_WORK)/timing/$${mode}_$$lower.log | tail -n 5; \
 	done; done; exit $$status
 
-# the check must fail on a model whose setup of lkup_req_valid is 50 ps too long, and in shift on a netlist
-# read with the kit's clock gates as shipped, which pass no rising edge while scan_en holds them open
-handoff-timing-selftest: $(HANDOFF_VIEWS)
+# the check must fail on a model whose setup of lkup_req_valid is 50 ps too long, and in shift on a netlist in
+# which the clock pin of the first register behind a gate is left open, naming that register
+handoff-timing-selftest: $(HANDOFF_MODELS)
 	rm -rf $(HANDOFF_WORK)/timing-selftest
 	mkdir -p $(HANDOFF_WORK)/timing-selftest
 	python3 tests/damage_model.py $(HANDOFF_DIR)/orrville_hmb_func_ss.lib setup \
@@ -141,10 +147,20 @@ handoff-timing-selftest: $(HANDOFF_VIEWS)
 	if $(call handoff_timing_run,$(HANDOFF_WORK)/timing-selftest/run,SS,$(HANDOFF_WORK)/timing-selftest/orrville_hmb_func_ss.lib,ss,func) \
 	  > $(HANDOFF_WORK)/timing-selftest/run.log 2>&1; then echo 'the timing check passed a damaged model'; exit 1; fi
 	grep -m 1 'FAIL input setup lkup_req_valid' $(HANDOFF_WORK)/timing-selftest/run.log
-	if LIBERTY_AS_SHIPPED=1 $(call handoff_timing_run,$(HANDOFF_WORK)/timing-selftest/shipped,SS,$(HANDOFF_DIR)/orrville_hmb_shift_ss.lib,ss,shift) \
-	  > $(HANDOFF_WORK)/timing-selftest/shipped.log 2>&1; then echo 'the timing check passed shift with the clock gates as shipped'; exit 1; fi
-	grep -m 1 'FAIL netlist: [0-9]* registers without a rising clock edge' $(HANDOFF_WORK)/timing-selftest/shipped.log
-	grep -c 'is timed only in the model' $(HANDOFF_WORK)/timing-selftest/shipped.log
+	line=$$(awk 'FNR == NR {if (match($$0, /\.GCLK\([^)]*\)/)) gated[substr($$0, RSTART + 6, RLENGTH - 7)] = 1; next} \
+	  $$1 == "SDFHx1_ASAP7_75t_L" && match($$0, /\(\.CLK\([^)]*\)/) && substr($$0, RSTART + 6, RLENGTH - 7) in gated \
+	  {print FNR; exit}' $(HANDOFF_DIR)/orrville_hmb.v $(HANDOFF_DIR)/orrville_hmb.v); \
+	test -n "$$line" || { echo 'no gated register to cut'; exit 1; }; \
+	name=$$(awk -v line=$$line 'NR == line {sub(/^\\/, "", $$2); print $$2}' $(HANDOFF_DIR)/orrville_hmb.v); \
+	awk -v line=$$line 'NR == line {sub(/\(\.CLK\([^)]*\)/, "(.CLK()")} {print}' $(HANDOFF_DIR)/orrville_hmb.v \
+	  > $(HANDOFF_WORK)/timing-selftest/orrville_hmb.v; \
+	cmp -s $(HANDOFF_DIR)/orrville_hmb.v $(HANDOFF_WORK)/timing-selftest/orrville_hmb.v && { echo 'the cut netlist is unchanged'; exit 1; }; \
+	if $(call handoff_timing_run,$(HANDOFF_WORK)/timing-selftest/unclocked,SS,$(HANDOFF_DIR)/orrville_hmb_shift_ss.lib,ss,shift,$(HANDOFF_WORK)/timing-selftest/orrville_hmb.v) \
+	  > $(HANDOFF_WORK)/timing-selftest/unclocked.log 2>&1; then \
+	  echo "the timing check passed $$name without a clock"; exit 1; fi; \
+	grep -F -x "session netlist: FAIL netlist: 1 registers without a rising clock edge, such as $$name/CLK" \
+	  $(HANDOFF_WORK)/timing-selftest/unclocked.log \
+	  || { grep FAIL $(HANDOFF_WORK)/timing-selftest/unclocked.log | head -5; echo "the failure does not name $$name alone"; exit 1; }
 
 # the abstract's outline and signal pins against the routed DEF, and the GDS cell inside the outline
 HANDOFF_LAYOUT = python3 scripts/check_handoff_layout.py
