@@ -121,11 +121,30 @@ Keep-outs and channel fences
 Every macro has a hard placement blockage 1.08 um (four sites) wider than its
 outline on all sides, and the rows under it are cut by the same amount. Each
 pair channel is an exclusive region. Its group holds the cells of the pair's
-two collars and the flops of the same ring (or the journal) that drive the
-macro address, chip enable and write enable within four logic levels. No other
-cell can be placed in a channel. Buffers that repair or hold fixing add in a
-channel must be added to its group, or legalization moves them out. Note that
-the regions are written to DEF, while the groups stay in the database only.
+two collars, the flops of the same ring (or the journal) that drive the macro
+address, chip enable and write enable within four logic levels, and the cells
+that timing repair adds on those cells' own nets. No cell of other logic is
+placed in a channel. The regions and groups are both written to DEF.
+
+Timing repair puts every cell that it adds or rebuilds into the group of the
+cells it replaces or serves, so legalization keeps it in the channel. Setup
+repair after the clock tree and after routing rebuilds some collar gates: the
+write data select ahead of ``wd_in``, the chip enable and clock gate enable
+select, and the BIST compare ahead of ``fail_q``. The new gates get top-level
+names such as ``remap8250``, but every load they drive is a cell of the
+collar, and they stay in the channel, where the macro pins are. The 23 such
+gates of the routed layout of release 1.1 were found this way (run 011).
+Holding the collar gates against rebuilding was tried at 909 ps and left
+more setup failing, at the macro chip enables among others (run 011).
+
+After the repair of each stage (placement, clock tree and global routes) the
+hook ``channel_groups.tcl`` checks every member of a channel group that is
+not a collar cell or a register of the ring. A cell stays when every load of
+its outputs, through buffers, is a collar cell or a register of the group, or
+when it is a buffer whose source is one. Any other member is taken out of the
+group, and legalization then moves it out of the channel. The floorplan check
+applies the same test to every cell that stands in a channel on the placed
+and on the routed layout, and fails on a cell of other logic.
 
 Pins
 ----

@@ -843,8 +843,12 @@ the lower row in MX and R180.  The read data pins of all 16 macros then face
 a 24 um gap between the rows.  The array is about 182 x 108 um and sits flush
 with the south and east core edges.
 
-The pair channels hold only the collars, the per-macro address registers and
-hold buffers.  The gap holds the fill write buffers, the read selection and
+The pair channels hold only the collars, the per-macro address registers,
+hold buffers, and the gates that timing repair rebuilds on the collars' own
+nets (every load of such a gate is a collar cell).  Repair rebuilds collar
+gates on the write data, chip enable and BIST compare paths, and they belong
+beside the macro pins that they drive, so the rule is stated by connection
+rather than by name.  The gap holds the fill write buffers, the read selection and
 the response register.  The tracker, AXI4 interface and write-back run along
 the north edge above the array, and the journal pair is placed at the
 north-west corner between the update input and write-back.  A west strip of

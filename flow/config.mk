@@ -45,6 +45,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/channel_groups.tcl
 export SCAN_CHAINS = 26
 export SCAN_CHAIN_LIMIT = 500
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
@@ -73,6 +74,7 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_channels.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

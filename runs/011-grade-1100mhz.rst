@@ -88,3 +88,156 @@ arrival from which the port budgets count.  The order of work taken from
 the table is: cut the B channel path in the RTL (the largest miss, and a register on B
 costs no throughput, since BREADY is held at 1), then synthesize and lay out
 at 909 ps and read the table again before cutting anything else.
+
+First layouts at 909 ps
+-----------------------
+
+Both runs are the whole flow from synthesis to GDS on 6 threads, about two
+and a half minutes each, with the B register in the RTL (commit d87ae5c).
+Synthesis at 909 ps gave 59,503 cells and 11,783 registers (58,900 and
+11,780 at 1.0 GHz).
+
+Run 1 kept the flow constraints of release 1.2, in which ``scan_en`` is
+left free and takes the 500 ps budget of the core clock.  At 909 ps that
+budget leaves too little for its tree to 11,783 scan enables: placement
+reported 2,771 setup misses, all from ``scan_en``, and repair after the
+tree spent its effort there (8,380 hold buffers, and ``Unable to repair all
+setup violations``).  The flow's final SS slack was -54.3 ps, and on the
+routed layout five register-to-register endpoints failed in ``func``, in the
+lookup pipeline (``u_lookup.i_lpn`` to ``u_lookup.m_status``, -31.7 ps,
+35 stages) and the stream table (-24.8 ps).
+
+Every sign-off mode holds ``scan_en`` constant, so in the flow it is timed
+only to get its tree buffered and the shift paths hold-repaired.  Run 2
+gives it the whole period in the flow constraints and changes nothing
+else.  Placement then had no setup miss (WNS 0 with OCV and uncertainty,
+ideal clocks), the tree stage started repair at -25.1 ps (2.8% of the
+period) and ended at 0, and the routed layout has no ``func`` endpoint at
+SS below +20 ps.  The paths of the gap table on this layout:
+
+.. code-block:: text
+
+   path (func, SS, routed, run 2)             worst slack
+   m_axi_bid -> u_writeback (B register)         +129.6 ps
+   upd_req_lpn -> u_tracker.pf_clear_q            +55.6 ps
+   m_axi_rid -> u_tracker.r_entry                 +48.6 ps
+   lkup_rsp_ready -> u_lookup                     +64.8 ps
+   upd_req_valid -> u_lookup                      +88.9 ps
+   u_ctrl -> u_writeback.page_sum                +111.9 ps
+   u_streams -> u_streams                         +45.5 ps
+   u_lookup -> u_lookup.m_status                  +59.6 ps
+   ring macros -> registers                      +152.9 ps
+
+The two other port paths of the gap table (``upd_req_lpn`` and
+``m_axi_rid``) close by placement and sizing, so no further cut was made.
+The RTL of release 1.3 is frozen at commit d87ae5c, with placed timing at SS
+within 5% of 909 ps.
+
+Sign-off's timing on the run 2 layout (``signoff run --only
+slack,electrical,clocks``): setup +49.5 ps in ``func`` and ``mbist`` at SS,
++4,382 ps in ``shift``; hold +19.0 ps at SS and +5.9 ps at FF, the worst
+hold path again ``s_axil_wdata`` into ``u_cfg.w_data_q`` (zero minimum
+input delay), against +13.4 ps in run 010.  Electrical 19 of 19 and slack
+51 of 51 items passed.
+
+Analysis libraries
+------------------
+
+The clock report and the hand-off timing check read a run-time copy of the
+kit's sequential Liberty until release 1.2, with the condition of the ICG
+cells' falling arc removed, because OpenROAD's timer passes no rising edge
+through an ICG cell whose SE is held at 1, and in ``shift`` left the 8,539
+registers behind the gates unclocked.  Both now run in the timer of the
+place-and-route tool, which the flow uses, with the kit's libraries as
+shipped.  On the routed layout of release 1.2 it clocks every register and
+every macro clock pin in every mode, ``shift`` included, and gives the
+figures of run 010 within 0.3 ps:
+
+.. list-table:: clock report, layout of release 1.2, libraries as shipped (run 010's edited-copy figures in brackets)
+   :header-rows: 1
+
+   * - corner
+     - unclocked registers
+     - worst clock pin slew (ps)
+     - ``clk`` insertion mean / spread (ps)
+     - macros against registers (ps)
+   * - SS
+     - 0 of 11,780 (0)
+     - 41.9 (42.0)
+     - 287.9 / 34.3 (34.2)
+     - -2.1 (-1.8)
+   * - TT
+     - 0 (0)
+     - 34.9 (34.9)
+     - 217.7 / 30.2 (30.1)
+     - -1.1 (-0.8)
+   * - FF
+     - 0 (0)
+     - 32.9 (32.9)
+     - 178.0 / 29.7 (29.6)
+     - -0.5 (-0.3)
+
+The 18 macro clock pins, which run 010 listed as unclocked in ``shift``, are
+clocked there too, since ``scan_en`` holds their gates open.  The same
+script in OpenROAD's timer gives run 010's ``func`` figures exactly and fails
+``shift`` at SS on 8,539 registers and 18 macro pins.  The report's
+self-test now cuts the clock pin of one gated register in a copy of the DEF
+and must see the report fail on exactly that register in ``shift``
+(``FAIL no rising clock edge at u_cfg.base_lo_q[12]$_SDFFE_PP0P_/CLK``, 1 of
+11,780), beside the swapped root buffer (80.9 ps at its input).  The
+hand-off timing check times the ``func`` and ``shift`` models against the
+netlist in the same timer: 0 failures at SS and FF, the worst model 44.5 ps
+pessimistic at SS (44.7 in run 010), and its self-test fails on a netlist
+with one gated register's clock pin left open.
+
+Channels
+--------
+
+The routed layout of release 1.1 failed the floorplan check on 23 cells in
+four pair channels (ring 1 and ring 2 bank 1, ring 3 bank 1, the journal).
+Each is a gate that setup repair after the clock tree rebuilt from one or
+two synthesized collar gates, under a top-level name (``remap9426`` for
+``u_ring1.u_collar_b1h1.u_sram._217_`` and ``_218_``), and each drives the
+same collar net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - masters
+     - channels
+     - path
+   * - 15
+     - AO21x1
+     - ring 1 and ring 2, bank 1
+     - write data select (BIST pattern or ``port_wdata``) into ``wd_in``
+   * - 4
+     - OA21x2, OR2x2
+     - ring 3, bank 1
+     - chip enable and gate enable select (``port_ce``, BIST enable,
+       ``scan_en``) into ``ce_in`` and the macro gate's enable
+   * - 4
+     - AND4x1, AND5x1, OR5x1
+     - journal
+     - BIST compare ahead of ``fail_q``
+
+No cell of other logic stood in a channel: the floorplan check knew collar
+cells only by name.  The cells are on the collars' own paths, so the rule is
+restated (specification, Floorplan) by connection: a channel holds the
+collars, the ring registers of its group, and the cells whose every load is
+a collar cell.  The floorplan check now tests that, and fails on a lookup
+gate moved onto a collar register in a copy of the placed layout (new
+self-test case).  The hook ``flow/scripts/channel_groups.tcl`` runs after
+the repair of placement, the tree and global routing, and takes any group
+member that fails the same test out of its group, so that legalization moves
+it out of the channel; the loop in the tree hook that joined every cell found
+inside a fence to its group is removed.
+
+On the grade's layout (flow run 3, run 2's settings with these hooks) the
+routed check passes with 57 rebuilt gates on collar nets (1, 18, 27, 9 and
+2 in five channels), the hooks took 0 cells out of a group, and the flow's
+slacks equal run 2's.  Holding the 3,651 collar gates against rebuilding
+(``set_dont_touch`` during the repair after the tree) was tried on run 1's
+settings in two placement draws and cost setup (SS TNS -14,830 to -28,237 ps
+and -3,076 to -31,234 ps; failing macro chip enable endpoints 9 to 15 and 6
+to 13), so it was not kept.

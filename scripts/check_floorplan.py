@@ -210,6 +210,36 @@ def check_macros(report, block):
     return rings, journal
 
 
+def repeater(inst):
+    master = inst.getMaster().getName()
+    return bool(BUFFER.match(master) or INVERTER.match(master))
+
+
+def collar_loads(inst, prefixes):
+    # every load of the cell's outputs, through repeaters, is a cell of one of the collars
+    nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+    seen = set()
+    loads = 0
+    while nets:
+        net = nets.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        if net.getBTerms():
+            return False
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            load = iterm.getInst()
+            if any(plain(load.getName()).startswith(prefix) for prefix in prefixes):
+                loads += 1
+            elif repeater(load):
+                nets.extend(other.getNet() for other in load.getITerms() if other.isOutputSignal() and other.getNet())
+            else:
+                return False
+    return loads > 0
+
+
 def check_keepouts(report, block, rings, journal):
     dbu = block.getDbUnitsPerMicron()
     halo = int(HALO_UM * dbu)
@@ -243,6 +273,7 @@ def check_keepouts(report, block, rings, journal):
         if not fenced:
             report.fail("keep-outs", f"channel of {label} has no fence")
         collar = 0
+        rebuilt = 0
         strays = []
         for inst in block.getInsts():
             master = inst.getMaster()
@@ -256,11 +287,16 @@ def check_keepouts(report, block, rings, journal):
                 collar += 1
             elif name.startswith(unit) and master.getName().startswith(("SDF", "DFF")):
                 collar += 1
-            elif not (BUFFER.match(master.getName()) or INVERTER.match(master.getName())):
+            elif repeater(inst):
+                continue
+            elif collar_loads(inst, prefixes):
+                rebuilt += 1
+            else:
                 strays.append(name)
         if strays:
             report.fail("keep-outs", f"channel of {label} holds {len(strays)} cells of other logic, such as {strays[0]}")
-        report.note("keep-outs", f"channel of {label}: {collar} collar and register cells")
+        report.note("keep-outs", f"channel of {label}: {collar} collar and register cells, "
+                    f"{rebuilt} gates rebuilt by repair on the collars' own nets")
 
 
 def check_pins(report, block):
@@ -528,6 +564,13 @@ def damage(source, target, kind):
         tail, count = re.subn(r"\+ ROUTED ", "+ ROUTED M7 32 + SHAPE STRIPE ( 144 0 ) ( 144 10000 )\n      NEW ",
                               tail, count=1)
         text = head + tail
+    elif kind == "channel":
+        # a lookup gate placed on the first collar register of ring 0 bank 0
+        collar = re.search(r"\n +- u_ring0\.u_collar_b0h0\.\S+ SDF\S+ \+ PLACED (\( -?\d+ -?\d+ \) \S+)", text)
+        pattern = re.compile(r"(\n +- u_lookup\.\S+ (?:NAND|NOR|AND|OR|AO|OA)\S+ \+ PLACED )\( -?\d+ -?\d+ \) \S+")
+        count = 0
+        if collar:
+            text, count = pattern.subn(lambda match: match.group(1) + collar.group(1), text, count=1)
     elif kind == "chain":
         start = text.index("\nNETS")
         head, tail = text[:start], text[start:]
@@ -543,7 +586,7 @@ def damage(source, target, kind):
 
 def selftest(arguments):
     os.makedirs(arguments.selftest, exist_ok=True)
-    cases = {"pin": "pins", "macro": "macros", "track": "M7", "chain": "scan"}
+    cases = {"pin": "pins", "macro": "macros", "track": "M7", "chain": "scan", "channel": "keep-outs"}
     failures = 0
     for kind, group in cases.items():
         damaged = os.path.join(arguments.selftest, f"damaged_{kind}.def")

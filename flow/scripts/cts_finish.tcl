@@ -60,21 +60,6 @@ foreach inst [$block getInsts] {
 }
 utl::report "macro clock gates on the register tree: $macros"
 
-proc fence_at {block x y} {
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        return $group
-      }
-    }
-  }
-  return NULL
-}
-
 # constraints with the built tree
 # port delays now count from the mean register clock arrival
 set ::clock_tree_built 1
@@ -89,22 +74,8 @@ report_worst_slack -min
 # timing and hold repair
 repair_timing_helper
 
-# fences
-# cells that repair put inside a pair channel join its group, so legalization keeps them beside the macro
-# instead of moving them out of the region
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set group [fence_at $block [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$group ne "NULL"} {
-    $group addInst $inst
-    incr joined
-  }
-}
-utl::report "cells joined to the channel fences after repair: $joined"
+# channel groups
+source $::env(FLOW_SCRIPTS)/channel_groups.tcl
 
 detailed_placement
 check_placement -verbose
