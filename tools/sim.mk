@@ -148,6 +148,33 @@ xcheck-selftest: $(KIT_SEQ_LVT)
 	grep -m 1 'FAIL .*u_pages.g_slot.*first edge passed is none' $(BENCH_DIR)/xcheck-selftest/gate.txt
 	tail -n 1 $(BENCH_DIR)/xcheck-selftest/gate.txt
 
+# the workload run with the host latency set by tb/workload_latency.sv, judged
+# at 14.32 bytes a cycle (15.75 GB/s at 1.1 GHz). the self-test runs it at
+# 1,300 cycles, where the window of 34 reads gives about 13 bytes a cycle.
+WORKLOAD_LATENCY ?= 1100
+WORKLOAD_MIN_RATE := 14.32
+WORKLOAD_DIR ?= $(BENCH_DIR)/workload-1us
+WORKLOAD_SELFTEST_DIR ?= $(BENCH_DIR)/workload-1us-selftest
+
+workload_run = rm -rf $(1); mkdir -p $(1); \
+  printf '%s\n' $(BENCH_TB) tb/workload_latency.sv $(BENCH_RTL) tb/fakeram_256x64.v > $(1)/files.f; \
+  printf -- '-v %s\n' $(BENCH_KIT) >> $(1)/files.f; \
+  $(POPPY_BENCH) -f $(1)/files.f --top orrville_hmb_tb +test=workload +host_latency=$(2) +period_ns=1 \
+    > $(1)/workload.log 2>&1; \
+  python3 scripts/workload_rate.py $(1)/workload.log --latency $(2) --status $$? --min-rate $(WORKLOAD_MIN_RATE)
+
+.PHONY: workload-1us workload-1us-selftest
+
+workload-1us: $(KIT_SEQ_LVT)
+	$(call workload_run,$(WORKLOAD_DIR)/latency_$(WORKLOAD_LATENCY),$(WORKLOAD_LATENCY))
+
+workload-1us-selftest: $(KIT_SEQ_LVT)
+	mkdir -p $(WORKLOAD_SELFTEST_DIR)
+	if { $(call workload_run,$(WORKLOAD_SELFTEST_DIR)/latency_1300,1300); } > $(WORKLOAD_SELFTEST_DIR)/verdict.txt; then \
+	  cat $(WORKLOAD_SELFTEST_DIR)/verdict.txt; echo 'the workload run passed at 1,300 cycles of host latency'; exit 1; fi
+	cat $(WORKLOAD_SELFTEST_DIR)/verdict.txt
+	grep -q '^FAIL prefetch_bytes_per_cycle 1[0-3]\.[0-9]* below 14.32' $(WORKLOAD_SELFTEST_DIR)/verdict.txt
+
 # memory BIST with one stuck macro a run, every macro in turn. each entry is
 # index:plusarg:instance, the index being the macro's bit in bist_fail.
 # stuck-at-1 goes on indices with an even count of ones and stuck-at-0 on the
