@@ -33,7 +33,7 @@ function:
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
 	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest \
-	formal-gates formal-gates-selftest
+	formal-gates formal-gates-selftest workload-1us-selftest
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
@@ -54,7 +54,7 @@ signoff-scripts: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-floorplan-routed \
 	  check-vt xcheck xcheck-netlist bist-macros gate-activity formal-gates formal-mutant formal-mutant-15 \
-	  CLOCK_JOBS=2 || status=1; \
+	  workload-1us CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \
