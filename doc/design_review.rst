@@ -8,14 +8,17 @@ reading the plan against its own ordering and clocking rules.  Findings R20
 to R22 come from the review of the release 1.1 plan (clock gating), and R23 to
 R25 from the review of the release 1.2 plan (ECO 1, error responses on the
 configuration slave), which also recomputed the read response path and found
-its 1,070 ps for the decode sufficient.  Each was fixed in the plan, and the
-fix is part of *Orrville-HMB specification*.
+its 1,070 ps for the decode sufficient.  Findings R26 to R32 come from the
+review of the release 1.3 plan (the 1.1 GHz grade), which recomputed the
+``cfg_clk`` paths at 1,818 ps, workload power at 1.1 GHz against 55 mW, the
+SLVT share and the fixed outline and pins, and found them holding.  Each was
+fixed in the plan, and the fix is part of *Orrville-HMB specification*.
 
 The last column gives the result of the covering test or run.  The bench
 runs named there passed in the whole sign-off of run 007 and in the
 sign-off's bench check at the commit named in tb/README.rst (Coverage and
 mutants).  The rows R23 to R25 give the release run of release 1.2 (run
-010).
+010).  The rows R26 to R32 give run 011 and the release run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +334,136 @@ mutants).  The rows R23 to R25 give the release run of release 1.2 (run
        worst slew 16.9 to 22.8 ps at SS and 9.5 to 13.0 ps at FF, arrival
        2.6 ps later at SS and 1.3 ps at FF, skew on the net 1.0 ps; frozen
        check passes
+
+   * - R26
+     - A registered ready accepts one transfer twice.  With
+       ``lkup_rsp_ready`` registered, a response accepted at edge e is
+       popped at e+1 while still presented, so it is accepted again, and
+       dropping valid for a cycle after each pop halves the hit rate to 0.5
+       a cycle.  A registered ``m_axi_arready`` gives a second AR on one
+       ARID and 64 beats into one tracker entry.
+     - serious
+     - No input that decides a handshake is registered.  The grade
+       registers only the B channel, whose BREADY is held at 1
+       (``u_writeback.b_valid_q``, ``b_id_zero_q``, ``b_error_q``).  ``lkup_rsp_ready``,
+       ``upd_req_valid`` and ``m_axi_arready`` stay unregistered.  The R
+       beat registers are those of release 1.0, and ``m_axi_rready`` counts
+       the beat that they hold.
+     - the locked testbench on the RTL of release 1.3 (hit rate, response
+       and handshake checks), all 12 runs of ``make bench`` and ``make
+       bench-verilator``
+     - passes unchanged in all 12 runs in both simulators, with
+       ``hit_lookups_per_cycle`` 1.000 and ``hit_latency_max_cycles`` 4
+
+   * - R27
+     - A registered ``upd_req_valid`` lets a lookup in behind an update.  An
+       update of entry 100 from X to Y is accepted at e, ``lkup_req_ready``
+       falls a cycle late, a lookup of entry 100 is accepted at e+1 and
+       reads its macro at e+4, before the merged write of about e+5, and
+       returns X where the ordering rule requires Y.
+     - serious
+     - ``upd_req_valid`` stays unregistered into both ready registers.  No
+       path from it is cut, because only the B channel was cut in the RTL
+       for the grade.
+     - ``+test=hazards`` and ``+test=random`` (seeds 1 and 2) of the locked
+       testbench, which check every lookup against the model
+     - passes unchanged on the RTL of release 1.3
+
+   * - R28
+     - The prefetch figure was measured at 0.909 us of host latency.  The
+       locked testbench holds the host at 1,000 cycles, 9% short of 1 us at
+       1.1 GHz, and the 16.8 GB/s at 1,100 cycles was computed, not
+       measured.
+     - serious
+     - The requirement at 1.1 GHz is 15.75 GB/s, 14.32 bytes a cycle
+       against 1,100 cycles.  ``READ_WINDOW`` stays 34, which gives 17,408
+       bytes every 1,137 cycles (15.3 bytes a cycle) by computation.  A
+       workload run of the project's own sets the host latency to 1,100
+       cycles and fails under 14.32.
+     - ``make workload-1us`` in ``make signoff``, and the rate table of the
+       specification (The 1.1 GHz grade)
+     - run 011: 15.303 bytes a cycle at 1,100 cycles (16.83 GB/s at
+       1.1 GHz), 15.999 at 1,000 cycles (16.00 GB/s at 1.0 GHz); the
+       self-test at 1,300 cycles fails at 13.015
+
+   * - R29
+     - The gap was seeded from the port paths of run 008.  The worst path
+       of run 010 (+50.1 ps) lands at about -41 ps at 909 ps, and the lookup
+       response path at about -17 ps, not -30.
+     - minor
+     - The routed layout of release 1.2 is timed at 909 ps first, and the
+       failing endpoints are sorted by class before any change (``make
+       timing-classes``).
+     - the gap table of run 011
+     - run 011: 10 endpoints fail at SS in ``func`` and ``mbist``, -189.5 ps
+       in all: 7 port paths (worst ``m_axi_bid[2]`` to
+       ``u_writeback.outstanding[3]``, -42.5 ps, 10 stages) and 3 register
+       to register (worst -15.3 ps); ring read +36.4 ps, clock-gate enables
+       +44.1 ps, ``clk`` to ``cfg_clk`` above +60 ps.  The cut of the B
+       channel followed from it
+
+   * - R30
+     - The same cycles at the ports cannot hold.  Registering B moves the
+       next AW by a cycle when eight writes are outstanding, and a stage on
+       the response side would make a hit take 5 cycles, the bound with no
+       spare.
+     - minor
+     - Port behaviour stays within the interface's rules, and
+       *Orrville-HMB interface* (Release 1.3) names every cycle that moves.
+       No stage is added on the response side.
+     - the locked testbench with its hit latency goal; every port logged in
+       every cycle of the 12 runs on the RTL of releases 1.2 and 1.3, and
+       the inputs of each release 1.2 run replayed into both RTLs, as
+       logged and with the B channel one cycle later
+     - the 12 runs pass on both RTLs in the simulator with the same figures
+       (15.999, 1.000, 4 and 5,123).  Their traces are equal in every cycle
+       in 5 runs (workload, streams, the three BIST runs).  In the other 7 the first
+       difference is an AR one cycle later, 6 cycles after the B of the
+       last write to its page, or in ``slave_errors`` a ``STATUS`` read 3
+       cycles after the last B that shows IDLE low.  Replayed as logged,
+       the outputs of release 1.3 differ in 323 separate stretches.  Of
+       these, 250 begin with an event one cycle later (224 ARs, 22 AW and W,
+       2 lookup responses, 2 rises of both readies), 3 with a ``STATUS`` read
+       that shows IDLE or JOURNAL_EMPTY still low, and 70 follow a read that
+       an earlier move had reordered.  With B one cycle later, release 1.2
+       gives the outputs of release 1.3 in all 604,782 cycles.  Hit latency
+       stays 4
+
+   * - R31
+     - Adding the channel repair cells to the channel groups would pass the
+       floorplan check while breaking the rule that it checks.  In the
+       routed layout of release 1.1, 23 repair cells stand in four pair
+       channels outside the channel groups.
+     - minor
+     - The 23 cells are collar gates that setup repair rebuilt under
+       top-level names (write data selects, chip enable selects, BIST
+       compares), each driving only collar cells.  The rule is restated by
+       connection (specification, Floorplan): a channel holds its collars,
+       the ring registers of its group and cells whose every load is a
+       collar cell.  The floorplan check tests that on the placed and routed
+       layouts, and the flow takes any other cell out of a channel group
+       after each repair.  The tree hook no longer joins fenced cells to a
+       group.
+     - ``make check-floorplan-routed``, and the check's self-test with a
+       lookup gate moved onto a collar register
+     - run 011: the routed check passes with 57 rebuilt gates on collar
+       nets and no cell of other logic in a channel; the self-test fails
+       on the moved gate
+
+   * - R32
+     - An SLVT clock gate would be left unclocked in ``shift`` by the
+       analysis, which corrects only the arcs of the LVT gates.
+     - minor
+     - Clock gates and clock tree cells stay LVT.  The flow settings of the
+       grade load the LVT and RVT libraries only, and the layout uses no
+       SLVT cell.  The clock report runs in the flow's timer with the
+       kit's libraries as shipped, which clocks the gated registers in
+       ``shift`` without any arc correction.
+     - ``make clock-report`` in ``shift``, which fails on any unclocked
+       register, and ``make check-vt``
+     - run 011: 0 of 11,783 registers and 0 of 18 macro clock pins
+       unclocked in every mode at SS, TT and FF; SLVT 0 of 76,661 logic
+       cells
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

@@ -90,7 +90,28 @@ memory.  Before it, firmware drains the journal:
 Clocks
 ------
 
-``clk`` is the 1.0 GHz core clock.  ``cfg_clk`` is divided by two from the
+The block comes in two speed grades with the same outline, pins, pin order,
+ports, macro places and modes, so the controller's floorplan takes either.
+Release 1.3 is the 1.1 GHz grade, and its pins are those of release 1.2
+(doc/pins.rst is unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 1.0 GHz grade (releases 1.0 to 1.2)
+     - 1.1 GHz grade (release 1.3)
+   * - ``clk``, functional and BIST modes
+     - 1,000 ps
+     - 909 ps
+   * - ``cfg_clk``, divided by two
+     - 2,000 ps
+     - 1,818 ps
+   * - both pins in scan shift
+     - 10 ns
+     - 10 ns
+
+``cfg_clk`` is divided by two from the
 same source outside the block, and its rising edges must be aligned with
 rising edges of ``clk`` at the pins, with at most 20 ps of skew between the
 two pins at every corner.  The block times the paths between the two clocks
@@ -123,8 +144,9 @@ fails on any register without a rising clock edge in the netlist's session.
 Port budgets
 ------------
 
-Each port leaves the top level a share of its clock period outside the
-block, the same for inputs and outputs.  The delays count from the mean clock
+Each port leaves the top level a fixed time outside the block, the same for
+inputs and outputs and the same at both grades, since it comes from where the
+partner sits.  The delays count from the mean clock
 arrival at the block's registers (its insertion delay, given in the timing
 models), and the minimum delay outside is 0 on every port.
 

@@ -39,7 +39,8 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz in releases 1.0 to 1.2, 1.1 GHz (909 ps) in
+       release 1.3
    * - ``rst_n``
      - in
      - core reset, active low, synchronous to ``clk``
@@ -335,7 +336,8 @@ carries the PPA in the 32-bit lane ``L[1:0]`` of the beat with only that
 lane's four strobes set; the other lanes are zero.  At most 8 writes are
 outstanding.  W may be presented before, with or after its AW.
 ``m_axi_bready`` is high except in reset.  A read beat or a B response whose
-ID has nothing outstanding is ignored.
+ID has nothing outstanding is ignored.  From release 1.3 a B response acts on
+the engine one edge after its handshake (see Release 1.3).
 
 AXI4-Lite slave
 ---------------
@@ -646,6 +648,52 @@ Scan
 
 While ``scan_en`` is high no macro is enabled.  The chains are inserted in the layout and are low in the RTL.
 
+Release 1.3
+-----------
+
+Release 1.3 takes every B response into a register at its handshake and acts
+on it at the next edge, so every write retires one cycle later than in
+release 1.2.  ``m_axi_bready`` stays high out of reset, and no response is
+held or refused.  A port cycle moves only where it waits for a write to
+retire.  Given the same inputs, release 1.3 shows at its ports in every cycle
+what release 1.2 shows when each B response arrives one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what waits for a write to retire
+     - seen at
+     - release 1.3 against release 1.2
+   * - a read of a map page that waits for the B response of the page's last
+       write (see Ordering)
+     - AR
+     - presented one cycle later
+   * - a lookup that waits for such a read, or that answers with the error
+       because the write failed and poisoned its page
+     - ``lkup_rsp_valid``
+     - presented one cycle later
+   * - the next write while 8 writes are outstanding, a write being counted
+       up to the edge after its B handshake
+     - AW and W
+     - presented one cycle later
+   * - an update that waits for a free page slot or for room in a slot that
+       holds 32 deltas
+     - ``upd_req_ready``, ``lkup_req_ready``
+     - high one cycle later, and the update is accepted one cycle later
+   * - ``STATUS.IDLE`` and ``STATUS.JOURNAL_EMPTY`` after the last B response,
+       ``POISON`` and ``WRITE_ERRORS`` after a failed write
+     - ``s_axil_rdata``
+     - the new level one cycle later, and ENABLE and BIST_START, which need
+       the engine idle, follow that level
+
+A read that goes out one cycle later can be passed by a read of another chunk
+that became ready in that cycle, so the two can leave in the other order and
+with other ARIDs than in release 1.2.  The order of such reads and the choice
+of ARID are free.  Everything else stays as in release 1.2: a hit is presented
+at edge 4, hits are accepted one a cycle, at most 8 writes and 34 reads are
+outstanding, and the cycles of the AXI4-Lite slave, BIST and scan are
+unchanged.
+
 Figures
 -------
 
@@ -659,8 +707,8 @@ The workload run measures three figures.
      - bound
    * - ``prefetch_bytes_per_cycle``
      - R-channel bytes accepted per cycle after warm-up, with four streams at
-       a stride of 4 entries, lookups offered every cycle and 1 us of host
-       read latency
+       a stride of 4 entries, lookups offered every cycle and 1,000 cycles of
+       host read latency (1 us at 1.0 GHz)
      - at least 15.75
    * - ``hit_lookups_per_cycle``
      - lookups accepted per cycle over a window in which all hit and the
@@ -669,3 +717,8 @@ The workload run measures three figures.
    * - ``hit_latency_max_cycles``
      - the longest latency of a hit, counted as above
      - at most 5
+
+At 1.1 GHz the testbench's 1,000 cycles are 0.909 us.  The rate at 1 us of
+host latency (1,100 cycles) must be at least 14.32 bytes a cycle, and is
+measured by a workload run of its own (*Orrville-HMB specification*, The
+1.1 GHz grade).

@@ -10,12 +10,15 @@ buffers, each of which holds a window of one sequential lookup stream.  An
 update writes the new PPA through to a resident copy and appends a delta to a
 journal, from which write-back later writes it to host memory.
 
-The block is one flat ASAP7 design at 1.0 GHz of about 57,000 standard cells
-and eighteen ``fakeram_256x64`` macros, with memory BIST and scan.  The level,
-the top module and the sign-off configuration are named ``orrville_hmb``.  The
-controller carries one instance.  Release 1.2 is an ECO on the routed design
-of release 1.1 and is signed off as a level of its own, ``orrville_hmb_eco1``
-(see ECO 1).
+The block is one flat ASAP7 design of about 57,000 standard cells and
+eighteen ``fakeram_256x64`` macros, with memory BIST and scan.  It comes in two
+speed grades, 1.0 GHz (releases 1.0 to 1.2) and 1.1 GHz (release 1.3), and the
+top module is ``orrville_hmb`` in both.  The controller carries one instance.
+At 1.0 GHz the level and the sign-off configuration are also named
+``orrville_hmb``.  Release 1.2 is an ECO on the routed design of release 1.1
+and is signed off as a level of its own, ``orrville_hmb_eco1`` (see ECO 1).
+Release 1.3 folds ECO 1 into the RTL and is built and signed off as the level
+``orrville_hmb_1100mhz``, a drop-in for release 1.2 (see The 1.1 GHz grade).
 
 The ports, registers and the behaviour seen at them are specified in
 *Orrville-HMB interface*, which this document does not repeat.  Cell counts,
@@ -90,12 +93,16 @@ macro and each register bank (see Clock gating).
 Clocks and modes
 ----------------
 
+The periods in this section are those of the 1.0 GHz grade.  Release 1.3
+runs ``clk`` at 909 ps and ``cfg_clk`` at 1,818 ps, with the same sources,
+modes, shift clock and uncertainty (see The 1.1 GHz grade).
+
 .. list-table::
    :header-rows: 1
 
    * - clock
      - port
-     - period
+     - period at 1.0 GHz
      - source
    * - core clock
      - ``clk``
@@ -191,7 +198,8 @@ Port budgets
 Inputs are driven by ``BUFx4_ASAP7_75t_L``.  The AXI4 budget is the
 widest of the core-clock ports because the PCIe controller sits across the
 die, and the lookup and update budgets are tighter because the translation
-cores are adjacent.
+cores are adjacent.  The budgets are the same at both grades, and the share
+that they leave inside the block is given under The 1.1 GHz grade.
 
 Resets
 ------
@@ -654,6 +662,10 @@ change is made as an ECO on the routed database of release 1.1 (run 009).
 Ports, pins, outline, placement, every other register and the cycles of every
 handshake stay as in release 1.1.
 
+This section describes release 1.2 as it was built.  Release 1.3 applies
+both patches to ``rtl/`` and the testbench, and the ECO stage is built only
+from the commit of release 1.2 (run 011).
+
 Response registers
 ~~~~~~~~~~~~~~~~~~
 
@@ -833,6 +845,247 @@ The size of the cones, the cells and nets that the ECO changes, the slack of
 the new paths and the clock figures of the joined nets are given in the
 record of the release run of release 1.2 (run 010).
 
+The 1.1 GHz grade
+-----------------
+
+Release 1.3 is Orrville-HMB for the controller's faster part, whose core runs
+at 1.1 GHz.  It has the function, outline, pins, pin order, ports, macro places
+and modes of release 1.2, so the controller's floorplan takes either grade.  The
+level and its sign-off configuration are ``orrville_hmb_1100mhz``, with the
+limits of the block at this grade.  The testbench is the locked testbench of
+release 1.2, which the grade passes unchanged.  Every other limit of release
+1.2 is kept: the die area of the fixed outline, static IR drop, the routing
+layers and reserved M7 tracks, the clock slew limits, the SLVT share, scan
+chain length, BIST of all 18 macros in one run and workload power of at most
+55 mW at TT, which now applies at 1.1 GHz.
+
+Clocks of the two grades
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or setting
+     - release 1.2
+     - release 1.3
+   * - ``clk`` in ``func`` and ``mbist``
+     - 1.0 ns
+     - 909 ps
+   * - ``cfg_clk`` in ``func`` and ``mbist``, ``clk`` divided by two with
+       rising edges aligned
+     - 2.0 ns
+     - 1,818 ps
+   * - shift clock on ``clk`` and ``cfg_clk``
+     - 10.0 ns
+     - 10.0 ns
+   * - uncertainty, setup and hold
+     - 30 ps, 8 ps
+     - 30 ps, 8 ps
+
+The 20 ps allowance between the two clocks (see Clock skew allowance), the
+OCV derates and the 10% derate of the macro apply at both grades.
+
+Port budgets at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets outside the block stay in ps.  They are set by where the partners
+sit and by their own paths (the PCIe controller across the die, the
+translation cores beside the block, the configuration master's own logic), and
+none of this changes with the period of the core clock.  The share left inside
+the block is the period less the budget, and the setup uncertainty comes out
+of that share.  It falls by 91 ps on every core-clock port and by 182 ps on
+every configuration port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block, input and output
+     - left inside at 1.0 GHz
+     - left inside at 1.1 GHz
+   * - ``m_axi_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+     - 409 ps
+   * - ``lkup_*``, ``upd_*``
+     - ``clk``
+     - 400 ps
+     - 600 ps
+     - 509 ps
+   * - ``s_axil_*``, ``cfg_rst_n``
+     - ``cfg_clk``
+     - 900 ps
+     - 1,100 ps
+     - 918 ps
+   * - other ports on ``clk`` (``rst_n``, ``bist_done``, ``bist_fail``)
+     - ``clk``
+     - 500 ps
+     - 500 ps
+     - 409 ps
+   * - all ports in ``shift``
+     - shift clock
+     - 5.0 ns
+     - 5.0 ns
+     - 5.0 ns
+
+The read path of ECO 1 from ``s_axil_araddr`` to ``u_cfg.read_error_q`` keeps
+1,818 - 900 - 30 = 888 ps from pin to register at 1.1 GHz.  After the decode
+and the setup of the register (about 480 ps, estimate, see ECO 1) about 400 ps
+are left.
+
+Ring read at 909 ps
+~~~~~~~~~~~~~~~~~~~
+
+The ring read stays one cycle long, because the lookup bound leaves no room
+for a stage on the macro path.  At 909 ps the budget at SS, taken as at
+1.0 GHz (see Ring read under Sizes and margins), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clock period
+     - 909
+   * - setup uncertainty
+     - 30
+   * - macro access, 218 ps derated by 10%
+     - 240
+   * - wire from the farthest macro read pin to the gap centre, at most
+       120 um (estimate)
+     - 100
+   * - selection by ring, bank, half and word (estimate)
+     - 150
+   * - setup of the response register (estimate)
+     - 30
+   * - left
+     - about 360
+
+The routed path is longer than these items.  On the routed layout of release
+1.2 timed at 909 ps, the worst ring read (a ring 2 macro to
+``u_lookup.q_ppa[4][19]``, 19 stages) has +36.4 ps at SS (run 011), about
+320 ps less than the table leaves.
+
+Clock-gate enables at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is launched by a register and meets the gate's latch at the
+next rising edge (see Clock tree and drive).  A gate sits a level above the
+registers that it clocks, so its clock arrives ahead of the clock of the
+register that launches the enable.  That lead, the clock-to-output time, the
+enable logic and the setup of the latch do not depend on the period, so the
+budget is taken from the worst enable path of release 1.1 at SS (run 009).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz (ps)
+     - 1.1 GHz (ps)
+   * - clock period
+     - 1,000
+     - 909
+   * - setup uncertainty
+     - 30
+     - 30
+   * - worst enable path of release 1.1: clock-to-output, enable logic, the
+       earlier clock of the gate and the setup of its latch
+     - 824
+     - 824
+   * - left
+     - 146 (run 009)
+     - about 55
+
+On the routed layout of release 1.2 timed at 909 ps, the worst enable path
+(``u_tracker.g_entry[24].valid_q`` to a fill-line gate of ring 1) has
++44.1 ps at SS (run 011).
+
+Write-back B register
+~~~~~~~~~~~~~~~~~~~~~
+
+The gap timing of run 011 timed the routed layout of release 1.2 with the
+constraints of the grade.  Its worst path ran from ``m_axi_bid[2]`` to
+``u_writeback.outstanding[3]`` with -42.5 ps at SS, ten stages after the
+port: the ID compare, the take condition and the 4-bit count of outstanding
+writes.  Release 1.3 therefore takes the B channel into three registers of the
+write-back unit, and the take condition, the count, the slot retire and the
+write error are computed from them one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loaded at every edge with
+   * - ``u_writeback.b_valid_q``
+     - ``m_axi_bvalid`` and ``m_axi_bready``
+   * - ``u_writeback.b_id_zero_q``
+     - 1 when ``m_axi_bid`` is 0
+   * - ``u_writeback.b_error_q``
+     - ``m_axi_bresp[1]``
+
+The port behaviour stays within the rules of the AXI4 master.
+``m_axi_bready`` is held at 1 out of reset, so every B response is accepted at
+the edge at which its BVALID is sampled, and the registers hold a copy of a
+response that has already been taken.  No response waits on the count, none
+is refused, and each is used once, in the cycle after its handshake, because
+the registers load again at every edge.  A response with an ID other than 0,
+or with no write outstanding, is ignored as before.  Every write therefore
+retires one cycle later than in release 1.2, and the block behaves at its
+ports as release 1.2 would with a slave that returns each B response one
+cycle later, which AXI4 allows.  The cycles that move are listed in
+*Orrville-HMB interface* (Release 1.3).
+
+The grade registers no other input.  A ready or valid input that
+decides a transfer in its own cycle (``lkup_rsp_ready``, ``upd_req_valid``,
+``m_axi_arready``) is not registered, because a registered ready accepts one
+transfer twice and a registered ``upd_req_valid`` lets a lookup in behind an
+update (*Orrville-HMB design review*, R26 and R27).  The R channel has entered
+registers since release 1.0, and ``m_axi_rready`` counts the beat held in them.
+A hit is still presented at edge 4.
+
+Throughput at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The requirement is the line rate of PCIe Gen5 x4, 15.75 GB/s, against 1 us of
+host latency.  At 1.1 GHz that is 15.75 / 1.1 = 14.32 bytes a cycle against
+1,100 cycles.  ``READ_WINDOW`` stays 34, since the number of reads outstanding
+at the port is part of the drop-in.  With the model of Read window (``t`` =
+5), 34 entries carry 17,408 bytes every 1,100 + 32 + 5 = 1,137 cycles, which
+is 15.3 bytes a cycle or 16.8 GB/s, with 78 cycles (71 ns) of margin against
+68 cycles (68 ns) at 1.0 GHz.  At 1.0 GHz the window would carry 16.79 bytes a cycle,
+and the read channel limits the rate to 16.
+
+The locked testbench keeps its host latency of 1,000 cycles, which is
+0.909 us at 1.1 GHz, and its bound of 15.75 bytes a cycle.  Its figure
+therefore does not show the 1 us case at this grade.  The workload run
+``make workload-1us`` sets the host latency to 1 us at each grade and fails
+under 14.32 bytes a cycle at 1,100 cycles.  The computed rate in the table is
+the lower of the window rate and the 16 bytes a cycle of the read channel.
+
+.. list-table:: Prefetch rate at 1 us of host latency (``make workload-1us``, run 011)
+   :header-rows: 1
+
+   * - grade
+     - host latency
+     - required (bytes a cycle)
+     - computed (bytes a cycle)
+     - measured (bytes a cycle)
+     - measured (GB/s)
+   * - 1.0 GHz
+     - 1,000 cycles
+     - 15.75
+     - 16.00
+     - 15.999
+     - 16.00
+   * - 1.1 GHz
+     - 1,100 cycles
+     - 14.32
+     - 15.31
+     - 15.303
+     - 16.83
+
 Floorplan
 ---------
 
@@ -871,12 +1124,14 @@ Clock
 
 PCIe Gen5 x4 delivers 15.75 GB/s, and the AXI4 read channel carries 16 bytes
 a beat.  Line rate needs 15.75 / 16 = 0.98 G beats a second, so the core
-clock is 1.0 GHz with 1.6% to spare.
+clock is 1.0 GHz with 1.6% to spare.  Release 1.3 runs at 1.1 GHz for the
+controller's faster part, and its rate is derived under The 1.1 GHz grade.
 
 Read window
 ~~~~~~~~~~~
 
-An entry of the tracker is busy for the host latency (1,000 cycles at 1 us),
+An entry of the tracker is busy for the host latency (1,000 cycles at 1 us
+and 1.0 GHz),
 the 32 beats of its burst and ``t`` cycles from its last beat to its next AR.
 ``N`` entries give ``N x 512 / (1,000 + 32 + t)`` bytes a cycle, and the read
 channel carries at most 16.  The margin is the added round-trip latency that
@@ -900,7 +1155,8 @@ the table below (the synthesis at 48 entries is recorded with run 007).  Every a
 the stream table (about 9,000 against 4,500) make up the difference.  In the
 tracker as built, an entry's next AR leaves about one cycle later than
 ``t = 5`` assumes, which takes one cycle off the margin at 34 entries.  The
-workload run measures the rate itself (README).
+workload run measures the rate itself (README).  The table is for the
+1.0 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -1011,7 +1267,7 @@ Ring read
 ~~~~~~~~~
 
 The ring read is fixed to one cycle, from the macro clock at edge 3 to the
-response register at edge 4.  The budget at SS is:
+response register at edge 4.  The budget at SS and 1.0 GHz is:
 
 .. list-table::
    :header-rows: 1
@@ -1042,8 +1298,9 @@ Lookup latency
 ~~~~~~~~~~~~~~
 
 A hit is registered at edges 0 (I), 1 (M), 2 (A), 3 (macro) and 4 (R), and
-it is presented 4 cycles after acceptance against a bound of 5.  The spare cycle
-is not spent, and a stage added on the macro path would leave none.
+it is presented 4 cycles after acceptance against a bound of 5, at both
+grades.  The spare cycle is not spent, and a stage added on the macro path
+would leave none.
 
 Outline
 ~~~~~~~
