@@ -241,3 +241,40 @@ slacks equal run 2's.  Holding the 3,651 collar gates against rebuilding
 settings in two placement draws and cost setup (SS TNS -14,830 to -28,237 ps
 and -3,076 to -31,234 ps; failing macro chip enable endpoints 9 to 15 and 6
 to 13), so it was not kept.
+
+Throughput at 1 us
+------------------
+
+``make workload-1us`` runs the locked workload with the host latency set to
+``WORKLOAD_LATENCY`` cycles by ``tb/workload_latency.sv`` and judges the log
+with ``scripts/workload_rate.py``; the shortest read seen at the ports must
+take exactly that latency.  In the simulator with ``+period_ns=1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - host latency (cycles)
+     - bytes a cycle
+     - GB/s at 1.0 GHz
+     - GB/s at 1.1 GHz
+     - result
+   * - 1,000 (1 us at 1.0 GHz)
+     - 15.999
+     - 16.00
+     - 17.60
+     - pass
+   * - 1,100 (1 us at 1.1 GHz)
+     - 15.303
+     - 15.30
+     - 16.83
+     - pass, bound 14.32
+   * - 1,300 (self-test)
+     - 13.015
+     - 13.02
+     - 14.32
+     - fails, as the self-test requires
+
+Reads at the ports took 1,100 to 1,475 cycles in the 1,100-cycle run.  The
+computed rate at 1,100 cycles is 17,408 bytes every 1,137 cycles, 15.31 bytes
+a cycle.  The same runs built in Verilator at ``+period_ns=0.909`` gave
+15.302 and 15.998.
