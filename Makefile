@@ -14,6 +14,7 @@ content = $(shell mkdir -p build/content; sum=$$(cat $(2) | sha1sum); \
 	echo build/content/$(1).sha)
 
 include tools/sim.mk
+include tools/trace.mk
 include tools/synth.mk
 include tools/flow.mk
 include tools/scan.mk
@@ -54,7 +55,7 @@ signoff-scripts: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-floorplan-routed \
 	  check-vt xcheck xcheck-netlist bist-macros gate-activity formal-gates formal-mutant formal-mutant-15 \
-	  workload-1us CLOCK_JOBS=2 || status=1; \
+	  workload-1us port-trace port-trace-selftest CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \

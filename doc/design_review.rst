@@ -411,23 +411,27 @@ mutants).  The rows R23 to R25 give the release run of release 1.2 (run
      - Port behaviour stays within the interface's rules, and
        *Orrville-HMB interface* (Release 1.3) names every cycle that moves.
        No stage is added on the response side.
-     - the locked testbench with its hit latency goal; every port logged in
-       every cycle of the 12 runs on the RTL of releases 1.2 and 1.3, and
-       the inputs of each release 1.2 run replayed into both RTLs, as
-       logged and with the B channel one cycle later
+     - the locked testbench with its hit latency goal; ``make port-trace``:
+       every port logged in every cycle of the 12 runs on the RTL of
+       releases 1.2 and 1.3, and the inputs of each release 1.2 run replayed
+       into both RTLs, as logged and with the B channel one cycle later
      - the 12 runs pass on both RTLs in the simulator with the same figures
        (15.999, 1.000, 4 and 5,123).  Their traces are equal in every cycle
-       in 5 runs (workload, streams, the three BIST runs).  In the other 7 the first
-       difference is an AR one cycle later, 6 cycles after the B of the
-       last write to its page, or in ``slave_errors`` a ``STATUS`` read 3
-       cycles after the last B that shows IDLE low.  Replayed as logged,
-       the outputs of release 1.3 differ in 323 separate stretches.  Of
-       these, 250 begin with an event one cycle later (224 ARs, 22 AW and W,
-       2 lookup responses, 2 rises of both readies), 3 with a ``STATUS`` read
-       that shows IDLE or JOURNAL_EMPTY still low, and 70 follow a read that
-       an earlier move had reordered.  With B one cycle later, release 1.2
-       gives the outputs of release 1.3 in all 604,782 cycles.  Hit latency
-       stays 4
+       in 5 runs (workload, streams, the three BIST runs).  In the other 7
+       the first difference is an AR one cycle later, 6 cycles after the B
+       of the last write to its page, or in ``slave_errors`` a ``POISON``
+       read 3 cycles after the last B whose failed slot's bit is still low.
+       Replayed as logged, the outputs of release 1.3 differ in 323
+       separate stretches.  Of these, 250 begin with an event one cycle
+       later (224 ARs, 22 AW and W, 2 lookup responses, 2 rises of both
+       readies), 3 with a register read one cycle behind (2 ``STATUS`` reads
+       with JOURNAL_EMPTY still low, 1 ``POISON`` read), and 70 with a read
+       whose order changed (69 after an earlier move, 1 where a prefetch
+       passes a line read waiting for a B).  With B one cycle later, release
+       1.2 gives the outputs of release 1.3 in all 604,782 cycles.  Hit
+       latency stays 4.  The self-test bypasses the B register in a copy of
+       release 1.3 and must see the comparison with B delayed fail (7 runs,
+       79,812 cycles)
 
    * - R31
      - Adding the channel repair cells to the channel groups would pass the
