@@ -271,3 +271,49 @@ gate-activity: $(KIT_SEQ_LVT) $(GATE_NETLIST)
 	grep -qx 'BENCH PASS' $(GATE_ACTIVITY_DIR)/workload.log
 	python3 scripts/gate_banks.py --netlist $(GATE_NETLIST) --activity $(GATE_ACTIVITY_DIR)/workload.log \
 	  | tee $(GATE_ACTIVITY_DIR)/banks.txt
+
+# own tests beside the locked bench, on the RTL and on a copy with a mutant applied by hand
+MUTANT_TESTS_DIR ?= $(BENCH_DIR)/mutant-tests
+MUTANT_TESTS_TB := tb/hmb_bench_pkg.sv tb/hmb_host.sv tb/hmb_model.sv tests/ring_fill_tb.sv
+
+# one run of ring_fill_tb: $(1) folder, $(2) RTL files. the log ends in BENCH PASS, or in BENCH FAIL after the
+# run's own end line or the watchdog
+define ring_fill_run
+	printf '%s\n' $(MUTANT_TESTS_TB) $(2) tb/fakeram_256x64.v > $(1)/files.f
+	printf -- '-v %s\n' $(BENCH_KIT) >> $(1)/files.f
+	$(POPPY_BENCH) -f $(1)/files.f --top ring_fill_tb +period_ns=1 > $(1)/ring_fill.log 2>&1; echo $$? > $(1)/ring_fill.status
+endef
+
+.PHONY: mutant-tests mutant-tests-selftest
+
+mutant-tests: $(KIT_SEQ_LVT)
+	rm -rf $(MUTANT_TESTS_DIR)/rtl-run
+	mkdir -p $(MUTANT_TESTS_DIR)/rtl-run
+	$(call ring_fill_run,$(MUTANT_TESTS_DIR)/rtl-run,$(BENCH_RTL))
+	grep '^ring_fill ended' $(MUTANT_TESTS_DIR)/rtl-run/ring_fill.log
+	test "$$(cat $(MUTANT_TESTS_DIR)/rtl-run/ring_fill.status)" = 0 || { tail -n 20 $(MUTANT_TESTS_DIR)/rtl-run/ring_fill.log; exit 1; }
+	! grep -q 'BENCH FAIL' $(MUTANT_TESTS_DIR)/rtl-run/ring_fill.log
+	test "$$(grep -v '^- ' $(MUTANT_TESTS_DIR)/rtl-run/ring_fill.log | tail -n 1)" = 'BENCH PASS'
+
+# release 1.3 mutant 27: in ring 2 alone, first_bank[1] reads 0 in the bank compare of fill_macro[1]. the copy
+# gives ring 2 a module of its own with that change, and the test must reach its end and fail there on wrong
+# entries.
+MUTANT_27_DIR := $(MUTANT_TESTS_DIR)/mutant_27
+MUTANT_27_EDIT := -e 's/^module ring_bank (/module ring_bank_mutant_27 (/' \
+  -e 's/fill_macro\[i\] = (first_write\[i % 2\] \&\& (first_bank\[i % 2\] == i\[1\]))/fill_macro[i] = (first_write[i % 2] \&\& (((i == 1) ? 1'"'"'b0 : first_bank[i % 2]) == i[1]))/'
+
+mutant-tests-selftest: $(KIT_SEQ_LVT)
+	rm -rf $(MUTANT_27_DIR)
+	mkdir -p $(MUTANT_27_DIR)/rtl
+	cp $(BENCH_RTL) $(MUTANT_27_DIR)/rtl/
+	sed $(MUTANT_27_EDIT) rtl/ring_bank.v > $(MUTANT_27_DIR)/rtl/ring_bank_mutant_27.v
+	test $$(diff rtl/ring_bank.v $(MUTANT_27_DIR)/rtl/ring_bank_mutant_27.v | grep -c '^>') -eq 2 \
+	  || { echo 'the mutant copy of ring_bank does not differ in two lines'; exit 1; }
+	sed -i 's/^    ring_bank u_ring2 (/    ring_bank_mutant_27 u_ring2 (/' $(MUTANT_27_DIR)/rtl/orrville_hmb.v
+	test $$(diff rtl/orrville_hmb.v $(MUTANT_27_DIR)/rtl/orrville_hmb.v | grep -c '^>') -eq 1 \
+	  || { echo 'ring 2 does not take the mutant copy'; exit 1; }
+	$(call ring_fill_run,$(MUTANT_27_DIR),$(MUTANT_27_DIR)/rtl/*.v)
+	grep '^ring_fill ended' $(MUTANT_27_DIR)/ring_fill.log || { tail -n 20 $(MUTANT_27_DIR)/ring_fill.log; exit 1; }
+	if [ "$$(cat $(MUTANT_27_DIR)/ring_fill.status)" = 0 ]; then echo 'ring_fill_tb passed on mutant 27'; exit 1; fi
+	grep -m 3 'BENCH FAIL at cycle [0-9]*: lookup of .*: answered [0-9a-f]*, expected' $(MUTANT_27_DIR)/ring_fill.log
+	grep -x 'BENCH FAIL [0-9]* checks failed' $(MUTANT_27_DIR)/ring_fill.log
