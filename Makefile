@@ -34,7 +34,7 @@ function:
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
 	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest \
-	formal-gates formal-gates-selftest workload-1us-selftest
+	formal-gates formal-gates-selftest workload-1us-selftest mutant-tests mutant-tests-selftest
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
