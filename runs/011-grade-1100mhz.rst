@@ -278,3 +278,43 @@ Reads at the ports took 1,100 to 1,475 cycles in the 1,100-cycle run.  The
 computed rate at 1,100 cycles is 17,408 bytes every 1,137 cycles, 15.31 bytes
 a cycle.  The same runs built in Verilator at ``+period_ns=0.909`` gave
 15.302 and 15.998.
+
+Hold margin and the whole sign-off
+----------------------------------
+
+Run 2 left 5.9 ps of hold at FF on ``s_axil_wdata`` into
+``u_cfg.w_data_q`` at sign-off, after the repair at the tree stage had
+reached its 15 ps margin: the paths lost about 10 ps to routing.  Run 4
+gives the configuration slave's inputs a minimum input delay of -10 ps in
+the flow constraints only, so that the flow repairs them 10 ps early, and
+changes nothing else (synthesis reads the flow constraints too, so the
+netlist differs slightly: 59,538 cells).
+
+A whole sign-off of run 4's layout (commit 507912e, six jobs, 40 min, no
+``--record``) passed 28 checks and failed only ``record``, since
+runs/signoff.csv had no rows for the new level yet; ``faults`` had nothing to
+judge because the two fault entries were added after it started.
+
+.. code-block:: text
+
+   setup_slack_ns=0.056843   (func and mbist SS; shift SS 4.433)
+   hold_slack_ns=0.012417    (FF; SS 0.031, TT 0.021)
+   power_mw=22.374  ir_drop_pct=0.516  cell_area_um2=10526  placed_cells=76661
+   utilisation_pct=61.05  synth_cells=59538  drc_violations=0  drc_stock_markers=45229
+   lines 98.9%  branches 95.7%  mutants 27/30  control mutants 16/20
+   SIGNOFF FAIL orrville_hmb_1100mhz (not signed off): 28 passed; failed: record
+
+The project's own scripts on the same layout (``make -k signoff-scripts``
+before the 1 us run, the port traces and the ring fill test were added to
+it, 33 min) passed: scan shift on 26 chains, the reset check on the RTL and
+the final netlist, BIST once for each of the 18 macros, the clock report in
+every mode and corner (0 of 11,783 registers and 0 of 18 macro clock pins
+unclocked; worst clock pin 42.8 ps at SS), the floorplan check on the placed
+and the routed layout, SLVT 0 of 76,661 logic cells, the gate and mutant
+proofs, and the hand-off views with their checks and self-tests.
+
+A whole sign-off with ``--record`` at commit dc7de7d on the same layout
+(eight jobs, 31 min) gave SIGNOFF PASS with 29 checks, the two faults
+caught by the bench, and wrote the level's rows of runs/signoff.csv (the
+figures above).  tb/pending, which carried the locked row of the grade while
+it was worked, is dropped with it: nothing is open.
