@@ -327,8 +327,8 @@ mutants).  The rows R23 to R25 give the release run of release 1.2 (run
        join under the flops' names and rejects an exception that matches
        nothing.  Slew, arrival and skew on the nets are read at SS and FF
        against release 1.1.
-     - ``make eco-clock-report`` and ``make clock-report`` at SS and FF (the
-       joined leaf net on both layouts), frozen check of
+     - at release 1.2, ``make eco-clock-report`` and ``make clock-report``
+       at SS and FF (the joined leaf net on both layouts), frozen check of
        ``orrville_hmb_eco1``
      - run 010: both flops on ``clknet_leaf_1_cfg_clk``, 11 buffers deep;
        worst slew 16.9 to 22.8 ps at SS and 9.5 to 13.0 ps at FF, arrival
@@ -452,7 +452,8 @@ mutants).  The rows R23 to R25 give the release run of release 1.2 (run
        lookup gate moved onto a collar register
      - run 011: the routed check passes with 57 rebuilt gates on collar
        nets and no cell of other logic in a channel; the self-test fails
-       on the moved gate
+       on the moved gate.  Run 012 (release layout): passes with 39
+       rebuilt gates in six channels
 
    * - R32
      - An SLVT clock gate would be left unclocked in ``shift`` by the

@@ -125,7 +125,7 @@ The constraints limit the slew at every pin of both clock trees to 50 ps at
 SS in every mode (*Orrville-HMB specification*, Clock slew), and the two
 clock pins are part of the trees.  The chip's clock must therefore reach
 ``clk`` and ``cfg_clk`` with edges of at most 50 ps at SS.  Behind the
-driving cell of the SDC the block reads 17.4 ps at ``clk`` (run 009).
+driving cell of the SDC the block reads 16.6 ps at ``clk`` (run 012).
 
 From release 1.1 the block gates its clocks inside: one integrated clock
 gate in front of each macro and 126 in front of register banks, 8,539 of the
@@ -133,8 +133,8 @@ gate in front of each macro and 126 in front of register banks, 8,539 of the
 invisible at the ports.  Every gate passes the clock while ``scan_en`` is
 high, so scan shifts and captures as in release 1.0.  The trees balance the
 gated registers against the others: at SS the gated ``clk`` registers arrive
-5.1 ps after the ungated ones on average, and the macros 1.8 ps before the
-registers (run 009).  The timing models carry the insertion delay of the
+4.4 ps after the ungated ones on average, and the macros 2.1 ps before the
+registers (run 012).  The timing models carry the insertion delay of the
 gated layout.  In ``shift`` every gate is held open by ``scan_en``, and the
 ``shift`` models time every register behind a gate with its chain's scan
 inputs and outputs.  ``make handoff-check`` holds the clock tree paths of each
@@ -207,10 +207,11 @@ Power
 -----
 
 The supply pins are the M9 straps of the mesh, and the top level
-connects its grid to them.  The block draws 20.6 mW at TT on the workload
-run of its sign-off (run 009), 8.5 mW of it in the 18 macros, against 75.9 mW
-in release 1.0, which had no clock gates (see *Orrville-HMB
-specification*, Power).  The static IR drop is 0.82% on VDD.
+connects its grid to them.  At 1.1 GHz the block draws 22.4 mW at TT on the
+workload run of its sign-off (run 012), 9.1 mW of it in the 18 macros,
+against 20.6 mW at 1.0 GHz in releases 1.1 and 1.2 (run 009) and 75.9 mW in
+release 1.0, which had no clock gates (see *Orrville-HMB specification*,
+Power).  The static IR drop is 0.52% on VDD.
 
 The block holds its static IR drop to 3% of the supply on each rail, measured
 from its M9 pins.  The drop of the chip's grid down to those pins adds to it,
@@ -222,11 +223,10 @@ Hand-off views
 
 ``make handoff`` writes the views below into build/handoff/ from the final
 layout, and ``make signoff`` builds them after the sign-off run and checks
-them.  From release 1.2 on, ``make signoff`` writes them from the database of
-ECO 1 (``make eco-handoff``), so they hold the two response registers.  The
-views of release 1.2 come from its release run (run 010), those of release
-1.1 from run 009 and those of release 1.0 from run 008.  The pins, their
-order and the outline are the same in all three.
+them.  The views of release 1.3 come from its release run (run 012), those
+of release 1.2 from run 010, of release 1.1 from run 009 and of release 1.0
+from run 008.  The pins, their order and the outline are the same in all
+four, and the views of the two grades differ in their timing only.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +312,10 @@ These are the outputs ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wlast``,
 Each has a self-test that damages one view and must fail on it
 (``handoff-check-selftest``, ``handoff-timing-selftest``,
 ``handoff-layout-selftest``, ``pin-table-selftest``).  On the views of
-release 1.1 the ``func`` model read 17 to 44 ps pessimistic on the input
-paths and within 12 ps on the output paths at SS (run 009).
+release 1.3 the ``func`` model reads 17.7 to 37.1 ps pessimistic on the input
+paths and within 0.9 ps on the output paths at SS (run 012).  The models are
+timed against the netlist in the place-and-route tool's timer, with the kit's
+libraries as shipped.
 
 Scan
 ----

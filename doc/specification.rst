@@ -753,9 +753,10 @@ cone's registers.  Both flops join ``clknet_leaf_1_cfg_clk``, eleven buffers
 below ``cfg_clk``, which clocks ``u_cfg.aw_full_q``, ``u_cfg.bvalid_q`` and
 part of ``u_cfg.aw_index_q``.  The join reroutes the leaf net and can move
 its other sinks, so the slew, arrival and skew on the joined net and on its
-neighbour ``clknet_leaf_2_cfg_clk`` are read at SS and FF with ``make
-eco-clock-report`` and compared with the same report on the layout of
-release 1.1.
+neighbour ``clknet_leaf_2_cfg_clk`` were read at SS and FF with ``make
+eco-clock-report`` at release 1.2 and compared with the same report on the
+layout of release 1.1.  Release 1.3 folds the ECO into the RTL and lays the
+block out again, so that target leaves main with the ECO stage.
 
 The ECO is signed off as the level ``orrville_hmb_eco1``, with its own
 configuration, the limits of the block, a ``[frozen]`` table and targets of

@@ -12,3 +12,4 @@ run,commit or description,stage reached,WNS setup ps,TNS setup ps,worst hold ps,
 009,"commit 1d97283: release 1.1 run, 144 clock gates, macro gates as tree sinks with a held BUFx12, --release (figures recorded at 74dd242)",GDS and whole sign-off,49.8,0.0,11.1,161 edges by 168 tracks,0,10782.3,61.7
 010,"commit 99ec23b: release 1.2 run, ECO 1 on the 1.1 routed database (49 cells added, 2 tie cells removed, 77 nets rerouted), both levels at --release",ECO and whole sign-off of both levels,49.8,0.0,11.1,none (incremental route of 77 nets),0,10786.7,61.7
 011,"commit 507912e: 1.1 GHz grade at 909 ps, B register, scan_en given the whole period and the slave's inputs hold-repaired 10 ps early in the flow, channel hooks (flow run 4); whole sign-off without record",GDS and whole sign-off,56.8,0.0,12.4,none reported,0,10526.4,61.1
+012,"commit 4701d67: release 1.3 run, 1.1 GHz grade from RTL (routed DEF equal to run 011's), --release",GDS and whole sign-off,56.8,0.0,12.4,none reported,0,10526.4,61.1
