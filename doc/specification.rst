@@ -1001,7 +1001,8 @@ budget is taken from the worst enable path of release 1.1 at SS (run 009).
 
 On the routed layout of release 1.2 timed at 909 ps, the worst enable path
 (``u_tracker.g_entry[24].valid_q`` to a fill-line gate of ring 1) has
-+44.1 ps at SS (run 011).
++44.1 ps at SS (run 011).  On the layout of release 1.3 the worst ring read
+has +95.7 ps and the worst gate enable +109.3 ps at SS (run 012).
 
 Write-back B register
 ~~~~~~~~~~~~~~~~~~~~~

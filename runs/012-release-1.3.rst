@@ -123,6 +123,22 @@ Timing is sign-off's, SS and FF, with extracted parasitics.
      - 85 in the release draw, 195 of 425 over the release draw and
        seeds 2 to 4
 
+Classes on the release layout
+-----------------------------
+
+``make timing-classes CLASSES_SLACK=150`` on the release layout (``func``,
+SS, OpenROAD's timer with the sign-off constraints) gives the worst slack of
+each class of the gap table, none failing:
+
+.. code-block:: text
+
+   class                  endpoints   worst ps  worst path (start -> end, stages)
+   port paths                   269       58.2  m_axi_rid[2] -> u_tracker.r_line_beat, 8 stages
+   ring read                    164       95.7  u_ring0 macro -> u_lookup.q_ppa[7][2], 21 stages
+   register to register         762       57.2  u_streams.pair_low_age[2] -> u_streams.victim[0], 34 stages
+   clock-gate enables             9      109.3  u_tracker.r_entry[9] -> a ring 2 fill-line gate, 26 stages
+   clk to cfg_clk                 0          -  none within 150 ps
+
 DRC windows
 -----------
 
