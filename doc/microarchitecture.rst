@@ -408,7 +408,10 @@ W registers with AWID 0, AWLEN 0, ``MAP_BASE + 16*line`` and the PPA in lane
 ``L[1:0]``.  A FIFO of eight slot
 numbers pairs each B with its slot, which bounds the writes outstanding to
 eight.  ``m_axi_bready`` is high out of reset, and a B with a nonzero BID or
-with nothing outstanding is ignored.
+with nothing outstanding is ignored.  From release 1.3 each B handshake is
+taken into three registers (valid, BID equal to 0, error), and the count,
+the slot FIFO and the retire act on them at the next edge, so a write
+retires one cycle after its B (*Orrville-HMB interface*, Release 1.3).
 
 A B error poisons the slot, which stops it being eligible, so no further
 write of that slot is issued.  Writes of the slot already issued complete
