@@ -1,6 +1,3 @@
-# Failing setup endpoints of a routed layout, sorted into the classes of the closure plan.
-# environment: FLOW_PLATFORM, CLASSES_DEF, CLASSES_SPEF, CLASSES_MODE (func, mbist), CLASSES_CORNER (slow, fast),
-# CLASSES_OUT (a text file); CLASSES_SLACK (ps, default 0) reports endpoints below that slack instead
 set platform $::env(FLOW_PLATFORM)
 set mode $::env(CLASSES_MODE)
 set corner $::env(CLASSES_CORNER)

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Judges a workload run made with tb/workload_latency.sv at a set host latency.
-
-The run's own bound of 15.75 bytes a cycle holds for 1,000 cycles of latency,
-so its failure is the one check failure accepted here.  Every other check of
-the run must pass, the host must have answered at the latency asked for, and
-the prefetch rate must reach --min-rate.
-"""
 import argparse
 import re
 import sys
@@ -15,6 +8,8 @@ HOST = re.compile(r"^WORKLOAD host latency (\d+) cycles")
 SEEN = re.compile(r"^WORKLOAD read latency (-?\d+) to (-?\d+) cycles over (\d+) reads$")
 CHECK = re.compile(r"^BENCH FAIL at cycle \d+: (.*)$")
 SUMMARY = re.compile(r"^BENCH FAIL (\d+) checks failed$")
+# the run's own bound of 15.75 bytes a cycle is set for 1,000 cycles of latency, so its failure is the one
+# check failure accepted here
 OWN_BOUND = re.compile(r"^prefetch_bytes_per_cycle \d+\.\d+ below 15\.75$")
 
 
