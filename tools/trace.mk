@@ -1,9 +1,7 @@
-# port traces of release 1.2 against release 1.3. release 1.2 is rtl/ with
-# the write-back of commit 0425cfc, the only file of rtl/ that release 1.3
-# changed. the release 1.2 side is redone only when its sources change, so the
-# self-test can take it from make port-trace.
 TRACE_DIR ?= build/port_trace
 TRACE_SELFTEST_DIR ?= build/port_trace_selftest
+# release 1.2 is rtl/ with the write-back of this commit, the only file of rtl/ that release 1.3 changed.
+# its side is redone only when its sources change, so the self-test can take it from make port-trace
 TRACE_RELEASE12 := 0425cfc
 TRACE_WRITEBACK12 := scripts/port_trace/writeback_release12.v
 TRACE_RTL := $(sort $(wildcard rtl/*.v))
