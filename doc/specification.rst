@@ -1390,6 +1390,13 @@ at most 55 mW.  Its sign-off reads 20.6 mW: macro clock pins 5.9 mW, the rest
 of the macros 2.6 mW, flops 5.1 mW, clock gates 0.1 mW, clock tree 3.2 mW and
 other logic 3.8 mW, with a static IR drop of 0.82% on VDD (run 009).
 
+At 1.1 GHz (release 1.3) the same workload reads 22.4 mW against the same
+goal: macros 9.1 mW, flops 5.6 mW, clock tree 3.6 mW, other logic 4.1 mW,
+with 2.4 mW of leakage among them, and a static IR drop of 0.52% on VDD
+(run 012).  The power follows the clock, since the workload's activity a
+cycle is that of release 1.2, and the flow at 909 ps placed fewer cells
+(76,661 against 79,896).
+
 Reset lengths
 ~~~~~~~~~~~~~
 
