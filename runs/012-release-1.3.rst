@@ -120,8 +120,8 @@ Timing is sign-off's, SS and FF, with extracted parasitics.
      - ECO 1 folded; B channel registered in the write-back
    * - DRC windows read
      - 85 in the release draw, 273 of 425 over 14 draws
-     - 85 in the release draw, 195 of 425 over the release draw and
-       seeds 2 to 4
+     - 85 in the release draw, 236 of 425 over the release draw and
+       seeds 2 to 7
 
 Classes on the release layout
 -----------------------------
@@ -182,9 +182,28 @@ records.  ``scripts/drc_windows.py`` names the windows read.
      - 0
      - 43,501
      - 17 min
+   * - seed 5
+     - 85
+     - 11
+     - 0
+     - 43,304
+     - 31 min (two jobs)
+   * - seed 6
+     - 84
+     - 17
+     - 0
+     - 41,637
+     - 29 min (two jobs)
+   * - seed 7
+     - 85
+     - 13
+     - 0
+     - 44,380
+     - 30 min (two jobs)
 
-Together the four draws read 195 distinct windows; 230 windows were read by
-none.  No draw found a marker beyond the 13 stock classes.
+The release draw and seeds 2 to 4 read 195 distinct windows, and seeds 5 to
+7, run after the release record, 41 more: 236 of 425 in all, and 189 windows
+were read by no draw.  No draw found a marker beyond the 13 stock classes.
 
 Not checked
 -----------
