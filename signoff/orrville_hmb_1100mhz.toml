@@ -4,10 +4,16 @@ design = "design.json"
 # cfg_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "cfg_clk"]]
 
-[files]
+# another routed layout is timed with -D synth=... -D layout=... -D gds=...
+[vars]
 synth = "build/synth/orrville_hmb.v"
-def = "build/flow/orrville_hmb_routed.def"
+layout = "build/flow/orrville_hmb_routed.def"
 gds = "build/flow/results/asap7/orrville_hmb/base/6_final.gds"
+
+[files]
+synth = "$synth"
+def = "$layout"
+gds = "$gds"
 
 [[mode]]
 name = "func"

@@ -5,8 +5,8 @@ set core_period 10000
 set config_divide 1
 source $constraints/clocks.sdc
 
-# scan_en is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: this mode times shifting, the capture cycle between two shifts with both clocks in
+# phase, and scan_en itself into every SE pin and every clock gate's test enable, on the shift port budget
 
 source $constraints/derates.sdc
 
