@@ -92,6 +92,7 @@ doc-pictures: picture finish
 	cp $(FLOW_WORK)/orrville_hmb_layout_small.png doc/layout.png
 	cp $(FLOW_WORK)/orrville_hmb_placed_small.png doc/placement.png
 	cp $(FLOW_WORK)/orrville_hmb_density_small.png doc/density.png
+	cp $(FLOW_WORK)/orrville_hmb_spares.png doc/spares.png
 
 clean:
 	rm -rf build/*

@@ -259,14 +259,15 @@ def check_keepouts(report, block, rings, journal):
             left = rings[(ring, bank, 0)].getBBox()
             right = rings[(ring, bank, 1)].getBBox()
             prefixes = [re.sub(r"u_sram[./]u_macro$", "", plain(rings[(ring, bank, half)].getName())) for half in (0, 1)]
-            channels[f"ring {ring} bank {bank}"] = ((left.xMax(), left.yMin(), right.xMin(), left.yMax()), prefixes, f"u_ring{ring}")
+            channels[f"ring {ring} bank {bank}"] = ((left.xMax(), left.yMin(), right.xMin(), left.yMax()), prefixes,
+                                                    f"u_ring{ring}", f"spare_cr{ring}b{bank}_")
     left = journal[0].getBBox()
     right = journal[1].getBBox()
     prefixes = [re.sub(r"u_sram[./]u_macro$", "", plain(journal[half].getName())) for half in (0, 1)]
-    channels["journal"] = ((left.xMax(), left.yMin(), right.xMin(), left.yMax()), prefixes, "u_journal")
+    channels["journal"] = ((left.xMax(), left.yMin(), right.xMin(), left.yMax()), prefixes, "u_journal", "spare_cj_")
 
     regions = [region for region in block.getRegions() if region.getRegionType() == "EXCLUSIVE"]
-    for label, (area, prefixes, unit) in channels.items():
+    for label, (area, prefixes, unit, spares) in channels.items():
         fenced = any(
             bound.xMin() >= area[0] and bound.xMax() <= area[2] and bound.yMin() >= area[1] and bound.yMax() <= area[3]
             for region in regions for bound in region.getBoundaries())
@@ -274,6 +275,7 @@ def check_keepouts(report, block, rings, journal):
             report.fail("keep-outs", f"channel of {label} has no fence")
         collar = 0
         rebuilt = 0
+        spare = 0
         strays = []
         for inst in block.getInsts():
             master = inst.getMaster()
@@ -283,7 +285,11 @@ def check_keepouts(report, block, rings, journal):
             if not (area[0] <= x < area[2] and area[1] <= y < area[3]):
                 continue
             name = plain(inst.getName())
-            if any(name.startswith(prefix) for prefix in prefixes):
+            if name.startswith(spares):
+                spare += 1
+            elif name.startswith("spare_"):
+                strays.append(name)
+            elif any(name.startswith(prefix) for prefix in prefixes):
                 collar += 1
             elif name.startswith(unit) and master.getName().startswith(("SDF", "DFF")):
                 collar += 1
@@ -296,7 +302,7 @@ def check_keepouts(report, block, rings, journal):
         if strays:
             report.fail("keep-outs", f"channel of {label} holds {len(strays)} cells of other logic, such as {strays[0]}")
         report.note("keep-outs", f"channel of {label}: {collar} collar and register cells, "
-                    f"{rebuilt} gates rebuilt by repair on the collars' own nets")
+                    f"{rebuilt} gates rebuilt by repair on the collars' own nets, {spare} cells of its spare group")
 
 
 def check_pins(report, block):
@@ -571,6 +577,13 @@ def damage(source, target, kind):
         count = 0
         if collar:
             text, count = pattern.subn(lambda match: match.group(1) + collar.group(1), text, count=1)
+    elif kind == "spare":
+        # a gap spare placed on the first collar register of ring 0 bank 0
+        collar = re.search(r"\n +- u_ring0\.u_collar_b0h0\.\S+ SDF\S+ \+ PLACED (\( -?\d+ -?\d+ \) \S+)", text)
+        pattern = re.compile(r"(\n +- spare_g3_nand2a NAND2\S+ \+ (?:SOURCE \S+ \+ )?FIXED )\( -?\d+ -?\d+ \) \S+")
+        count = 0
+        if collar:
+            text, count = pattern.subn(lambda match: match.group(1) + collar.group(1), text, count=1)
     elif kind == "chain":
         start = text.index("\nNETS")
         head, tail = text[:start], text[start:]
@@ -586,7 +599,8 @@ def damage(source, target, kind):
 
 def selftest(arguments):
     os.makedirs(arguments.selftest, exist_ok=True)
-    cases = {"pin": "pins", "macro": "macros", "track": "M7", "chain": "scan", "channel": "keep-outs"}
+    cases = {"pin": "pins", "macro": "macros", "track": "M7", "chain": "scan", "channel": "keep-outs",
+             "spare": "keep-outs"}
     failures = 0
     for kind, group in cases.items():
         damaged = os.path.join(arguments.selftest, f"damaged_{kind}.def")

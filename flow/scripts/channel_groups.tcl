@@ -3,8 +3,8 @@ set block [ord::get_db_block]
 # channel groups after repair
 # repair puts the cells that it adds or rebuilds into the group of the cells they replace or serve. A member
 # stays only if it is a collar cell, a register of the ring, a cell whose loads are all collar cells or
-# registers of the group, or a buffer whose source is one. Any other member leaves the group, so that
-# legalization moves it out of the channel.
+# registers of the group, or a buffer whose source is one, or a cell of the channel's own spare group. Any
+# other member leaves the group, so that legalization moves it out of the channel.
 proc collar_cell {inst group prefixes unit} {
   set name [$inst getName]
   foreach prefix $prefixes {
@@ -82,15 +82,21 @@ foreach group [$block getGroups] {
   if {[regexp {^channel_r([0-3])_b([01])$} $name -> ring bank]} {
     set prefixes [list u_ring$ring.u_collar_b${bank}h0. u_ring$ring.u_collar_b${bank}h1.]
     set unit u_ring$ring
+    set spares spare_cr${ring}b${bank}_
   } elseif {$name eq "channel_journal"} {
     set prefixes {u_journal.u_collar_0. u_journal.u_collar_1.}
     set unit u_journal
+    set spares spare_cj_
   } else {
     continue
   }
 
   set pending {}
   foreach inst [$group getInsts] {
+    # the channel's own spare group stays, whatever it drives
+    if {[string first $spares [$inst getName]] == 0} {
+      continue
+    }
     if {![collar_cell $inst $group $prefixes $unit]} {
       lappend pending $inst
     }
