@@ -23,18 +23,20 @@ include tools/handoff.mk
 include mk/pins.mk
 include mk/model.mk
 include mk/formal.mk
+include mk/spares.mk
 
 .PHONY: test function selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 
 # what CI runs on every landing
-test: function selftests flow-ci eq early check-floorplan
+test: function selftests flow-ci eq early check-floorplan check-spares
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
 	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest \
-	formal-gates formal-gates-selftest workload-1us-selftest mutant-tests mutant-tests-selftest
+	formal-gates formal-gates-selftest workload-1us-selftest mutant-tests mutant-tests-selftest \
+	check-spares-selftest
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
@@ -54,8 +56,8 @@ signoff: finish
 signoff-scripts: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-floorplan-routed \
-	  check-vt xcheck xcheck-netlist bist-macros gate-activity formal-gates formal-mutant formal-mutant-15 \
-	  workload-1us port-trace port-trace-selftest CLOCK_JOBS=2 || status=1; \
+	  check-spares check-spares-routed spare-map-check check-vt xcheck xcheck-netlist bist-macros gate-activity \
+	  formal-gates formal-mutant formal-mutant-15 workload-1us port-trace port-trace-selftest CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \

@@ -1,0 +1,530 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+REACH_UM = 30.0
+ROW_GROUPS = [f"r{index:02d}" for index in range(26)]
+GAP_GROUPS = [f"g{index}" for index in range(9)]
+CHANNEL_GROUPS = {f"channel_r{ring}_b{bank}": f"cr{ring}b{bank}" for ring in range(4) for bank in range(2)}
+CHANNEL_GROUPS["channel_journal"] = "cj"
+KIND_OF = {**{tag: "row" for tag in ROW_GROUPS}, **{tag: "gap" for tag in GAP_GROUPS},
+           **{tag: "channel" for tag in CHANNEL_GROUPS.values()}}
+CORNER_GROUPS = 6
+SCAN_CHAINS = 26
+SCAN_LIMIT = 500
+LIBRARY = "_ASAP7_75t_L"
+
+ROW_MIX = {
+    "tielo": "TIELOx1", "tiehi": "TIEHIx1",
+    "inv1": "INVx1", "inv2": "INVx2", "inv3": "INVx3",
+    "buf2": "BUFx2", "buf4": "BUFx4",
+    "nand2a": "NAND2x1", "nand2b": "NAND2x1", "nor2a": "NOR2x1", "nor2b": "NOR2x1",
+    "and2": "AND2x2", "or2": "OR2x2", "xor2": "XOR2x2",
+    "aoi22": "AOI22x1", "oai22": "OAI22x1",
+    "hb": "HB1xp67",
+    "dffa": "SDFHx1", "dffb": "SDFHx1",
+}
+CHANNEL_MIX = {name: ROW_MIX[name] for name in
+               ("tielo", "tiehi", "inv1", "inv2", "nand2a", "nor2a", "aoi22", "hb", "dffa")}
+CLOCKS = {"dffa": "clk", "dffb": "clk"}
+CORNER_CLOCKS = {"dffa": "clk", "dffb": "cfg_clk"}
+CHANNEL_CLOCKS = {"dffa": "clk"}
+
+SPARE = re.compile(r"^spare_([a-z0-9]+)_([a-z0-9]+)$")
+BUFFER = re.compile(r"^(BUF|HB[0-9])")
+INVERTER = re.compile(r"^(INV|CKINV)")
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
+PHYSICAL_NAMES = ("TAPCELL", "FILLER", "DECAP")
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def fail(self, group, message):
+        self.failures.append(f"{group}: {message}")
+        print(f"FAIL {group}: {message}")
+
+    def note(self, group, message):
+        print(f"     {group}: {message}")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def load(platform, def_path):
+    db = odb.dbDatabase.create()
+    lef = os.path.join(platform, "lef")
+    odb.read_lef(db, os.path.join(lef, "asap7_tech_1x_201209.lef"))
+    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef"):
+        odb.read_lef(db, os.path.join(lef, name))
+    if odb.read_def(db.getTech(), def_path) is None:
+        raise RuntimeError(f"cannot read {def_path}")
+    return db, db.getChip().getBlock()
+
+
+def cell(inst):
+    name = inst.getMaster().getName()
+    return name[:-len(LIBRARY)] if name.endswith(LIBRARY) else name
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+class Floorplan:
+    def __init__(self, block):
+        self.dbu = block.getDbUnitsPerMicron()
+        self.row_height = block.getRows()[0].getSite().getHeight()
+        rings = []
+        journal = []
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock():
+                box = inst.getBBox()
+                (journal if "u_journal" in inst.getName() else rings).append(
+                    (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        if len(rings) != 16 or len(journal) != 2:
+            raise RuntimeError(f"found {len(rings)} ring and {len(journal)} journal macros, not 16 and 2")
+        self.array = (min(box[0] for box in rings), min(box[1] for box in rings),
+                      max(box[2] for box in rings), max(box[3] for box in rings))
+        self.journal = (min(box[0] for box in journal), min(box[1] for box in journal),
+                        max(box[2] for box in journal), max(box[3] for box in journal))
+        lower_top = min(box[3] for box in rings)
+        self.upper_bottom = max(box[1] for box in rings)
+        self.gap = (self.array[0], lower_top, self.array[2], self.upper_bottom)
+        self.gap_y = (lower_top + self.upper_bottom) / 2
+
+        # channels are the exclusive fences of the floorplan
+        self.channels = {}
+        for region in block.getRegions():
+            if region.getName() in CHANNEL_GROUPS and region.getRegionType() == "EXCLUSIVE":
+                box = region.getBoundaries()[0]
+                self.channels[region.getName()] = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        missing = sorted(set(CHANNEL_GROUPS) - set(self.channels))
+        if missing:
+            raise RuntimeError(f"no exclusive fence for {', '.join(missing)}")
+
+    def um(self, value):
+        return value / self.dbu
+
+    def area(self, point):
+        for name, box in self.channels.items():
+            if inside(point, box):
+                return name
+        if inside(point, self.gap):
+            return "gap"
+        return "rows"
+
+
+class Group:
+    def __init__(self, tag):
+        self.tag = tag
+        self.kind = KIND_OF[tag]
+        self.cells = {}
+        self.box = None
+        self.centre = None
+
+    def place(self):
+        boxes = [inst.getBBox() for inst in self.cells.values()]
+        self.box = (min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
+                    max(box.xMax() for box in boxes), max(box.yMax() for box in boxes))
+        self.centre = ((self.box[0] + self.box[2]) / 2, (self.box[1] + self.box[3]) / 2)
+
+
+def listing(names):
+    more = f" and {len(names) - 3} more" if len(names) > 3 else ""
+    return ", ".join(names[:3]) + more
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def loads(net):
+    if net is None:
+        return []
+    found = [plain(iterm.getInst().getName()) + "/" + iterm.getMTerm().getName()
+             for iterm in net.getITerms() if iterm.isInputSignal()]
+    found += [plain(bterm.getName()) for bterm in net.getBTerms() if bterm.getIoType() != "INPUT"]
+    return found
+
+
+def clock_source(flop):
+    # the clock port behind a clock pin, whether a gate is passed, and the number of inversions
+    net = flop.findITerm("CLK").getNet()
+    gated = False
+    inversions = 0
+    for _ in range(64):
+        if net is None:
+            return None, gated, inversions
+        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return plain(ports[0].getName()), gated, inversions
+        source = driver(net)
+        if source is None:
+            return None, gated, inversions
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            gated = True
+            net = inst.findITerm("CLK").getNet()
+        elif BUFFER.match(master):
+            net = inst.findITerm("A").getNet()
+        elif INVERTER.match(master):
+            inversions += 1
+            net = inst.findITerm("A").getNet()
+        else:
+            return None, gated, inversions
+    return None, gated, inversions
+
+
+def collect(report, block):
+    groups = {}
+    for inst in block.getInsts():
+        name = plain(inst.getName())
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE.match(name)
+        if match is None or match.group(1) not in KIND_OF:
+            report.fail("mix", f"{name} belongs to no known group")
+            continue
+        tag, role = match.groups()
+        groups.setdefault(tag, Group(tag)).cells[role] = inst
+    for group in groups.values():
+        group.place()
+    return groups
+
+
+def physical(master):
+    return master.getType().startswith(PHYSICAL_TYPES) or master.getName().startswith(PHYSICAL_NAMES)
+
+
+def check_mix(report, block, floorplan, groups):
+    um = floorplan.um
+    for kind, expected in (("row", len(ROW_GROUPS)), ("gap", len(GAP_GROUPS)), ("channel", len(CHANNEL_GROUPS))):
+        found = sum(group.kind == kind for group in groups.values())
+        if found != expected:
+            report.fail("mix", f"{found} {kind} groups, not {expected}")
+    for tag in KIND_OF:
+        if tag not in groups:
+            report.fail("mix", f"{tag} has no cells")
+
+    corners = 0
+    for tag, group in sorted(groups.items()):
+        x, y = group.centre
+        if group.kind == "channel":
+            mix = CHANNEL_MIX
+            clocks = CHANNEL_CLOCKS
+        else:
+            mix = ROW_MIX
+            corner = group.kind == "row" and x < floorplan.array[0] and y < floorplan.upper_bottom
+            corners += corner
+            clocks = CORNER_CLOCKS if corner else CLOCKS
+
+        for role, expected in mix.items():
+            inst = group.cells.get(role)
+            if inst is None:
+                report.fail("mix", f"{tag} lacks {role} ({expected})")
+            elif cell(inst) != expected:
+                report.fail("mix", f"{tag} {role} is {cell(inst)}, not {expected}")
+        for role, inst in group.cells.items():
+            if role not in mix:
+                report.fail("mix", f"{tag} holds {plain(inst.getName())}, which is not in the mix of a {group.kind} group")
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+                report.fail("mix", f"{tag} {role} is {inst.getPlacementStatus()}, not fixed")
+        for role, expected in clocks.items():
+            inst = group.cells.get(role)
+            if inst is not None and inst.getMaster().getName().startswith("SDFH"):
+                clock = clock_source(inst)[0]
+                if clock != expected:
+                    report.fail("mix", f"{tag} {role} is clocked from {clock}, not {expected}")
+
+        if group.kind == "row" and (inside(group.centre, floorplan.array) or inside(group.centre, floorplan.journal)):
+            report.fail("mix", f"{tag} centre ({um(x):.2f}, {um(y):.2f}) is not over the standard-cell rows")
+        elif group.kind == "gap":
+            if abs(y - floorplan.gap_y) > floorplan.row_height or not floorplan.array[0] <= x <= floorplan.array[2]:
+                report.fail("mix", f"{tag} centre ({um(x):.2f}, {um(y):.2f}) is off the gap's centre line "
+                            f"at {um(floorplan.gap_y):.2f} um")
+        elif group.kind == "channel":
+            channel = next(name for name, other in CHANNEL_GROUPS.items() if other == tag)
+            box = floorplan.channels[channel]
+            if not (box[0] <= group.box[0] and group.box[2] <= box[2] and box[1] <= group.box[1] and group.box[3] <= box[3]):
+                report.fail("mix", f"{tag} reaches out of {channel}")
+    if corners != CORNER_GROUPS:
+        report.fail("mix", f"{corners} row groups in the south-west corner, not {CORNER_GROUPS}")
+
+    gap_x = [group.centre[0] for group in groups.values() if group.kind == "gap"]
+    for channel, box in sorted(floorplan.channels.items()):
+        if channel != "channel_journal" and not any(box[0] <= x <= box[2] for x in gap_x):
+            report.fail("mix", f"no gap group at the mouth of {channel}")
+
+    # counts and area
+    cells = sum(len(group.cells) for group in groups.values())
+    flops = {}
+    spare_area = 0
+    logic_area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or physical(master):
+            continue
+        area = master.getWidth() * master.getHeight()
+        logic_area += area
+        if plain(inst.getName()).startswith("spare_"):
+            spare_area += area
+            if master.getName().startswith("SDFH"):
+                clock = str(clock_source(inst)[0])
+                flops[clock] = flops.get(clock, 0) + 1
+    kinds = ", ".join(f"{sum(group.kind == kind for group in groups.values())} {kind}" for kind in ("row", "gap", "channel"))
+    report.note("mix", f"{len(groups)} groups ({kinds}), {cells} cells, {corners} corner groups")
+    by_clock = "".join(f", {count} on {clock}" for clock, count in sorted(flops.items()))
+    report.note("mix", f"{sum(flops.values())} flops{by_clock}")
+    share = 100 * spare_area / logic_area if logic_area else 0.0
+    report.note("mix", f"spare cell area {spare_area / floorplan.dbu ** 2:.1f} um2, "
+                f"{share:.2f}% of {logic_area / floorplan.dbu ** 2:.1f} um2 of standard cells without taps and fill")
+    if not groups:
+        report.fail("mix", "the layout holds no spare cell")
+
+
+def check_ties(report, groups):
+    if not groups:
+        report.fail("ties", "no spare group to check")
+        return
+    for tag, group in sorted(groups.items()):
+        lows = [inst for inst in group.cells.values() if inst.getMaster().getType() == "CORE_TIELOW"]
+        if len(lows) != 1:
+            report.fail("ties", f"{tag} has {len(lows)} tie-low cells, not 1")
+            continue
+        low = lows[0].findITerm("L").getNet()
+        if low is None:
+            report.fail("ties", f"{tag} tie-low output is unconnected")
+            continue
+
+        # inputs of gates and D pins of flops
+        allowed = set()
+        for role, inst in sorted(group.cells.items()):
+            master = inst.getMaster()
+            if master.getType() in ("CORE_TIELOW", "CORE_TIEHIGH"):
+                continue
+            flop = master.getName().startswith("SDFH")
+            for iterm in inst.getITerms():
+                if not iterm.isInputSignal() or (flop and iterm.getMTerm().getName() != "D"):
+                    continue
+                allowed.add((inst.getId(), iterm.getMTerm().getName()))
+                net = iterm.getNet()
+                if net is None or net.getId() != low.getId():
+                    report.fail("ties", f"{tag} {role} pin {iterm.getMTerm().getName()} is on "
+                                f"{plain(net.getName()) if net else 'no net'}, not on the group's tie-low net {plain(low.getName())}")
+
+        # the tie-low net loads its own group alone
+        strangers = [plain(iterm.getInst().getName()) + "/" + iterm.getMTerm().getName()
+                     for iterm in low.getITerms()
+                     if iterm.isInputSignal() and (iterm.getInst().getId(), iterm.getMTerm().getName()) not in allowed]
+        strangers += [plain(bterm.getName()) for bterm in low.getBTerms()]
+        if strangers:
+            report.fail("ties", f"{tag} tie-low net {plain(low.getName())} also loads {listing(strangers)}")
+        drivers = [iterm for iterm in low.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            report.fail("ties", f"{tag} tie-low net {plain(low.getName())} has {len(drivers)} drivers")
+
+        # gate and tie-high outputs
+        for role, inst in sorted(group.cells.items()):
+            master = inst.getMaster()
+            if master.getType() == "CORE_TIELOW" or master.getName().startswith("SDFH"):
+                continue
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal():
+                    found = loads(iterm.getNet())
+                    if found:
+                        report.fail("ties", f"{tag} {role} output {iterm.getMTerm().getName()} is loaded by {listing(found)}")
+
+
+def scan_loads(net):
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and plain(bterm.getName()).startswith("scan_out["):
+                found.append(("port", plain(bterm.getName())))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                found.append(("flop", inst))
+            elif BUFFER.match(inst.getMaster().getName()) or INVERTER.match(inst.getMaster().getName()):
+                pending.append(inst.findITerm("Y").getNet())
+    return found
+
+
+def scan_enable_parity(block):
+    # the enable tree may hold inverter pairs, so each net keeps the parity at which it carries scan_en
+    port = block.findBTerm("scan_en")
+    parity = {}
+    pending = [(port.getNet(), 0)] if port else []
+    while pending:
+        net, inverted = pending.pop()
+        if net is None or net.getId() in parity:
+            continue
+        parity[net.getId()] = inverted
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if iterm.isInputSignal() and BUFFER.match(master):
+                pending.append((iterm.getInst().findITerm("Y").getNet(), inverted))
+            elif iterm.isInputSignal() and INVERTER.match(master):
+                pending.append((iterm.getInst().findITerm("Y").getNet(), 1 - inverted))
+    return parity
+
+
+def check_chains(report, block, groups):
+    chain_of = {}
+    lengths = []
+    for chain in range(SCAN_CHAINS):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None or port.getNet() is None:
+            report.fail("chains", f"scan_in[{chain}] drives nothing")
+            continue
+        net = port.getNet()
+        members = 0
+        end = None
+        while True:
+            found = scan_loads(net)
+            if len(found) != 1:
+                report.fail("chains", f"chain {chain} branches or stops after {members} flops ({len(found)} scan loads)")
+                break
+            kind, target = found[0]
+            if kind == "port":
+                end = target
+                break
+            if target.getId() in chain_of:
+                report.fail("chains", f"chain {chain} meets {plain(target.getName())} a second time")
+                break
+            chain_of[target.getId()] = chain
+            members += 1
+            net = target.findITerm("QN").getNet()
+        if end is None:
+            continue
+        if end != f"scan_out[{chain}]":
+            report.fail("chains", f"chain {chain} ends on {end}")
+        if members > SCAN_LIMIT:
+            report.fail("chains", f"chain {chain} has {members} flops, over {SCAN_LIMIT}")
+        lengths.append(members)
+
+    parity = scan_enable_parity(block)
+    spare_flops = 0
+    for tag, group in sorted(groups.items()):
+        for role, inst in sorted(group.cells.items()):
+            if not inst.getMaster().getName().startswith("SDFH"):
+                continue
+            spare_flops += 1
+            clock, gated, inversions = clock_source(inst)
+            if clock is None:
+                report.fail("chains", f"{tag} {role} clock pin leads to no clock port")
+            elif gated:
+                report.fail("chains", f"{tag} {role} clock from {clock} passes a clock gate")
+            elif inversions % 2:
+                report.fail("chains", f"{tag} {role} clock from {clock} is inverted")
+            enable = inst.findITerm("SE").getNet()
+            if enable is None or parity.get(enable.getId()) != 0:
+                report.fail("chains", f"{tag} {role} scan enable is not on the scan_en tree")
+            chain = chain_of.get(inst.getId())
+            if chain is None:
+                report.fail("chains", f"{tag} {role} is on no scan chain")
+                continue
+            expected = "cfg_clk" if chain == SCAN_CHAINS - 1 else "clk"
+            if clock != expected:
+                report.fail("chains", f"{tag} {role} on {clock} is on chain {chain}, which holds {expected} flops")
+    if lengths:
+        report.note("chains", f"{len(lengths)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain, "
+                    f"{spare_flops} spare flops")
+    if not spare_flops:
+        report.fail("chains", "no spare flop to check")
+
+
+def check_reach(report, block, floorplan, groups):
+    if not groups:
+        report.fail("reach", "no spare group to reach")
+        return
+    um = floorplan.um
+    limit = REACH_UM * floorplan.dbu
+    centres = sorted((group.centre[0], group.centre[1], tag) for tag, group in groups.items())
+    worst = {}
+    counts = {}
+    over = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or physical(master) or plain(inst.getName()).startswith("spare_"):
+            continue
+        x, y = centre(inst.getBBox())
+        distance, tag = min((abs(x - gx) + abs(y - gy), tag) for gx, gy, tag in centres)
+        area = floorplan.area((x, y))
+        counts[area] = counts.get(area, 0) + 1
+        if distance > limit:
+            over[area] = over.get(area, 0) + 1
+        if area not in worst or distance > worst[area][0]:
+            worst[area] = (distance, plain(inst.getName()), tag)
+
+    channels = sorted(area for area in worst if area.startswith("channel_"))
+    overall = max(worst.values())
+    report.note("reach", f"{sum(counts.values())} logic cells, largest distance {um(overall[0]):.1f} um "
+                f"at {overall[1]} (nearest {overall[2]})")
+    for label, areas in (("rows", ["rows"]), ("gap", ["gap"]), ("channels", channels)):
+        present = [worst[area] for area in areas if area in worst]
+        if not present:
+            report.fail("reach", f"no logic cell in the {label}")
+            continue
+        distance, name, tag = max(present)
+        report.note("reach", f"{label}: {sum(counts[area] for area in areas)} cells, largest {um(distance):.1f} um "
+                    f"at {name} (nearest {tag})")
+    for area in channels:
+        distance, name, tag = worst[area]
+        report.note("reach", f"{area}: {counts[area]} cells, largest {um(distance):.1f} um at {name} (nearest {tag})")
+    for area in ["rows", "gap"] + channels:
+        if area in over:
+            distance, name, tag = worst[area]
+            report.fail("reach", f"{area}: {over[area]} logic cells are over {REACH_UM:.1f} um from every group, "
+                        f"worst {um(distance):.1f} um at {name} (nearest {tag})")
+
+
+def run_checks(arguments):
+    report = Report()
+    try:
+        db, block = load(arguments.platform, arguments.def_file)
+        floorplan = Floorplan(block)
+        groups = collect(report, block)
+        check_mix(report, block, floorplan, groups)
+        check_ties(report, groups)
+        check_chains(report, block, groups)
+        check_reach(report, block, floorplan, groups)
+    except Exception as error:
+        report.fail("check", f"could not run: {error!r}")
+    if report.failures:
+        print(f"spare check: {len(report.failures)} failed")
+        return 1
+    print("spare check: every rule met")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    return run_checks(parser.parse_args())
+
+
+sys.exit(main())
