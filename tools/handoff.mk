@@ -69,7 +69,7 @@ handoff-check: $(HANDOFF_MODELS)
 	grep -E '^(netlist|lef|lib|spef|sdc|handoff check)[ :]' $(HANDOFF_WORK)/check.log
 
 # each case damages one view of a copy, and the check must fail on it with the message given
-HANDOFF_CASES = lef_port lef_supply netlist_macro lib_port lib_corner lib_shift_tree spef_net sdc_port
+HANDOFF_CASES = lef_port lef_supply netlist_macro lib_port lib_corner lib_shift_tree lib_shift_enable spef_net sdc_port
 HANDOFF_CASE_LOGS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/selftest/$(case).log)
 
 $(HANDOFF_WORK)/selftest/lef_port.log: DAMAGE = orrville_hmb.lef
@@ -91,6 +91,9 @@ $(HANDOFF_WORK)/selftest/lib_corner.log: EXPECTED = FAIL lib func: the clk inser
 $(HANDOFF_WORK)/selftest/lib_shift_tree.log: DAMAGE = orrville_hmb_shift_ss.lib
 $(HANDOFF_WORK)/selftest/lib_shift_tree.log: EDIT = /max_clock_tree_path/{n;n;s/values("\([0-9]*\)\./values("\19./}
 $(HANDOFF_WORK)/selftest/lib_shift_tree.log: EXPECTED = FAIL lib shift SS: clk max clock tree path
+$(HANDOFF_WORK)/selftest/lib_shift_enable.log: DAMAGE = orrville_hmb_shift_ss.lib
+$(HANDOFF_WORK)/selftest/lib_shift_enable.log: EDIT = /pin("scan_en") {/,/^    }$$/s/related_pin : "[a-z_]*";/related_pin : "scan_en";/
+$(HANDOFF_WORK)/selftest/lib_shift_enable.log: EXPECTED = FAIL lib shift SS: input scan_en has the checks
 $(HANDOFF_WORK)/selftest/spef_net.log: DAMAGE = orrville_hmb_ff.spef
 $(HANDOFF_WORK)/selftest/spef_net.log: EDIT = /^\*D_NET \*3 /,/^\*END/d
 $(HANDOFF_WORK)/selftest/spef_net.log: EXPECTED = is not annotated
