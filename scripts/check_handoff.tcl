@@ -35,14 +35,21 @@ proc nominal_voltage {file} {
   return $voltage
 }
 
-# runs a command with its messages captured; every warning or error message fails
-# returns the number of such messages, or -1 where the command stopped with an error
-proc quiet_run {what command} {
+# runs a command with its messages captured; every warning or error message fails but those that match
+# the expected pattern, which are counted in ::expected
+# returns the number of failing messages, or -1 where the command stopped with an error
+proc quiet_run {what command {expected {}}} {
   sta::redirect_string_begin
   set status [catch {uplevel #0 $command} result]
   set log [sta::redirect_string_end]
-  set problems [regexp -all -inline -line {^\[(?:WARNING|ERROR)[^\n]*} $log]
-  foreach line $problems {
+  set problems {}
+  set ::expected 0
+  foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR)[^\n]*} $log] {
+    if {$expected ne "" && [regexp $expected $line]} {
+      incr ::expected
+      continue
+    }
+    lappend problems $line
     fail "$what: $line"
   }
   if {$status} {
@@ -290,15 +297,20 @@ if {![llength $reserved] || $covered > 0} {
 }
 
 # timing models, one a mode and corner
-# in func scan_en is held at 0, so the scan inputs reach no check; in shift it is held at 1, so only the
-# chains are timed, and every scan input must have its checks and every scan output its arc
+# in func scan_en is held at 0, so the scan inputs reach no check. in shift scan_en is free, so every scan
+# input, scan_en included, must have its checks and every scan output its arc. the func model read first has
+# no check on scan_en, and the analysis warns of that for each shift model: those warnings alone are expected
+set scan_enable_groups {^\[WARNING STA-1111\] cell orrville_hmb_shift_[a-z]+/orrville_hmb (clk|cfg_clk) -> scan_en timing group (setup|hold) not found in cell orrville_hmb_func_[a-z]+/orrville_hmb\.$}
 foreach mode $lib_modes {
   foreach corner $corners {
     set name orrville_hmb_${mode}_[string tolower $corner]
     set file $views/$name.lib
     set what "lib $mode $corner"
-    if {[quiet_run $what [list read_liberty $file]] < 0} {
+    if {[quiet_run $what [list read_liberty $file] [expr {$mode eq "shift" ? $scan_enable_groups : ""}]] < 0} {
       continue
+    }
+    if {$::expected} {
+      puts "$what: $::expected warnings of scan_en checks that the func model lacks"
     }
     set kit_voltage [nominal_voltage [lindex [kit_libraries $platform $corner] 0]]
     set voltage [nominal_voltage $file]
@@ -349,7 +361,7 @@ foreach mode $lib_modes {
       if {$mode eq "shift" && ![string match scan_* $port]} {
         continue
       }
-      if {($mode eq "func" && [string match scan_in* $port]) || $port eq "scan_en"} {
+      if {$mode eq "func" && ([string match scan_in* $port] || $port eq "scan_en")} {
         lappend idle $port
         continue
       }

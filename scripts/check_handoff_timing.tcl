@@ -24,16 +24,18 @@ proc port_clock {name} {
 }
 
 # the same constraints in both sessions, in ps and fF
-# the func model is written with scan_en held at 0, the shift model with it held at 1 and both clocks at 100 MHz
+# the func model is written with scan_en held at 0, the shift model with it free and both clocks at 100 MHz
 set periods [dict get {func {clk 1000 cfg_clk 2000} shift {clk 10000 cfg_clk 10000}} $mode]
-set scan_enable [dict get {func 0 shift 1} $mode]
+set scan_enable [dict get {func 0 shift free} $mode]
 set output_load 10.0
 proc constrain {} {
   dict for {clock period} $::periods {
     create_clock -name $clock -period $period [get_ports $clock]
   }
 
-  set_case_analysis $::scan_enable [get_ports scan_en]
+  if {$::scan_enable ne "free"} {
+    set_case_analysis $::scan_enable [get_ports scan_en]
+  }
   foreach port [get_ports *] {
     set name [get_name $port]
     if {$name in {clk cfg_clk}} {
