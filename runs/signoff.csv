@@ -19,18 +19,18 @@ orrville_hmb_1100mhz,bench_bist_cycles,5123
 orrville_hmb_1100mhz,bench_hit_latency_max_cycles,4
 orrville_hmb_1100mhz,bench_hit_lookups_per_cycle,1
 orrville_hmb_1100mhz,bench_prefetch_bytes_per_cycle,15.998
-orrville_hmb_1100mhz,cell_area_um2,10526.4
+orrville_hmb_1100mhz,cell_area_um2,10539.2
 orrville_hmb_1100mhz,core_area_um2,38206.8
 orrville_hmb_1100mhz,die_area_um2,41372.4
 orrville_hmb_1100mhz,excepted_endpoints,0
-orrville_hmb_1100mhz,exceptions,5
-orrville_hmb_1100mhz,hold_slack_ns,0.012417
+orrville_hmb_1100mhz,exceptions,4
+orrville_hmb_1100mhz,hold_slack_ns,0.009465
 orrville_hmb_1100mhz,period_ns,0.909
-orrville_hmb_1100mhz,power_mw,22.3744
-orrville_hmb_1100mhz,setup_slack_ns,0.056843
+orrville_hmb_1100mhz,power_mw,22.4833
+orrville_hmb_1100mhz,setup_slack_ns,0.038833
 orrville_hmb_1100mhz,synth_cells,59538
-orrville_hmb_1100mhz,timed_endpoints,75027
-orrville_hmb_1100mhz,wire_length_um,673605
+orrville_hmb_1100mhz,timed_endpoints,88620
+orrville_hmb_1100mhz,wire_length_um,670764
 orrville_hmb_eco1,bench_bist_cycles,5123
 orrville_hmb_eco1,bench_hit_latency_max_cycles,4
 orrville_hmb_eco1,bench_hit_lookups_per_cycle,1
