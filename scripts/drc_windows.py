@@ -36,9 +36,26 @@ def markers(folder):
     return f"{len(lines)} lines in violations.txt"
 
 
+# group centres in um from the die origin, from the spare map
+def spare_groups(path):
+    groups = {}
+    for entry in open(path).read().split("\n   * - ")[1:]:
+        fields = [field.strip() for field in entry.split("\n     - ")]
+        if fields[0] != "group":
+            groups[fields[0]] = (float(fields[2]), float(fields[3]))
+    if not groups:
+        raise SystemExit(f"FAIL no spare group in {path}")
+    return groups
+
+
 def main():
+    folders = sys.argv[1:]
+    spares = None
+    if folders[:1] == ["--spares"]:
+        spares = spare_groups(folders[1])
+        folders = folders[2:]
     every = set()
-    for folder in sys.argv[1:]:
+    for folder in folders:
         read = windows(folder)
         if not read:
             print(f"FAIL no window GDS in {folder}")
@@ -46,6 +63,9 @@ def main():
         print(f"{folder}: {len(read)} windows, {len(read - every)} not read by an earlier run; {markers(folder)}")
         every |= read
     print(f"{len(every)} distinct windows read in all")
+    if spares is not None:
+        inside = sorted(name for name, (x, y) in spares.items() if (int(x // 10), int(y // 10)) in every)
+        print(f"{len(inside)} of {len(spares)} spare group centres in windows read: {' '.join(inside)}")
     return 0
 
 
