@@ -11,14 +11,17 @@ configuration slave), which also recomputed the read response path and found
 its 1,070 ps for the decode sufficient.  Findings R26 to R32 come from the
 review of the release 1.3 plan (the 1.1 GHz grade), which recomputed the
 ``cfg_clk`` paths at 1,818 ps, workload power at 1.1 GHz against 55 mW, the
-SLVT share and the fixed outline and pins, and found them holding.  Each was
+SLVT share and the fixed outline and pins, and found them holding.  Findings
+R33 to R38 come from the review of the release 1.4 plan (spare cells for
+metal-only changes).  Each was
 fixed in the plan, and the fix is part of *Orrville-HMB specification*.
 
 The last column gives the result of the covering test or run.  The bench
 runs named there passed in the whole sign-off of run 007 and in the
 sign-off's bench check at the commit named in tb/README.rst (Coverage and
 mutants).  The rows R23 to R25 give the release run of release 1.2 (run
-010).  The rows R26 to R32 give run 011 and the release run of release 1.3.
+010).  The rows R26 to R32 give run 011 and the release run of release 1.3,
+and the rows R33 to R38 the release run of release 1.4 (run 013).
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +472,96 @@ mutants).  The rows R23 to R25 give the release run of release 1.2 (run
      - run 011: 0 of 11,783 registers and 0 of 18 macro clock pins
        unclocked in every mode at SS, TT and FF; SLVT 0 of 76,661 logic
        cells
+
+   * - R33
+     - The pair channels were out of reach of every spare group.  With
+       groups barred from the channels and the array flush with the south
+       core edge, the address registers, input multiplexers and hold
+       buffers at the south end of a lower-row channel were 42 to 54 um from
+       the nearest group, and the write data cells of an upper-row channel
+       about 33 um, so a metal-only fix to a collar or a hold fix in a
+       channel could not be made.
+     - serious
+     - Each pair channel, the journal pair's included, holds a small group of
+       9 cells in its middle.  The channel rule admits exactly the cells of
+       the channel's own spare group (specification, Floorplan).
+     - reach in ``make check-spares`` and ``make check-spares-routed``,
+       channels included; the floorplan check's self-test with a gap spare
+       moved onto a collar register
+     - run 013: the nine channel groups are in place, and the largest
+       distance from a channel cell to a group is 25.2 um on the placed and
+       on the routed layout (24.9 um in each lower-row channel); the
+       floorplan check passes with the channel groups and fails on the moved
+       gap spare
+
+   * - R34
+     - Gap groups 45 um apart missed the 30 um reach.  A read selection or
+       response register cell at the gap's edge midway between two groups
+       was 22.5 + 12 = 34.5 um from both.
+     - serious
+     - The gap takes a group at each channel mouth and midway between the
+       array's west edge, the mouths and the east core edge, 22.7 um apart
+       on its centre line.
+     - reach in the spare check
+     - run 013: the largest distance from a gap cell to a group is 22.1 um
+       placed and 22.2 um routed
+
+   * - R35
+     - The groups beside the configuration slave held flops on ``cfg_clk``
+       only, while the BIST controller shares the south-west corner on
+       ``clk``.  A fix that needs a new state bit in the BIST controller
+       would find only flops that load on every second core edge.
+     - minor
+     - The six row groups west of the array and below the upper macro row
+       hold one flop on each clock.
+     - mix by place in the spare check; self-test with a corner group's
+       ``cfg_clk`` flop moved to ``clk``
+     - run 013: the six corner groups hold one ``clk`` and one ``cfg_clk``
+       flop each (73 spare flops on ``clk``, 6 on ``cfg_clk``), and the
+       self-test case fails in the mix and chain rules
+
+   * - R36
+     - Two checks as first worded fail on the intended design.  "Every
+       spare input on a tie net" fails on every flop's clock, SE and SI
+       pins, and "every spare output unloaded" fails on every tie-low cell.
+     - minor
+     - The checks are stated by kind of cell: gate inputs and flop D pins
+       on the group's own tie-low net, each tie-low net loaded only by its
+       group, gate and tie-high outputs unloaded.
+     - ties in the spare check; self-test with an input moved to another
+       group's tie, a logic input on a tie-low net and a spare output
+       loaded
+     - run 013: the ties of all 44 groups pass on the placed and the routed
+       layout, and each of the three damaged cases fails in the tie rule
+
+   * - R37
+     - Capture timing changes the ``shift`` constraints while the plan said
+       that only the layout changes, so a comparison with release 1.3
+       would mix the two effects.
+     - minor
+     - The change of ``shift`` is stated as a constraint change of release
+       1.4, and the release record also times the routed layout of release
+       1.3 under the new ``shift`` constraints.
+     - the sign-off's timing checks on both layouts
+     - run 013: the layout of release 1.3 passes every timing check under the
+       new ``shift`` constraints (setup +56.8 ps, hold +9.3 ps at FF from
+       ``scan_en`` into an SE pin); the record's table gives both layouts
+
+   * - R38
+     - Dropping the damaged-input cases of the layout checks as tests of
+       build scripts was proposed.
+     - not taken
+     - The cases stay, since each check that the project writes must be seen
+       to fail on a bad input, and these checks read the layout.  The other
+       point is taken: the spare flops are registers, so the sign-off's clock
+       check, the clock report and the scan shift simulation cover them,
+       and the spare check does not repeat those.
+     - ``make check-spares-selftest``, the sign-off's clocks check, ``make
+       clock-report``, ``make scan-shift``
+     - run 013: the self-test's ten damaged layouts each fail; the clocks
+       check passes, the clock report finds 0 of 11,862 registers unclocked
+       in every mode, and the scan shift passes on all 26 chains with the
+       79 spare flops on them
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

@@ -122,9 +122,11 @@ Every macro has a hard placement blockage 1.08 um (four sites) wider than its
 outline on all sides, and the rows under it are cut by the same amount. Each
 pair channel is an exclusive region. Its group holds the cells of the pair's
 two collars, the flops of the same ring (or the journal) that drive the macro
-address, chip enable and write enable within four logic levels, and the cells
-that timing repair adds on those cells' own nets. No cell of other logic is
-placed in a channel. The regions and groups are both written to DEF.
+address, chip enable and write enable within four logic levels, the cells
+that timing repair adds on those cells' own nets and, from release 1.4, the
+nine cells of the channel's own spare group. No cell of other logic and no
+spare of another group is placed in a channel. The regions and groups are
+both written to DEF.
 
 Timing repair puts every cell that it adds or rebuilds into the group of the
 cells it replaces or serves, so legalization keeps it in the channel. Setup
@@ -142,9 +144,23 @@ hook ``channel_groups.tcl`` checks every member of a channel group that is
 not a collar cell or a register of the ring. A cell stays when every load of
 its outputs, through buffers, is a collar cell or a register of the group, or
 when it is a buffer whose source is one. Any other member is taken out of the
-group, and legalization then moves it out of the channel. The floorplan check
-applies the same test to every cell that stands in a channel on the placed
-and on the routed layout, and fails on a cell of other logic.
+group, and legalization then moves it out of the channel. The channel's own
+spare cells are fixed and stay in the group. The floorplan check applies the
+same test to every cell that stands in a channel on the placed and on the
+routed layout, and fails on a cell of other logic or a spare cell of another
+group.
+
+Spare groups
+------------
+
+Right after global placement ``spares.tcl`` places 44 groups of spare cells
+as fixed instances: 26 over the rows of the west and north strips, 9 on the
+gap's centre line and one in the middle of each pair channel (*Orrville-HMB
+specification*, Spare cells). Each group fills three neighbouring rows,
+skipping the tap cells, and a channel group stays one site inside its fence.
+The scan stitching that follows takes the spare flops by location.
+doc/spares.png shows the groups over the macros, and doc/spares.rst lists
+them.
 
 Pins
 ----
@@ -288,6 +304,9 @@ port. The scan enable gets its own buffer tree from repair.
      - 213
 
 The limit is 500 flops a chain, so the ``clk`` chains hold at most 12,500 flops.
+In release 1.4 the 73 ``clk`` and 6 ``cfg_clk`` spare flops are stitched with
+the others, and the chains hold 465 or 466 ``clk`` flops each and 221 ``cfg_clk``
+flops (run 013).
 
 Placement results
 -----------------

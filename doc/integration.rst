@@ -125,7 +125,7 @@ The constraints limit the slew at every pin of both clock trees to 50 ps at
 SS in every mode (*Orrville-HMB specification*, Clock slew), and the two
 clock pins are part of the trees.  The chip's clock must therefore reach
 ``clk`` and ``cfg_clk`` with edges of at most 50 ps at SS.  Behind the
-driving cell of the SDC the block reads 16.6 ps at ``clk`` (run 012).
+driving cell of the SDC the block reads 18.3 ps at ``clk`` (run 013).
 
 From release 1.1 the block gates its clocks inside: one integrated clock
 gate in front of each macro and 126 in front of register banks, 8,539 of the
@@ -133,9 +133,9 @@ gate in front of each macro and 126 in front of register banks, 8,539 of the
 invisible at the ports.  Every gate passes the clock while ``scan_en`` is
 high, so scan shifts and captures as in release 1.0.  The trees balance the
 gated registers against the others: at SS the gated ``clk`` registers arrive
-4.4 ps after the ungated ones on average, and the macros 2.1 ps before the
-registers (run 012).  The timing models carry the insertion delay of the
-gated layout.  In ``shift`` every gate is held open by ``scan_en``, and the
+3.6 ps after the ungated ones on average, and the macros 5.8 ps before the
+registers (run 013).  The timing models carry the insertion delay of the
+gated layout.  While ``scan_en`` is high every gate is open, and the
 ``shift`` models time every register behind a gate with its chain's scan
 inputs and outputs.  ``make handoff-check`` holds the clock tree paths of each
 ``shift`` model to those of the ``func`` model, and ``make handoff-timing``
@@ -207,26 +207,46 @@ Power
 -----
 
 The supply pins are the M9 straps of the mesh, and the top level
-connects its grid to them.  At 1.1 GHz the block draws 22.4 mW at TT on the
-workload run of its sign-off (run 012), 9.1 mW of it in the 18 macros,
+connects its grid to them.  At 1.1 GHz the block draws 22.5 mW at TT on the
+workload run of its sign-off (run 013), 9.1 mW of it in the 18 macros,
 against 20.6 mW at 1.0 GHz in releases 1.1 and 1.2 (run 009) and 75.9 mW in
 release 1.0, which had no clock gates (see *Orrville-HMB specification*,
-Power).  The static IR drop is 0.52% on VDD.
+Power).  The static IR drop is 0.46% on VDD.
 
 The block holds its static IR drop to 3% of the supply on each rail, measured
 from its M9 pins.  The drop of the chip's grid down to those pins adds to it,
 so the 3% is shared between the levels.  The top level must budget its own
 share so that the sum stays within the chip's limit.
 
+Spare cells
+-----------
+
+From release 1.4 the block holds 44 groups of spare cells in its base
+layers, so that a later fix to its logic can be made in the metal layers
+alone (*Orrville-HMB specification*, Spare cells).  There are 26 groups over
+the standard-cell rows on a grid of about 25 um, 9 on the centre line of the
+gap between the macro rows and one in each of the nine pair channels, with
+746 cells in all, 79 of them scan flops.  *Orrville-HMB spare cell map*
+(doc/spares.rst, generated from the routed layout) gives each group's place,
+clocks and cells, and doc/spares.png shows the groups over the floorplan.
+Every spare instance is named ``spare_<group>_<cell>``.
+
+A metal-only change alters signal wires and vias from V1 to M7 and nothing
+else.  The outline, the pins and their order, the supply pins, the reserved
+M7 tracks and the abstract therefore stay as they are, and the block drops
+into the same place in the chip floorplan.  The netlist, the SPEF files, the
+timing models and the GDS do change with such a fix and are delivered again.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff/ from the final
 layout, and ``make signoff`` builds them after the sign-off run and checks
-them.  The views of release 1.3 come from its release run (run 012), those
-of release 1.2 from run 010, of release 1.1 from run 009 and of release 1.0
-from run 008.  The pins, their order and the outline are the same in all
-four, and the views of the two grades differ in their timing only.
+them.  The views of release 1.4 come from its release run (run 013), those
+of release 1.3 from run 012, of release 1.2 from run 010, of release 1.1 from
+run 009 and of release 1.0 from run 008.  The pins, their order and the
+outline are the same in all five, and the views of the two grades differ in
+their timing only.  The netlist of release 1.4 holds the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +291,10 @@ fast model would take the slow corner's delays and hide hold misses at the
 top.  Each model begins with a comment that its paths through the macro rest
 on the macro's typical-only view with a 10% derate, and that no arc of the
 model passes through a macro, since every port of the block is registered.
-In ``func`` ``scan_en`` is held at 0, so the scan inputs have no check; in
-``shift`` it is held at 1.
+In ``func`` ``scan_en`` is held at 0, so the scan inputs have no check.  From
+release 1.4 ``shift`` leaves ``scan_en`` free with the 5 ns shift budget, so the
+``shift`` models carry checks on ``scan_en`` and time the capture cycle at
+100 MHz as well as shifting.  Release 1.3 held it at 1 in ``shift``.
 
 Ports that hold a constant or drive no logic have no arc in the timing models.
 These are the outputs ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wlast``,
@@ -312,8 +334,8 @@ These are the outputs ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wlast``,
 Each has a self-test that damages one view and must fail on it
 (``handoff-check-selftest``, ``handoff-timing-selftest``,
 ``handoff-layout-selftest``, ``pin-table-selftest``).  On the views of
-release 1.3 the ``func`` model reads 17.7 to 37.1 ps pessimistic on the input
-paths and within 0.9 ps on the output paths at SS (run 012).  The models are
+release 1.4 the ``func`` model reads 18.8 to 39.8 ps pessimistic on the input
+paths and within 1.0 ps on the output paths at SS (run 013).  The models are
 timed against the netlist in the place-and-route tool's timer, with the kit's
 libraries as shipped.
 
@@ -321,7 +343,8 @@ Scan
 ----
 
 The block has 26 scan chains, ``scan_in[25:0]`` to ``scan_out[25:0]``, each of
-at most 500 flops, shifted at 100 MHz while ``scan_en`` is high.  While
+at most 500 flops, shifted at 100 MHz while ``scan_en`` is high.  From release
+1.4 the chains also hold the 79 spare flops, which hold 0 after a capture.  While
 ``scan_en`` is high the macros are not enabled, so they are not covered by
 scan and are tested by BIST.  ``scan_en`` must be low in functional use.  The chains are stitched by
 location in the layout, so their order is read from the hand-off netlist.

@@ -149,8 +149,14 @@ between the two trees is read at the SS and FF corners.
      - BIST controller, collar multiplexers, macros and compares
    * - ``shift``
      - both 10.0 ns
-     - ``scan_en`` = 1
-     - scan chains and ports
+     - nothing
+     - scan chains, the capture cycle with both clocks in phase, ``scan_en``
+       into every SE pin and every clock gate's test enable, and ports
+
+Until release 1.3, ``shift`` held ``scan_en`` at 1, so the paths from
+``scan_en`` and the capture cycle under the tester's clocks were timed in no
+mode.  From release 1.4 the mode leaves ``scan_en`` free with the shift port
+budget of 5 ns, like every other port in that mode.
 
 Setup and hold must be met in all three modes at SS (0.63 V, 100 C) with
 OCV, and hold is checked at FF as well.  The uncertainty is 30 ps for setup
@@ -454,6 +460,8 @@ location after global placement into K chains of at most 500 flops each.
 K = 24 was planned.  The synthesized netlist has 11,778 flops, of which
 213 are on ``cfg_clk``, so K = 26 (25 ``clk`` chains and one ``cfg_clk``
 chain) keeps every chain under 500 without a chain that crosses clocks.
+From release 1.4 the 79 spare flops join the chains of their clocks by
+location (see Spare cells), and the chains hold 221 to 466 flops.
 Every clock gate passes the clock while ``scan_en`` is high (see Clock
 gating), so in shift and capture every register is clocked as from a plain
 tree of ``clk`` or ``cfg_clk``.  While ``scan_en`` is high the macro enables
@@ -1088,6 +1096,200 @@ the lower of the window rate and the 16 bytes a cycle of the read channel.
      - 15.303
      - 16.83
 
+Spare cells
+-----------
+
+Release 1.4 is release 1.3 laid out again with spare cells in its base
+layers, so that a later fix to the logic can be made in the metal layers
+alone.  The RTL, the locked testbench, the function, ports, outline, pins, pin
+order, macro places, clocks, limits and the level ``orrville_hmb_1100mhz`` are
+those of release 1.3.  The layout changes, and so does one constraint of the
+``shift`` mode (see Clocks and modes).  The change that uses the spares is a
+later release.
+
+A metal-only change may alter signal wires and vias from V1 to M7, the V1 on
+a spare's pin included.  Cells, their places and orientations, fill, M1 and
+the M8/M9 grid stay as they are.  Signals route on M2 and above, so a spare's
+pins are reached, and its ties cut, through V1 and M2 alone.  Everything that
+a fix needs is therefore already placed, powered, tied and within a short
+wire of the logic that it mends.
+
+Group mix
+~~~~~~~~~
+
+Every cell of a group is LVT, in a size that the flow may use itself, apart
+from the hold buffer.  A group in the rows or in the gap holds 19 cells, and a
+group in a pair channel 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - rows and gap
+     - channel
+     - use
+   * - ``TIELOx1``
+     - 1
+     - 1
+     - ties every input of the group, and gives a fix its constant 0
+   * - ``TIEHIx1``
+     - 1
+     - 1
+     - a constant 1 for a fix, output unconnected
+   * - ``INVx1``, ``INVx2``, ``INVx3``
+     - 1 each
+     - ``INVx1``, ``INVx2``
+     - polarity, and with an AOI22 or OAI22 a 2:1 multiplexer in front of a
+       register, at three drives
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - none
+     - a net that a fix lengthens or splits
+   * - ``NAND2x1``
+     - 2
+     - 1
+     - added terms of an enable or a valid, any function in two levels
+   * - ``NOR2x1``
+     - 2
+     - 1
+     - as NAND2
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - none
+     - gating a signal without an inverter
+   * - ``XOR2x2``
+     - 1
+     - none
+     - an inversion under control, parity and compares
+   * - ``AOI22x1``
+     - 1
+     - 1
+     - a 2:1 multiplexer with an inverter
+   * - ``OAI22x1``
+     - 1
+     - none
+     - as AOI22, with the other polarity
+   * - ``HB1xp67``
+     - 1
+     - 1
+     - the kit's hold buffer, for a hold fix; the flow itself does not use
+       it
+   * - ``SDFHx1``
+     - 2
+     - 1
+     - a new state bit, clocked and scannable
+
+The six row groups west of the macro array and below the upper macro row
+stand beside the configuration slave and the BIST controller, which share
+the south-west corner.  Each holds one flop on ``clk`` and one on
+``cfg_clk``, so that a new state bit of either unit is found in its own
+clock domain.  Every other group holds only ``clk`` flops.
+
+Places
+~~~~~~
+
+The flow places the groups by query from the floorplan's own figures (core,
+macro array, gap, channels and rows) right after global placement, as fixed
+instances, so that timing repair, the clock tree and legalization build
+around them.  Each group is packed into three neighbouring rows, about 2.5 um
+wide, and its centre is the centre of its cells' bounding box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - groups
+     - centres
+   * - west strip, below the journal pair
+     - 10
+     - 2 columns 28.3 um apart by 5 rows 22.9 um apart
+   * - north strip, east of the journal pair
+     - 16
+     - 8 columns 24.1 um apart by 2 rows 25.3 um apart
+   * - gap between the macro rows
+     - 9
+     - on the gap's centre line, at each of the four channel mouths and
+       midway between the array's west edge, the mouths and the east core
+       edge (22.7 um apart, 11.4 um at the ends)
+   * - pair channels
+     - 9
+     - one in the middle of each channel, the journal pair's included
+
+Each strip is cut into the whole number of steps nearest to 25 um.  The
+channel mouths are 45.4 um apart, so a group every 30 um on the gap's
+centre line cannot also stand at every mouth, and the gap takes one group
+every 22.7 um instead.  The channels hold the collars, the address and
+enable registers and the hold buffers of their macros, and the macro array is
+flush with the south core edge, so no group outside reaches the south end of
+a lower-row channel within 30 um.  Each channel therefore holds a small group
+of its own.
+
+Every logic cell, channel cells included, must have a group centre within
+30 um, counted as the sum of the x and y distances from the cell's centre.
+The figures below are from the routed layout of the release run.
+
+.. list-table:: Reach on the routed layout of release 1.4 (``make check-spares-routed``, run 013)
+   :header-rows: 1
+
+   * - cells
+     - logic cells
+     - largest distance to a group centre
+     - at
+   * - in the rows
+     - 53,947
+     - 27.7 um
+     - a tie cell of synthesis between the journal pair and the north core
+       edge
+   * - in the gap
+     - 16,586
+     - 22.2 um
+     - a repair buffer
+   * - in the pair channels
+     - 5,501
+     - 25.2 um
+     - the macro clock buffer in the journal channel
+
+On the placed layout the figures are 27.7, 22.1 and 25.2 um.  The worst cell of
+each lower-row channel is 24.9 um from the channel's own group.
+
+Ties, flops and repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate input of a group and every flop's D pin is on the group's own
+tie-low net, which nothing outside the group loads.  Gate outputs and the
+tie-high output are left unconnected.  The gates and tie cells are
+don't-touch and the tie-low nets are don't-touch, so repair neither removes
+a spare nor buffers a tie.
+
+A spare flop's clock pin is on an ungated leaf net of its clock, so a flop
+taken into use is already clocked, balanced and timed.  Its SE pin is on
+``scan_en``, and the chain stitching takes the spare flops by location like
+every other register.  The chains stay 25 on ``clk`` and one on
+``cfg_clk``, each at most 500 flops, and no scan port changes.  Spare flops
+are not don't-touch, because the tree builder must reach their clock pins.
+Workload power at TT is 22.48 mW with the 79 spare flops and 746 spare
+cells in place, against 22.37 mW in release 1.3 (run 013).
+
+A spare is taken into use by cutting the V1 of each input that the fix
+needs from the tie-low net, routing the fix's nets to its pins, and
+rerouting the nets whose driver or loads change.  Every such net is listed,
+and the layout is compared with its start by the sign-off's frozen check
+with the base layers kept and the spares named as the only cells whose
+connections may change.
+
+Checks
+~~~~~~
+
+``make check-spares`` and ``make check-spares-routed`` check the placed and
+the routed layout: the group count and mix by place, the ties by kind of
+cell, every spare flop on a chain of its own clock with an ungated clock
+and SE on the ``scan_en`` tree, and the reach.  The floorplan check admits
+in a channel only the channel's own logic and its own spare group.  The
+spare flops are registers, so the sign-off's clock check, the clock report
+and the scan shift simulation cover them without a check of their own.
+The spare map in *Orrville-HMB integration* is generated from the routed
+layout by ``make spare-map``.
+
 Floorplan
 ---------
 
@@ -1099,11 +1301,14 @@ a 24 um gap between the rows.  The array is about 182 x 108 um and sits flush
 with the south and east core edges.
 
 The pair channels hold only the collars, the per-macro address registers,
-hold buffers, and the gates that timing repair rebuilds on the collars' own
-nets (every load of such a gate is a collar cell).  Repair rebuilds collar
-gates on the write data, chip enable and BIST compare paths, and they belong
-beside the macro pins that they drive, so the rule is stated by connection
-rather than by name.  The gap holds the fill write buffers, the read selection and
+hold buffers, the gates that timing repair rebuilds on the collars' own
+nets (every load of such a gate is a collar cell) and, from release 1.4, the
+channel's own spare group.  Repair rebuilds collar gates on the write data,
+chip enable and BIST compare paths, and they belong beside the macro pins
+that they drive, so the rule is stated by connection rather than by name.
+A spare group of another place is not admitted.  The channel's own group
+stands in the channel because no group outside it reaches the south end of
+a lower-row channel within 30 um (see Spare cells).  The gap holds the fill write buffers, the read selection and
 the response register.  The tracker, AXI4 interface and write-back run along
 the north edge above the array, and the journal pair is placed at the
 north-west corner between the update input and write-back.  A west strip of
@@ -1395,7 +1600,10 @@ goal: macros 9.1 mW, flops 5.6 mW, clock tree 3.6 mW, other logic 4.1 mW,
 with 2.4 mW of leakage among them, and a static IR drop of 0.52% on VDD
 (run 012).  The power follows the clock, since the workload's activity a
 cycle is that of release 1.2, and the flow at 909 ps placed fewer cells
-(76,661 against 79,896).
+(76,661 against 79,896).  Release 1.4 reads 22.48 mW: macros 9.07 mW, flops
+5.70 mW, clock tree 3.72 mW, other logic 4.00 mW, with 2.42 mW of leakage,
+and a static IR drop of 0.46% (run 013), 0.11 mW over release 1.3 with the
+spare cells in place and a ``clk`` tree one level deeper.
 
 Reset lengths
 ~~~~~~~~~~~~~
