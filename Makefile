@@ -24,6 +24,8 @@ include mk/pins.mk
 include mk/model.mk
 include mk/formal.mk
 include mk/spares.mk
+include mk/eco.mk
+include tools/eco.mk
 
 .PHONY: test function selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 
