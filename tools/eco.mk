@@ -13,3 +13,48 @@ $(ECO_SYNTH_DIR)/orrville_hmb.v: $(ECO_SRC)/stamp $(call content,eco-synth,tools
 	  $(CURDIR)/$(ECO_SYNTH_DIR) $(SYNTH_THREADS) > $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR)' $(ECO_SYNTH_DIR)/synth.log || true
+
+# the ECO stage on the routed database of release 1.4: the spares reconnected, the changed nets routed with every
+# other net held, then the final report, GDS and sign-off DEF of the ECO's own variant
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RESULTS = $(ECO_FLOW)/results/asap7/orrville_hmb/eco2
+ECO_REPORTS = $(ECO_FLOW)/reports/asap7/orrville_hmb/eco2
+ECO_RUN = FLOW_RESULTS=$(CURDIR)/$(ECO_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_WORK=$(CURDIR)/$(ECO_FLOW) \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit
+ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_FLOW) FLOW_VARIANT=eco2
+ECO_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	FLOW_WORK=$(CURDIR)/$(ECO_FLOW) openroad -threads $(FLOW_THREADS) -exit
+ECO_FILES = ECO_START=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb ECO_EDITED=$(CURDIR)/$(ECO_FLOW)/edited \
+	ECO_CHANGED=$(CURDIR)/$(ECO_REPORTS)/changed_nets.txt ECO_GUIDES=$(CURDIR)/$(ECO_FLOW)/route.guide \
+	ECO_DRC=$(CURDIR)/$(ECO_REPORTS)/route_drc.rpt ECO_ROUTED=$(CURDIR)/$(ECO_FLOW)/routed_session.def \
+	ECO_SPLICED=$(CURDIR)/$(ECO_FLOW)/spliced.def
+
+.PHONY: eco-flow
+
+eco-flow: $(ECO_FLOW)/eco.stamp
+
+$(ECO_FLOW)/eco.stamp: $(FLOW_WORK)/finish.stamp \
+  $(call content,eco-flow,scripts/eco_splice.py $(wildcard flow/scripts/eco2_*.tcl) tools/eco.mk)
+	rm -rf $(ECO_FLOW)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	start=$$(date +%s); \
+	$(ECO_FILES) $(ECO_RUN) flow/scripts/eco2_edit.tcl > $(ECO_FLOW)/edit.log 2>&1 \
+	  || { grep -E 'ERROR|FLW-' $(ECO_FLOW)/edit.log | tail -n 5; exit 1; }; \
+	grep -E '^(changed nets|  )' $(ECO_FLOW)/edit.log; \
+	$(ECO_FILES) $(ECO_RUN) flow/scripts/eco2_route.tcl > $(ECO_FLOW)/route.log 2>&1 \
+	  || { grep -E 'ERROR|FLW-' $(ECO_FLOW)/route.log | tail -n 5; exit 1; }; \
+	grep -E '^held nets|GRT-0018|DRT-0199' $(ECO_FLOW)/route.log | tail -n 3; \
+	test ! -s $(ECO_REPORTS)/route_drc.rpt || { echo 'the router left violations'; exit 1; }; \
+	python3 scripts/eco_splice.py --edited $(ECO_FLOW)/edited.def --routed $(ECO_FLOW)/routed_session.def \
+	  --changed $(ECO_REPORTS)/changed_nets.txt --out $(ECO_FLOW)/spliced.def || exit 1; \
+	$(ECO_FILES) $(ECO_RUN) flow/scripts/eco2_write.tcl > $(ECO_FLOW)/write.log 2>&1 \
+	  || { tail -n 5 $(ECO_FLOW)/write.log; exit 1; }; \
+	grep '^instances' $(ECO_FLOW)/write.log; \
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_FLOW)/report_gds.log 2>&1 || { tail -n 20 $(ECO_FLOW)/report_gds.log; exit 1; }; \
+	$(ECO_RUN) flow/scripts/write_final.tcl > $(ECO_FLOW)/write_final.log 2>&1 \
+	  || { tail -n 5 $(ECO_FLOW)/write_final.log; exit 1; }; \
+	tail -n 1 $(ECO_FLOW)/write_final.log; \
+	cat $(ECO_REPORTS)/6_corner_timing.rpt; \
+	echo "ECO stage: $$(( $$(date +%s) - start )) s"
+	touch $@

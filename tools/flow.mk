@@ -6,7 +6,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/orrville_hmb/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/orrville_hmb/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_SOURCES := flow/config.mk $(wildcard flow/constraints/*.sdc) $(filter-out \
-	$(addprefix flow/scripts/,handoff_% picture% report_placement.tcl write_views.tcl ci_%), $(wildcard flow/scripts/*.tcl))
+	$(addprefix flow/scripts/,handoff_% picture% report_placement.tcl write_views.tcl ci_% eco2_%), $(wildcard flow/scripts/*.tcl))
 
 # place and route runs the stock ORFS stages with the project's hooks
 LAYPNR = /usr/local/bin/laypnr
