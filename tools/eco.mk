@@ -34,7 +34,7 @@ ECO_FILES = ECO_START=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb ECO_EDITED=$(CURDIR)
 eco-flow: $(ECO_FLOW)/eco.stamp
 
 $(ECO_FLOW)/eco.stamp: $(FLOW_WORK)/finish.stamp \
-  $(call content,eco-flow,scripts/eco_splice.py $(wildcard flow/scripts/eco2_*.tcl) tools/eco.mk)
+  $(call content,eco-flow,scripts/eco_splice.py $(wildcard flow/scripts/eco2_*.tcl) flow/scripts/picture_eco.tcl tools/eco.mk)
 	rm -rf $(ECO_FLOW)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	start=$$(date +%s); \
@@ -55,6 +55,17 @@ $(ECO_FLOW)/eco.stamp: $(FLOW_WORK)/finish.stamp \
 	$(ECO_RUN) flow/scripts/write_final.tcl > $(ECO_FLOW)/write_final.log 2>&1 \
 	  || { tail -n 5 $(ECO_FLOW)/write_final.log; exit 1; }; \
 	tail -n 1 $(ECO_FLOW)/write_final.log; \
+	ECO_CHANGED=$(CURDIR)/$(ECO_REPORTS)/changed_nets.txt $(ECO_VIEW) flow/scripts/picture_eco.tcl > $(ECO_FLOW)/picture_eco.log 2>&1 \
+	  || { tail -n 5 $(ECO_FLOW)/picture_eco.log; exit 1; }; \
 	cat $(ECO_REPORTS)/6_corner_timing.rpt; \
+	for corner in slow fast; do \
+	  for layout in start eco; do \
+	    results=$$([ $$layout = start ] && echo $(FLOW_RESULTS) || echo $(ECO_RESULTS)); \
+	    $(ECO_FILES) ECO_CORNER=$$corner ECO_LAYOUT=$(CURDIR)/$$results ECO_SDC=$(CURDIR)/flow/constraints/func.sdc \
+	      ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/paths_$${layout}_$$corner.rpt $(ECO_RUN) flow/scripts/eco2_report.tcl \
+	      > $(ECO_FLOW)/paths_$${layout}_$$corner.log 2>&1 || { tail -n 5 $(ECO_FLOW)/paths_$${layout}_$$corner.log; exit 1; }; \
+	    grep '^to ' $(ECO_REPORTS)/paths_$${layout}_$$corner.rpt | sed "s/^/$$layout $$corner: /"; \
+	  done; \
+	done; \
 	echo "ECO stage: $$(( $$(date +%s) - start )) s"
 	touch $@
