@@ -26,14 +26,19 @@ include mk/formal.mk
 include mk/spares.mk
 include mk/eco.mk
 include tools/eco.mk
+include tools/eco_checks.mk
 
-.PHONY: test function selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
+.PHONY: test function function-eco selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 
 # what CI runs on every landing
-test: function selftests flow-ci eq early check-floorplan check-spares
+test: function function-eco selftests flow-ci eq early check-floorplan check-spares
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# the ECO level's lock, design and bench on the patched copies
+function-eco: eco-sources
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function-eco
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
 	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest \
@@ -43,26 +48,33 @@ selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selft
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
 
-# the grade at the release bars, with the project's own layout scripts and the hand-off views and their checks
-# beside the sign-off run
+# both levels at the release bars: the block of release 1.4, then ECO 2 on its routed database. the project's
+# own scripts and the hand-off views of both levels run beside the two sign-off runs
 SIGNOFF_BARS ?= --release
 
 signoff: finish
+	$(MAKE) --no-print-directory eco-flow eco-synth
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-scripts > build/signoff-scripts.log 2>&1 & scripts=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_1100mhz || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_eco2 || status=1; \
 	wait $$scripts || { status=1; echo 'the project scripts failed'; }; \
 	cat build/signoff-scripts.log; \
 	exit $$status
 
+# own scripts on the layout of release 1.4, then on the ECO layout, then the hand-off views of both levels and
+# their checks
 signoff-scripts: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-floorplan-routed \
 	  check-spares check-spares-routed spare-map-check check-vt xcheck xcheck-netlist bist-macros gate-activity \
 	  formal-gates formal-mutant formal-mutant-15 workload-1us port-trace port-trace-selftest CLOCK_JOBS=2 || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-splice-selftest check-spares-eco check-spares-eco-selftest \
+	  spare-map-eco-check eco-workload-no-prefetch CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \
+	$(MAKE) --no-print-directory -k eco-handoff-checks || status=1; \
 	exit $$status
 
 # failing setup endpoints of a routed layout by class, at SS in func and mbist

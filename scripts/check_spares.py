@@ -6,6 +6,13 @@ import sys
 import odb
 
 REACH_UM = 30.0
+
+# the flow packs a group into three rows at most 3.2 um wide, which keeps every cell of release 1.4 within
+# 1.76 um of its group's centre
+# a stray cell drags the centre halfway after it, so one pushed 2 to 3.6 um beyond the edge of a 2.75 um row
+# group (an inverter in an outer row soonest, a flop in the middle row last) already breaks the bound
+GROUP_SPREAD_UM = 2.5
+
 ROW_GROUPS = [f"r{index:02d}" for index in range(26)]
 GAP_GROUPS = [f"g{index}" for index in range(9)]
 CHANNEL_GROUPS = {f"channel_r{ring}_b{bank}": f"cr{ring}b{bank}" for ring in range(4) for bank in range(2)}
@@ -32,6 +39,12 @@ CHANNEL_MIX = {name: ROW_MIX[name] for name in
 CLOCKS = {"dffa": "clk", "dffb": "clk"}
 CORNER_CLOCKS = {"dffa": "clk", "dffb": "cfg_clk"}
 CHANNEL_CLOCKS = {"dffa": "clk"}
+
+KINDS = (
+    ("INV", "inverter"), ("BUF", "buffer"), ("NAND2", "NAND2"), ("NOR2", "NOR2"), ("AND2", "AND2"),
+    ("OR2", "OR2"), ("XOR2", "XOR2"), ("AOI22", "AOI22"), ("OAI22", "OAI22"), ("HB", "hold buffer"),
+    ("TIELO", "tie-low"), ("TIEHI", "tie-high"),
+)
 
 SPARE = re.compile(r"^spare_([a-z0-9]+)_([a-z0-9]+)$")
 BUFFER = re.compile(r"^(BUF|HB[0-9])")
@@ -129,8 +142,12 @@ class Group:
         self.tag = tag
         self.kind = KIND_OF[tag]
         self.cells = {}
+        self.taken = {}
         self.box = None
         self.centre = None
+        self.corner = False
+        self.mix = CHANNEL_MIX if self.kind == "channel" else ROW_MIX
+        self.clocks = CHANNEL_CLOCKS if self.kind == "channel" else CLOCKS
 
     def place(self):
         boxes = [inst.getBBox() for inst in self.cells.values()]
@@ -206,6 +223,42 @@ def collect(report, block):
     return groups
 
 
+def classify(floorplan, groups):
+    # row groups west of the array and below its upper row stand beside the configuration slave
+    for group in groups.values():
+        x, y = group.centre
+        if group.kind == "row" and x < floorplan.array[0] and y < floorplan.upper_bottom:
+            group.corner = True
+            group.clocks = CORNER_CLOCKS
+
+
+def read_taken(report, path, block, groups):
+    # one spare a line, its instance name first and then the use that the change gives it
+    taken = 0
+    with open(path) as listed:
+        for number, line in enumerate(listed, 1):
+            fields = line.split(None, 1)
+            if not fields or fields[0].startswith("#"):
+                continue
+            name = plain(fields[0])
+            use = fields[1].strip() if len(fields) > 1 else ""
+            match = SPARE.match(name)
+            if block.findInst(name) is None:
+                report.fail("taken", f"line {number} names {name}, which is no instance of the layout")
+            elif match is None or match.group(1) not in groups or match.group(2) not in groups[match.group(1)].cells:
+                report.fail("taken", f"line {number} names {name}, which is not a spare cell")
+            elif match.group(2) in groups[match.group(1)].taken:
+                report.fail("taken", f"line {number} names {name} a second time")
+            else:
+                groups[match.group(1)].taken[match.group(2)] = use
+                taken += 1
+            if not use:
+                report.fail("taken", f"line {number} gives {name} no use")
+    if not taken:
+        report.fail("taken", f"{path} names no spare cell")
+    return taken
+
+
 def physical(master):
     return master.getType().startswith(PHYSICAL_TYPES) or master.getName().startswith(PHYSICAL_NAMES)
 
@@ -220,17 +273,11 @@ def check_mix(report, block, floorplan, groups):
         if tag not in groups:
             report.fail("mix", f"{tag} has no cells")
 
-    corners = 0
+    corners = sum(group.corner for group in groups.values())
     for tag, group in sorted(groups.items()):
         x, y = group.centre
-        if group.kind == "channel":
-            mix = CHANNEL_MIX
-            clocks = CHANNEL_CLOCKS
-        else:
-            mix = ROW_MIX
-            corner = group.kind == "row" and x < floorplan.array[0] and y < floorplan.upper_bottom
-            corners += corner
-            clocks = CORNER_CLOCKS if corner else CLOCKS
+        mix = group.mix
+        clocks = group.clocks
 
         for role, expected in mix.items():
             inst = group.cells.get(role)
@@ -296,37 +343,101 @@ def check_mix(report, block, floorplan, groups):
         report.fail("mix", "the layout holds no spare cell")
 
 
-def check_ties(report, groups):
+def tie_low_nets(block):
+    return {iterm.getNet().getId() for inst in block.getInsts() if inst.getMaster().getType() == "CORE_TIELOW"
+            for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None}
+
+
+def tied_pins(inst):
+    # the pins that a spare holds on its tie-low net: every gate input, and D of a flop
+    master = inst.getMaster()
+    if master.getType() in ("CORE_TIELOW", "CORE_TIEHIGH"):
+        return []
+    flop = master.getName().startswith("SDFH")
+    return [iterm for iterm in inst.getITerms()
+            if iterm.isInputSignal() and (not flop or iterm.getMTerm().getName() == "D")]
+
+
+def functional_loads(net, seen=None):
+    # loads of a flop output other than the scan path, through the chain's buffers
+    seen = set() if seen is None else seen
+    if net is None or net.getId() in seen:
+        return []
+    seen.add(net.getId())
+    found = [plain(bterm.getName()) for bterm in net.getBTerms()
+             if bterm.getIoType() != "INPUT" and not plain(bterm.getName()).startswith("scan_out[")]
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal() or iterm.getMTerm().getName() == "SI":
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if BUFFER.match(master) or INVERTER.match(master):
+            if functional_loads(inst.findITerm("Y").getNet(), seen):
+                found.append(plain(inst.getName()) + "/" + iterm.getMTerm().getName())
+        else:
+            found.append(plain(inst.getName()) + "/" + iterm.getMTerm().getName())
+    return found
+
+
+def check_taken_cell(report, tag, role, inst, lows):
+    master = inst.getMaster()
+    if master.getType() == "CORE_TIELOW":
+        report.fail("ties", f"{tag} {role} is taken, but the group's other cells stay on its net")
+        return
+    for iterm in tied_pins(inst):
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if net is None:
+            report.fail("ties", f"{tag} {role} is taken, but its pin {pin} is on no net")
+        elif net.getId() in lows:
+            report.fail("ties", f"{tag} {role} is taken, but its pin {pin} is on the tie-low net "
+                        f"{plain(net.getName())}")
+        elif driver(net) is None and not any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            report.fail("ties", f"{tag} {role} is taken, but its pin {pin} is on {plain(net.getName())}, "
+                        "which has no driver")
+    for iterm in inst.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        if master.getName().startswith("SDFH"):
+            found = functional_loads(iterm.getNet())
+        else:
+            found = loads(iterm.getNet())
+        if not found:
+            report.fail("ties", f"{tag} {role} is taken, but its output {iterm.getMTerm().getName()} drives no logic")
+
+
+def check_ties(report, block, groups):
     if not groups:
         report.fail("ties", "no spare group to check")
         return
+    lows = tie_low_nets(block)
     for tag, group in sorted(groups.items()):
-        lows = [inst for inst in group.cells.values() if inst.getMaster().getType() == "CORE_TIELOW"]
-        if len(lows) != 1:
-            report.fail("ties", f"{tag} has {len(lows)} tie-low cells, not 1")
+        for role, inst in sorted(group.cells.items()):
+            if role in group.taken:
+                check_taken_cell(report, tag, role, inst, lows)
+
+        tie_cells = [inst for inst in group.cells.values() if inst.getMaster().getType() == "CORE_TIELOW"]
+        if len(tie_cells) != 1:
+            report.fail("ties", f"{tag} has {len(tie_cells)} tie-low cells, not 1")
             continue
-        low = lows[0].findITerm("L").getNet()
+        low = tie_cells[0].findITerm("L").getNet()
         if low is None:
             report.fail("ties", f"{tag} tie-low output is unconnected")
             continue
 
-        # inputs of gates and D pins of flops
+        # inputs of gates and D pins of flops that are not taken
         allowed = set()
         for role, inst in sorted(group.cells.items()):
-            master = inst.getMaster()
-            if master.getType() in ("CORE_TIELOW", "CORE_TIEHIGH"):
-                continue
-            flop = master.getName().startswith("SDFH")
-            for iterm in inst.getITerms():
-                if not iterm.isInputSignal() or (flop and iterm.getMTerm().getName() != "D"):
-                    continue
+            for iterm in tied_pins(inst):
                 allowed.add((inst.getId(), iterm.getMTerm().getName()))
+                if role in group.taken:
+                    continue
                 net = iterm.getNet()
                 if net is None or net.getId() != low.getId():
                     report.fail("ties", f"{tag} {role} pin {iterm.getMTerm().getName()} is on "
                                 f"{plain(net.getName()) if net else 'no net'}, not on the group's tie-low net {plain(low.getName())}")
 
-        # the tie-low net loads its own group alone
+        # the tie-low net loads its own group alone; a taken cell on it is reported above
         strangers = [plain(iterm.getInst().getName()) + "/" + iterm.getMTerm().getName()
                      for iterm in low.getITerms()
                      if iterm.isInputSignal() and (iterm.getInst().getId(), iterm.getMTerm().getName()) not in allowed]
@@ -337,10 +448,10 @@ def check_ties(report, groups):
         if len(drivers) != 1:
             report.fail("ties", f"{tag} tie-low net {plain(low.getName())} has {len(drivers)} drivers")
 
-        # gate and tie-high outputs
+        # gate and tie-high outputs that are not taken
         for role, inst in sorted(group.cells.items()):
             master = inst.getMaster()
-            if master.getType() == "CORE_TIELOW" or master.getName().startswith("SDFH"):
+            if role in group.taken or master.getType() == "CORE_TIELOW" or master.getName().startswith("SDFH"):
                 continue
             for iterm in inst.getITerms():
                 if iterm.isOutputSignal():
@@ -456,13 +567,41 @@ def check_chains(report, block, groups):
         report.fail("chains", "no spare flop to check")
 
 
+def spare_kind(inst):
+    name = inst.getMaster().getName()
+    if name.startswith("SDFH"):
+        return f"{clock_source(inst)[0]} flop"
+    return next((label for prefix, label in KINDS if name.startswith(prefix)), name)
+
+
+def missing_kinds(group):
+    # kinds of the group's mix of which every cell is taken or absent
+    wanted = {label for master in group.mix.values() for prefix, label in KINDS if master.startswith(prefix)}
+    wanted |= {f"{clock} flop" for clock in group.clocks.values()}
+    left = {spare_kind(inst) for role, inst in group.cells.items() if role not in group.taken}
+    return sorted(wanted - left)
+
+
 def check_reach(report, block, floorplan, groups):
     if not groups:
         report.fail("reach", "no spare group to reach")
         return
+
+    # a group that has lost the last unused cell of a kind no longer counts
+    short = {tag: missing_kinds(group) for tag, group in sorted(groups.items())}
+    short = {tag: kinds for tag, kinds in short.items() if kinds}
+    full = {tag: group for tag, group in groups.items() if tag not in short}
+    for tag, kinds in short.items():
+        report.note("reach", f"{tag} is not full, no unused {', '.join(kinds)}")
+    report.note("reach", f"measured over the {len(full)} of {len(groups)} groups that keep an unused cell "
+                "of every kind")
+    if not full:
+        report.fail("reach", "no group keeps an unused cell of every kind")
+        return
+
     um = floorplan.um
     limit = REACH_UM * floorplan.dbu
-    centres = sorted((group.centre[0], group.centre[1], tag) for tag, group in groups.items())
+    centres = sorted((group.centre[0], group.centre[1], tag) for tag, group in full.items())
     worst = {}
     counts = {}
     over = {}
@@ -501,14 +640,40 @@ def check_reach(report, block, floorplan, groups):
                         f"worst {um(distance):.1f} um at {name} (nearest {tag})")
 
 
+def check_compactness(report, floorplan, groups):
+    if not groups:
+        report.fail("compactness", "no spare group to measure")
+        return
+    um = floorplan.um
+    worst = {}
+    for tag, group in sorted(groups.items()):
+        for role, inst in sorted(group.cells.items()):
+            x, y = centre(inst.getBBox())
+            distance = abs(x - group.centre[0]) + abs(y - group.centre[1])
+            if distance > GROUP_SPREAD_UM * floorplan.dbu:
+                report.fail("compactness", f"{tag} {role} is {um(distance):.2f} um from the group's centre, "
+                            f"over {GROUP_SPREAD_UM:.1f} um")
+            if group.kind not in worst or distance > worst[group.kind][0]:
+                worst[group.kind] = (distance, tag, role)
+    farthest = ", ".join(f"{label} {um(worst[kind][0]):.2f} um ({worst[kind][1]} {worst[kind][2]})"
+                         for kind, label in (("row", "rows"), ("gap", "gap"), ("channel", "channels")) if kind in worst)
+    report.note("compactness", f"farthest cell from its group's centre: {farthest}, bound {GROUP_SPREAD_UM:.1f} um")
+
+
 def run_checks(arguments):
     report = Report()
     try:
         db, block = load(arguments.platform, arguments.def_file)
         floorplan = Floorplan(block)
         groups = collect(report, block)
+        classify(floorplan, groups)
+        if arguments.taken:
+            count = read_taken(report, arguments.taken, block, groups)
+            touched = sum(bool(group.taken) for group in groups.values())
+            report.note("taken", f"{count} spare cells taken in {touched} groups")
         check_mix(report, block, floorplan, groups)
-        check_ties(report, groups)
+        check_compactness(report, floorplan, groups)
+        check_ties(report, block, groups)
         check_chains(report, block, groups)
         check_reach(report, block, floorplan, groups)
     except Exception as error:
@@ -524,6 +689,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--taken", help="list of the spare cells that a metal-only change takes into use")
     return run_checks(parser.parse_args())
 
 

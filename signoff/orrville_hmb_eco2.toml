@@ -20,8 +20,8 @@ gds = "$gds"
 start = "build/flow/orrville_hmb_routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M1", "V7", "M8", "V8", "M9"]
-except = ["eco2_config_bit1_n", "eco2_no_prefetch", "eco2_no_prefetch_d", "eco2_no_prefetch_next", "eco2_prefetch_enable", "eco2_prefetch_enable_n", "eco2_read_word1", "eco2_read_word1_n", "net1845", "net1846", "net4805", "spare_r05_dffb_scan", "spare_r05_lo", "spare_r11_dffb_scan", "spare_r11_lo", "u_cfg._0002_", "u_cfg._0114_", "u_cfg._0126_", "u_cfg._0773_", "u_cfg._0774_"]
-reason = "M1 changes only by the V1 enclosures (VIA12 pads) that the change adds or removes on its changed nets: the spare pins taken off their ties, the tapped nets and the new nets, whose wiring the stage rerouted with every other net held"
+except = ["eco2_config_bit1_n", "eco2_no_prefetch", "eco2_no_prefetch_d", "eco2_no_prefetch_next", "eco2_prefetch_enable", "eco2_prefetch_enable_n", "eco2_read_word1", "eco2_read_word1_n", "net1845", "net1846", "net4805", "spare_r05_dffb_scan", "spare_r05_lo", "spare_r11_dffb_scan", "spare_r11_lo", "u_cfg._0002_", "u_cfg._0126_", "u_cfg._0774_"]
+reason = "M1 changes only by the V1 enclosures (VIA12 pads) that the change adds or removes: the spare pins taken off their ties, the tapped nets and the new nets. The stage reroutes 20 nets with every other net held; u_cfg._0114_ and u_cfg._0773_ keep their V1 where it was, so the check reports M1 changes on the other 18"
 
 [[mode]]
 name = "func"
