@@ -71,7 +71,9 @@ the deepest pipeline that it clears and the handshakes of its ports.
      - the configuration registers
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - the AXI4-Lite slave and every configuration register
+     - the AXI4-Lite slave and every configuration register, ``DRAIN`` and
+       ``NO_PREFETCH`` included, so a running engine accepts updates and
+       prefetches again
      - the engine, which keeps running on the configuration that it copied
        when it was last enabled
 
@@ -280,6 +282,32 @@ may be read.
 A lookup in a window whose chunk is being fetched waits for it.  A lookup in
 a window whose chunk is empty is served like a miss, by a line read.
 
+From release 1.5, ``CONFIG.NO_PREFETCH`` stops prefetch while the engine stays
+enabled.  While it is set, no stream is claimed and no chunk read is
+committed.  A claim already under way completes, chunk reads already
+committed are issued and fill their chunks, and resident chunks go on serving
+hits.  Every other lookup is served by a line read, as a lookup in an empty
+chunk is.  Lookup answers are the same entries; only their latency and the
+AXI4 traffic change.  Counted in ``clk`` edges from the edge W at which the
+write that sets or clears the bit is performed (the ``cfg_clk`` edge that
+raises ``s_axil_bvalid``, which is also a ``clk`` edge), the bit takes effect
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - bound
+   * - sets NO_PREFETCH
+     - no chunk read is committed and no claim starts from edge W+2; chunk
+       reads committed up to edge W+1 may still appear on AR afterwards, at
+       most 32 of them
+   * - clears NO_PREFETCH
+     - claims and chunk reads may start again from edge W+2
+
+A chunk read is committed when the read tracker takes it for its read
+queue.  A configuration reset alone clears the bit as it clears ``DRAIN``.
+
 AXI4 master
 -----------
 
@@ -389,7 +417,9 @@ Status reads give the level at the edge that accepts the read.
      - ``CONFIG``
      - RW
      - 0
-     - [0] DRAIN: hold updates back
+     - [0] DRAIN: hold updates back; [1] NO_PREFETCH: no stream claim
+       and no chunk read (from release 1.5, which reads 0 in releases up to
+       1.4 and ignores the write)
    * - 0x00C
      - ``STATUS``
      - RO
@@ -473,7 +503,8 @@ BIST_START is taken only while the engine is disabled, idle, its journal
 empty and BIST is not running; otherwise it is refused and sets
 ``BIST_REFUSED``.  CLEAR clears both
 refused bits.  Writes to the configuration registers while the engine is
-enabled take effect at the next ENABLE.
+enabled take effect at the next ENABLE, except ``CONFIG.DRAIN`` and
+``CONFIG.NO_PREFETCH``, which act at once and are not copied at ENABLE.
 
 Responses
 ~~~~~~~~~

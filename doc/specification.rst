@@ -1108,9 +1108,12 @@ those of release 1.3.  The layout changes, and so does one constraint of the
 later release.
 
 A metal-only change may alter signal wires and vias from V1 to M7, the V1 on
-a spare's pin included.  Cells, their places and orientations, fill, M1 and
-the M8/M9 grid stay as they are.  Signals route on M2 and above, so a spare's
-pins are reached, and its ties cut, through V1 and M2 alone.  Everything that
+a spare's pin included.  Cells, their places and orientations, fill and the
+M8/M9 grid stay as they are.  M1 stays as it is apart from the M1 enclosure
+of each V1 that the change adds or removes on a changed net: that pad
+(18 x 22 nm) stands 2 nm outside an 18 nm pin, so it is a real M1 change,
+and every other net and rail on M1 is held.  Signals route on M2 and above,
+so a spare's pins are reached, and its ties cut, through V1 and M2 alone.  Everything that
 a fix needs is therefore already placed, powered, tied and within a short
 wire of the logic that it mends.
 
@@ -1274,8 +1277,9 @@ A spare is taken into use by cutting the V1 of each input that the fix
 needs from the tie-low net, routing the fix's nets to its pins, and
 rerouting the nets whose driver or loads change.  Every such net is listed,
 and the layout is compared with its start by the sign-off's frozen check
-with the base layers kept and the spares named as the only cells whose
-connections may change.
+with the base layers kept, no cell added, moved, resized or removed, and the
+changed nets named as the only exceptions on M1.  ECO 2 below is the first
+such change.
 
 Checks
 ~~~~~~
@@ -1283,12 +1287,194 @@ Checks
 ``make check-spares`` and ``make check-spares-routed`` check the placed and
 the routed layout: the group count and mix by place, the ties by kind of
 cell, every spare flop on a chain of its own clock with an ungated clock
-and SE on the ``scan_en`` tree, and the reach.  The floorplan check admits
+and SE on the ``scan_en`` tree, the reach, and the spread of each group.
+Every cell of a group must lie within 2.5 um (x plus y) of the group's
+centre.  The groups are packed into three rows at most 3.2 um wide, and the
+largest figure on the routed layout of release 1.4 is 1.75 um (g3), so the
+bound leaves room for a wider packing while a cell pushed out of its group
+moves past it.  On a layout after a metal-only change, the check reads the
+list of taken spares: exactly those leave their ties and drive logic, every
+other spare keeps its ties and unloaded outputs, and the reach is measured
+over the groups that keep an unused cell of every kind.  The kinds are the
+inverter (three sizes), the buffer (two sizes), NAND2, NOR2, AND2, OR2,
+XOR2, AOI22, OAI22, the hold buffer, the two tie cells, and a flop on each
+clock that the group holds.  The floorplan check admits
 in a channel only the channel's own logic and its own spare group.  The
 spare flops are registers, so the sign-off's clock check, the clock report
 and the scan shift simulation cover them without a check of their own.
 The spare map in *Orrville-HMB integration* is generated from the routed
 layout by ``make spare-map``.
+
+ECO 2
+-----
+
+Firmware asks for a way to stop prefetch while the engine stays enabled, so
+that a host can limit the read bandwidth of its memory buffer and a fault in
+the field can be separated from the stream detector.  Release 1.5 adds
+``CONFIG.NO_PREFETCH`` as ECO 2, made on the routed layout of release 1.4 (run
+013) in the metal layers alone, so the chip keeps the base masks of release
+1.4.  Ports, pins, pin order, outline, clocks, limits and every other function
+stay as in release 1.4.
+
+Function
+~~~~~~~~
+
+``CONFIG[1]`` is ``NO_PREFETCH`` (*Orrville-HMB interface*, Registers).  It is
+written like ``DRAIN`` under byte strobe 0, read back in bit 1 and cleared
+by ``cfg_rst_n``.  The register ``u_cfg.no_prefetch_q`` is clocked by ungated
+``cfg_clk``.  A ``clk`` register ``no_prefetch_q`` in the top module copies it
+at every ``clk`` edge, and the stream table's prefetch enable becomes
+``enabled && !no_prefetch_q``.  While the enable is low, no stream is claimed
+(``claim_start`` needs it) and no chunk read is offered to the read tracker
+(``pf_blocked`` contains it), exactly as while the engine is disabled.  A
+claim already under way completes, because the claim's own steps do not use
+the enable.  Chunk reads that the tracker has taken are issued and fill their
+chunks, and resident chunks go on serving hits.  A lookup in an empty chunk
+raises no miss of its own and is served by a line read under rule 1, so the
+lookup answers stay the map's entries.  No clock-gate enable depends on the
+prefetch enable.
+
+The configuration slave sits in the south-west corner and the stream table's
+loads of the enable about 90 um away, north of the upper macro row.  The
+``clk`` copy is decided with the patches and is a named register of the
+patched RTL, so the equivalence and RTL checks pair it with its spare flop,
+and the bounds below count it.  The long wire from the corner then ends on a
+register's D pin with a whole ``clk`` period (909 ps), and the stream table's
+existing paths from ``enabled`` gain one gate.
+
+Counted from the edge W that performs the write, chunk reads stop being
+committed from edge W+2 and may start again from edge W+2 after the bit is
+cleared: ``u_cfg.no_prefetch_q`` loads at W, ``no_prefetch_q`` at W+1, and the
+tracker's commit (``pf_take``) at W+2 sees the low enable.
+
+Spares taken
+~~~~~~~~~~~~
+
+The ten cells come from two groups, and their roles are listed in
+``eco/taken_spares.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - role
+   * - r05
+     - ``dffb`` (``SDFHx1`` on ``cfg_clk``)
+     - ``u_cfg.no_prefetch_q``
+   * - r05
+     - ``aoi22``, ``and2``
+     - the write multiplexer, from the ``CONFIG`` write enable and its
+       complement, ``w_data_q[1]`` and the register's own output, and the
+       synchronous configuration reset
+   * - r05
+     - ``inv3``, ``nand2a``, ``inv1``, ``nand2b``
+     - the read-back term: bit 1 of the read data register's next value
+       becomes the other registers' bit 1 or (``CONFIG`` selected and
+       ``no_prefetch_q``); ``inv3`` also drives the wire to r11
+   * - r11
+     - ``dffb`` (``SDFHx1`` on ``clk``)
+     - ``no_prefetch_q``
+   * - r11
+     - ``nand2b``, ``inv2``
+     - the prefetch enable and its complement, which replace ``enabled`` at
+       the stream table's six loads of it
+
+Each spare stays in its scan chain.  r05 stands beside the slave, and the
+cells at the core's south-west corner that it serves are also within 30 um
+of g0.  It gives up single kinds (the AOI22 and the AND2) and its
+``cfg_clk`` flop, so it no longer counts for the reach.  r11 stands at the
+stream table's loads of the enable and gives up only the second of a
+doubled kind (a NAND2, a flop) and one of its three inverters, so it keeps
+an unused cell of every kind.
+
+Over the 43 groups that stay full, the reach on the routed ECO layout is
+27.7 um in the rows, 22.2 um in the gap and 25.2 um in the channels, as in
+release 1.4, and the cells whose nearest group was r05 are at most 26.4 um
+from a full group (g0) (``make check-spares-eco``).
+
+Nets and paths
+~~~~~~~~~~~~~~
+
+The stage changes 20 nets: the eight new nets on the spare outputs, the two
+tie-low nets that lose loads, the two scan nets on the taken flops' outputs,
+which gain loads, and eight tapped nets (the ``CONFIG`` write enable and its
+complement, ``w_data_q[1]``, the configuration reset, the ``CONFIG`` read
+select, the other registers' read bit 1, and the two inverters of
+``enabled`` whose loads move).  Every other net keeps its wiring.
+
+The new paths and the paths that the change lengthens are timed in every
+mode by the sign-off.  The stage's own report reads them at SS and FF in
+``func`` on the flow's parasitics, against the same paths of release 1.4.
+
+.. list-table:: New and changed paths (``make eco-flow``, ``func``, flow parasitics)
+   :header-rows: 1
+
+   * - path
+     - clocks and budget
+     - setup at SS
+     - hold at FF
+   * - ``CONFIG`` write to ``u_cfg.no_prefetch_q``
+     - ``cfg_clk``, 1,818 ps
+     - +1,286.9 ps
+     - +53.6 ps
+   * - ``u_cfg.no_prefetch_q`` to its ``clk`` copy
+     - ``cfg_clk`` to ``clk``, 909 ps
+     - +586.8 ps
+     - +21.4 ps
+   * - read address to read data bit 1
+     - ``cfg_clk``, 1,818 ps with the 0.9 ns input budget
+     - +267.3 ps (+392.1 ps before)
+     - +35.5 ps (+30.8 ps before)
+   * - ``enabled`` and the ``clk`` copy to the stream table's registers
+     - ``clk``, 909 ps
+     - +205.5 ps (+254.4 ps before)
+     - +63.8 ps
+
+What the change alters
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signal wires and vias from V1 to M6 change on the 20 nets alone.  M1 changes
+only where a V1 is added or removed on a changed net, because the M1 pad of a
+V1 (18 x 22 nm) stands 2 nm outside an 18 nm pin.  The frozen check counts a
+via on every layer it spans, so it reports M1 changes on 18 of the nets; the
+other two keep their V1 where it was.  Cells, places, orientations, fill,
+V7 to M9 and every other net on M1 are held.
+
+The level ``orrville_hmb_eco2`` has its own configuration with the locked
+limits of the grade.  Its ``[frozen]`` table starts from the routed DEF of
+release 1.4 built by the same ``make signoff``, keeps ports, pins, pin order,
+outline, placement, clock tree and base layers, and holds layers M1, V7, M8,
+V8 and M9, with the 18 nets as M1's only exceptions.  Its own goals are 0
+cells added, removed, moved or resized and at most 20 nets rerouted.  Its
+``files.synth`` is the patched RTL synthesized, for the equivalence check.
+
+Build
+~~~~~
+
+``rtl/``, the locked testbench and the flow of ``orrville_hmb_1100mhz`` stay
+as they are, so make rebuilds the routed layout of release 1.4 byte for byte
+as the ECO's start.  The RTL and testbench changes are patches in eco/,
+which make applies with no fuzz to copies under the build folder.  The ECO
+stage (``make eco-flow``) runs on the routed database of release 1.4:
+
+1. The spare pins and the logic pins that move are joined by name to the
+   nets of named pins of the start layout, each checked first to sit on its
+   group's tie-low net or on the net that it leaves.  The spares' don't-touch
+   flags are lifted for these edits and set again.
+2. The changed nets lose their wiring and are listed.
+3. In a session of its own, read from the edited DEF, every other net becomes
+   a special net whose wires and vias are fixed special wiring, so the router
+   can neither move nor rip them, and the 20 nets are routed globally and in
+   detail.
+4. The routed nets are spliced into the edited DEF, which must define the
+   same vias and the same pins on each net.
+5. The final report, the SPEF and the GDS are written as the flow's own
+   variant ``eco2``, and the paths through the changed nets are reported at
+   SS and FF on the start and the ECO layout.
+
+No cell is created, moved, resized or removed, and no filler is touched.  A
+hold miss would be mended with the spare hold buffers alone; none was found.
 
 Floorplan
 ---------

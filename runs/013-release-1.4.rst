@@ -229,6 +229,69 @@ extracted parasitics, clock figures are from ``make clock-report``.
      - 85, 83 of them the windows of run 012's draw; 0 markers beyond
        the stock classes
 
+Cells by class
+--------------
+
+With the same netlist, run 012 placed 76,661 standard cells and run 013
+76,780, of which 746 are spares, so the other cells fell by 627.  Both
+figures count every placed standard cell but taps and fillers, from the
+routed DEF, so they were counted the same way and the record stands.  The
+table counts both routed layouts by class, from the instance names that
+each step of the flow gives its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run 012
+     - run 013
+     - change
+   * - clock buffers (``clkbuf``, ``clkload``)
+     - 1,064
+     - 1,004
+     - -60
+   * - repair buffers and inverters (``rebuffer``)
+     - 4,996
+     - 4,764
+     - -232
+   * - slew repair (``load_slew``)
+     - 56
+     - 39
+     - -17
+   * - port buffers (``input``, ``output``)
+     - 712
+     - 712
+     - 0
+   * - hold cells (``hold``)
+     - 10,873
+     - 10,634
+     - -239
+   * - tie cells
+     - 19
+     - 19
+     - 0
+   * - logic of synthesis, and gates remapped by repair (``remap``)
+     - 58,941 (691 remapped)
+     - 58,862 (779 remapped)
+     - -79
+   * - spares
+     - 0
+     - 746
+     - +746
+   * - total
+     - 76,661
+     - 76,780
+     - +119
+
+The cause is timing repair, not the count.  The spare groups are fixed
+before repair, so placement and every repair step after it start from other
+positions.  Setup repair took a different course: 232 fewer rebuffers and 17
+fewer slew buffers, and its remapping replaced 167 more gates of synthesis by
+88 more remapped gates (-79 net).  Hold repair, which follows the tree, then
+needed 239 fewer hold cells.  The clock tree holds 60 fewer buffers.  The
+counts were made on the two routed DEFs (run 012's, sha1 91c62f4f, and run
+013's, sha1 52f9da24), with the class read from each instance's name prefix.
+
 DRC windows
 -----------
 
