@@ -27,6 +27,7 @@ include mk/spares.mk
 include mk/eco.mk
 include tools/eco.mk
 include tools/eco_checks.mk
+include mk/eco_masks.mk
 
 .PHONY: test function function-eco selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 
@@ -70,7 +71,7 @@ signoff-scripts: finish
 	  check-spares check-spares-routed spare-map-check check-vt xcheck xcheck-netlist bist-macros gate-activity \
 	  formal-gates formal-mutant formal-mutant-15 workload-1us port-trace port-trace-selftest CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks eco-splice-selftest check-spares-eco check-spares-eco-selftest \
-	  spare-map-eco-check eco-workload-no-prefetch CLOCK_JOBS=2 || status=1; \
+	  spare-map-eco-check eco-masks eco-workload-no-prefetch CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \

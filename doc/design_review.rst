@@ -13,7 +13,11 @@ review of the release 1.3 plan (the 1.1 GHz grade), which recomputed the
 ``cfg_clk`` paths at 1,818 ps, workload power at 1.1 GHz against 55 mW, the
 SLVT share and the fixed outline and pins, and found them holding.  Findings
 R33 to R38 come from the review of the release 1.4 plan (spare cells for
-metal-only changes).  Each was
+metal-only changes), and R39 to R43 from the review of the release 1.5 plan
+(ECO 2, the prefetch switch as a metal-only change), which also found that
+the prefetch enable already blocks chunk commits while a pending claim
+completes, that no clock-gate enable depends on it, and that the corner
+groups hold enough gates.  Each was
 fixed in the plan, and the fix is part of *Orrville-HMB specification*.
 
 The last column gives the result of the covering test or run.  The bench
@@ -21,7 +25,8 @@ runs named there passed in the whole sign-off of run 007 and in the
 sign-off's bench check at the commit named in tb/README.rst (Coverage and
 mutants).  The rows R23 to R25 give the release run of release 1.2 (run
 010).  The rows R26 to R32 give run 011 and the release run of release 1.3,
-and the rows R33 to R38 the release run of release 1.4 (run 013).
+the rows R33 to R38 the release run of release 1.4 (run 013), and the rows
+R39 to R43 the release run of release 1.5 (run 014).
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +567,73 @@ and the rows R33 to R38 the release run of release 1.4 (run 013).
        check passes, the clock report finds 0 of 11,862 registers unclocked
        in every mode, and the scan shift passes on all 26 chains with the
        79 spare flops on them
+
+   * - R39
+     - Taking cells from the groups nearest the slave and the stream table
+       broke the 30 um reach on the ECO layout: without r00 a cell at the
+       core's south-west corner was 47.7 um from the nearest full group,
+       and without any of r01 to r04 or r06 to r08 west-edge cells were 37
+       to 48 um away.
+     - serious
+     - The change takes single kinds only from r05, whose area g0 covers,
+       and from r11 only the second of a doubled kind and one of three
+       inverters, so r11 stays full.  Reach is measured over the groups that
+       keep an unused cell of every kind (specification, ECO 2).
+     - ``make check-spares-eco`` on the routed ECO layout with the list of
+       taken spares; its self-test, where taking r02's AOI22 too must fail
+       the reach
+     - run 014: 43 of 44 groups full (r05 not), reach 27.7 um in the rows,
+       22.2 um in the gap, 25.2 um in the channels; the cells whose nearest
+       group was r05 are at most 26.4 um from g0; the self-test fails at
+       35.5 um
+
+   * - R40
+     - Keeping M1 in the frozen layers clashed with the V1 changes that the
+       change needs, because the check counts a via on every layer that it
+       spans and a VIA12 pad stands 2 nm outside an 18 nm pin.
+     - serious
+     - The rule became "M1 stays apart from the enclosures of the V1 vias on
+       the changed nets".  The frozen table keeps M1, V7, M8, V8 and M9, with
+       exactly the nets that the check reports as M1's exceptions.
+     - the frozen check at level ``orrville_hmb_eco2``
+     - run 014: frozen passes with 18 M1 exceptions, all 18 used; an
+       exception list that also named the two nets whose V1 stayed was
+       rejected (names that match no change)
+
+   * - R41
+     - One committed spare map could not match both levels, so the base
+       level's map check would fail on a map with taken spares.
+     - minor
+     - A map and a check for each level: doc/spares.rst for release 1.4 and
+       doc/spares_eco2.rst, which marks the taken spares, for ECO 2.
+     - ``make spare-map-check`` and ``make spare-map-eco-check``, both in
+       ``make signoff``
+     - run 014: both maps equal the ones generated from their layouts
+
+   * - R42
+     - A crossing register used in the layout but left out of the patched
+       RTL would make the stream table's registers differ for a cycle after
+       each write, so the equivalence and RTL checks would fail and the
+       bench's bound would be one edge short.
+     - minor
+     - The ``clk`` copy of the bit is decided before the patches and is the
+       named register ``no_prefetch_q`` of the patched RTL, on the spare flop
+       of r11; the bounds count it (W+2).
+     - the equivalence and RTL checks at the ECO level, the bench's bound
+       on the AR channel
+     - run 014: equiv and rtl pass; BOUND_RESULT
+
+   * - R43
+     - A configuration reset alone clears the bit and restarts prefetch
+       under a running engine, which the reset table did not say, and the
+       bench had no single-domain reset case.
+     - minor
+     - The interface's reset table gives what ``cfg_rst_n`` alone does to
+       ``DRAIN`` and ``NO_PREFETCH``.  The patched bench resets each domain
+       alone at its minimum length with the bit set and in each cycle of its
+       crossing, with an access in the first cycle after each reset.
+     - the patched bench's reset cases
+     - RESET_RESULT
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

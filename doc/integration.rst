@@ -237,15 +237,38 @@ M7 tracks and the abstract therefore stay as they are, and the block drops
 into the same place in the chip floorplan.  The netlist, the SPEF files, the
 timing models and the GDS do change with such a fix and are delivered again.
 
+Release 1.5 (ECO 2)
+-------------------
+
+Release 1.5 adds ``CONFIG.NO_PREFETCH`` (bit 1 of ``CONFIG``), which stops
+prefetch while the engine stays enabled (*Orrville-HMB interface*, Streams
+and prefetch).  Firmware that does not write the bit sees release 1.4, apart
+from bit 1 of a ``CONFIG`` read, which now returns what was written.  The
+change is made in the metal layers of release 1.4 with ten of its spare
+cells (doc/spares_eco2.rst marks them), so the base masks of release 1.4
+serve both releases.
+
+A layer-by-layer comparison of the GDS of the two releases (``make
+eco-masks``, run 014) finds these drawing layers changed: V1 (21/0), M2
+(20/0), V2 (25/0), M3 (30/0), V3 (35/0), M4 (40/0), V4 (45/0), M5 (50/0), V5
+(55/0), M6 (60/0), V6 (65/0) and M7 (70/0).  Every other layer, M1 (19/0)
+and the pin and text layers included, is the same in both files, so the
+masks from well to M1 and from V7 to M9 are reused.  The abstract, the pins
+and their order are unchanged (doc/pins.rst is generated again from the new
+abstract and compares equal), and the netlist, the SPEF files, the timing
+models and the GDS are delivered again from run 014.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff/ from the final
 layout, and ``make signoff`` builds them after the sign-off run and checks
-them.  The views of release 1.4 come from its release run (run 013), those
+them, and ``make eco-handoff`` writes those of release 1.5 into
+build/handoff-eco2/ from the ECO layout.  The views of release 1.5 come from
+its release run (run 014), those of release 1.4 from run 013, those
 of release 1.3 from run 012, of release 1.2 from run 010, of release 1.1 from
 run 009 and of release 1.0 from run 008.  The pins, their order and the
-outline are the same in all five, and the views of the two grades differ in
+outline are the same in all six, and the views of the two grades differ in
 their timing only.  The netlist of release 1.4 holds the spare cells.
 
 .. list-table::
