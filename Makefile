@@ -27,6 +27,7 @@ include mk/spares.mk
 include mk/eco.mk
 include tools/eco.mk
 include tools/eco_checks.mk
+include tools/eco_bench.mk
 include mk/eco_masks.mk
 
 .PHONY: test function function-eco selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean

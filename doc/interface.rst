@@ -300,8 +300,9 @@ as follows.
      - bound
    * - sets NO_PREFETCH
      - no chunk read is committed and no claim starts from edge W+2; chunk
-       reads committed up to edge W+1 may still appear on AR afterwards, at
-       most 32 of them
+       reads committed up to edge W+1 may still be accepted on AR afterwards,
+       at most 2 of them (one in the first address stage, one in the AR
+       register)
    * - clears NO_PREFETCH
      - claims and chunk reads may start again from edge W+2
 

@@ -84,3 +84,12 @@ reason = "every delta write is one beat on AWID 0, and the configuration slave a
 what = "unread_input"
 names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "SLVERR and DECERR both have bit 1 set, so bit 0 decides nothing; registers are 32-bit words, so address bits 1:0 are ignored"
+
+# the two faults of ECO 2, planted in the patched RTL, which the patched bench must catch
+[[fault]]
+patch = "tests/faults/no_prefetch_not_applied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_prefetch_on_line_reads.patch"
+fails = "bench"
