@@ -583,9 +583,8 @@ R39 to R43 the release run of release 1.5 (run 014).
        taken spares; its self-test, where taking r02's AOI22 too must fail
        the reach
      - run 014: 43 of 44 groups full (r05 not), reach 27.7 um in the rows,
-       22.2 um in the gap, 25.2 um in the channels; the cells whose nearest
-       group was r05 are at most 26.4 um from g0; the self-test fails at
-       35.5 um
+       22.2 um in the gap and 25.2 um in the channels, as in release 1.4; the
+       self-test fails at 35.5 um
 
    * - R40
      - Keeping M1 in the frozen layers clashed with the V1 changes that the
@@ -621,7 +620,10 @@ R39 to R43 the release run of release 1.5 (run 014).
        of r11; the bounds count it (W+2).
      - the equivalence and RTL checks at the ECO level, the bench's bound
        on the AR channel
-     - run 014: equiv and rtl pass; BOUND_RESULT
+     - run 014: equiv and rtl pass; the NO_PREFETCH run sets the bit 48
+       times and sees at most 1 chunk read accepted on AR from edge W+2 on
+       (the AR queue's depth is 2), the last 3 edges after the set, and the
+       first chunk read 7 to 10 edges after a clear where a stream waits
 
    * - R43
      - A configuration reset alone clears the bit and restarts prefetch
@@ -633,7 +635,11 @@ R39 to R43 the release run of release 1.5 (run 014).
        alone at its minimum length with the bit set and in each cycle of its
        crossing, with an access in the first cycle after each reset.
      - the patched bench's reset cases
-     - RESET_RESULT
+     - run 014: the NO_PREFETCH run resets ``cfg_rst_n`` alone and ``rst_n``
+       alone at their minimum lengths with the bit set, in 10 cases over the
+       cycles of the crossing, each with a lookup and a register read in the
+       first cycle after the reset, and passes; the bench's model clears the
+       bit with a configuration reset alone
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

@@ -1380,9 +1380,9 @@ The ten cells come from two groups, and their roles are listed in
      - the prefetch enable and its complement, which replace ``enabled`` at
        the stream table's six loads of it
 
-Each spare stays in its scan chain.  r05 stands beside the slave, and the
-cells at the core's south-west corner that it serves are also within 30 um
-of g0.  It gives up single kinds (the AOI22 and the AND2) and its
+Each spare stays in its scan chain.  r05 stands between the slave and the
+gap, and g0 and the neighbouring row groups cover its area, as the review of
+the plan found.  It gives up single kinds (the AOI22 and the AND2) and its
 ``cfg_clk`` flop, so it no longer counts for the reach.  r11 stands at the
 stream table's loads of the enable and gives up only the second of a
 doubled kind (a NAND2, a flop) and one of its three inverters, so it keeps
@@ -1390,8 +1390,8 @@ an unused cell of every kind.
 
 Over the 43 groups that stay full, the reach on the routed ECO layout is
 27.7 um in the rows, 22.2 um in the gap and 25.2 um in the channels, as in
-release 1.4, and the cells whose nearest group was r05 are at most 26.4 um
-from a full group (g0) (``make check-spares-eco``).
+release 1.4 (``make check-spares-eco``), so no logic cell depends on r05
+for its reach.
 
 Nets and paths
 ~~~~~~~~~~~~~~

@@ -47,3 +47,19 @@ orrville_hmb_eco1,setup_slack_ns,0.050145
 orrville_hmb_eco1,synth_cells,58900
 orrville_hmb_eco1,timed_endpoints,75009
 orrville_hmb_eco1,wire_length_um,683790
+orrville_hmb_eco2,bench_bist_cycles,5123
+orrville_hmb_eco2,bench_hit_latency_max_cycles,4
+orrville_hmb_eco2,bench_hit_lookups_per_cycle,1
+orrville_hmb_eco2,bench_prefetch_bytes_per_cycle,15.998
+orrville_hmb_eco2,cell_area_um2,10539.2
+orrville_hmb_eco2,core_area_um2,38206.8
+orrville_hmb_eco2,die_area_um2,41372.4
+orrville_hmb_eco2,excepted_endpoints,0
+orrville_hmb_eco2,exceptions,4
+orrville_hmb_eco2,hold_slack_ns,0.009209
+orrville_hmb_eco2,period_ns,0.909
+orrville_hmb_eco2,power_mw,22.4849
+orrville_hmb_eco2,setup_slack_ns,0.038363
+orrville_hmb_eco2,synth_cells,59431
+orrville_hmb_eco2,timed_endpoints,88626
+orrville_hmb_eco2,wire_length_um,671204
