@@ -1345,7 +1345,11 @@ existing paths from ``enabled`` gain one gate.
 Counted from the edge W that performs the write, chunk reads stop being
 committed from edge W+2 and may start again from edge W+2 after the bit is
 cleared: ``u_cfg.no_prefetch_q`` loads at W, ``no_prefetch_q`` at W+1, and the
-tracker's commit (``pf_take``) at W+2 sees the low enable.
+tracker's commit (``pf_take``) at W+2 sees the low enable.  A committed read
+waits in the first address stage and the AR register, so at most two chunk
+reads committed by W+1 are accepted on AR after W+2.  After a clear at C, a
+claim can start at C+2, and the prefetch candidate's pipeline gives the
+first chunk commit at C+5 and its AR handshake at C+7 at the earliest.
 
 Spares taken
 ~~~~~~~~~~~~
