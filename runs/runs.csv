@@ -14,3 +14,4 @@ run,commit or description,stage reached,WNS setup ps,TNS setup ps,worst hold ps,
 011,"commit 507912e: 1.1 GHz grade at 909 ps, B register, scan_en given the whole period and the slave's inputs hold-repaired 10 ps early in the flow, channel hooks (flow run 4); whole sign-off without record",GDS and whole sign-off,56.8,0.0,12.4,none reported,0,10526.4,61.1
 012,"commit 4701d67: release 1.3 run, 1.1 GHz grade from RTL (routed DEF equal to run 011's), --release",GDS and whole sign-off,56.8,0.0,12.4,none reported,0,10526.4,61.1
 013,"commit 4e22f02: release 1.4 run, 44 spare groups (746 cells, 79 flops) placed after global placement, scan_en free in shift, --release",GDS and whole sign-off,38.8,0.0,9.5,none reported,0,10539.2,61.1
+014,"commit ebde22e: release 1.5 run, ECO 2 (CONFIG.NO_PREFETCH) on the routed layout of 1.4 with ten spares, 20 nets rerouted with every other net held, both levels --release",ECO stage and whole sign-off of both levels,38.4,0.0,9.2,none reported,0,10539.2,61.1
