@@ -22,8 +22,8 @@ Release 1.3 folds ECO 1 into the RTL and is built and signed off as the level
 
 The ports, registers and the behaviour seen at them are specified in
 *Orrville-HMB interface*, which this document does not repeat.  Cell counts,
-timing results and workload figures come from runs and are given in the
-README and in runs/.
+timing results and workload figures come from runs and are given in
+*Orrville-HMB*, section Targets and results, and in runs/.
 
 Units
 -----
@@ -1552,7 +1552,8 @@ the table below (the synthesis at 48 entries is recorded with run 007).  Every a
 the stream table (about 9,000 against 4,500) make up the difference.  In the
 tracker as built, an entry's next AR leaves about one cycle later than
 ``t = 5`` assumes, which takes one cycle off the margin at 34 entries.  The
-workload run measures the rate itself (README).  The table is for the
+workload run measures the rate itself (*Orrville-HMB*, section Targets and
+results).  The table is for the
 1.0 GHz grade.
 
 .. list-table::
@@ -1658,7 +1659,8 @@ workload run measures the rate itself (README).  The table is for the
 A lookup at stride 1 consumes at most 4 bytes of map a cycle, so the
 sustained rate is measured on four streams at a stride of 4 entries with
 lookups offered every cycle, where consumption equals the fill rate.  The
-chosen window and its measured rate are given in the README and runs/.
+measured rate of the chosen window is given in *Orrville-HMB*, section
+Targets and results, and in runs/.
 
 Ring read
 ~~~~~~~~~

@@ -1,0 +1,342 @@
+Orrville-HMB checks
+===================
+
+The block is judged by the installed ``signoff`` command.  The project's own
+scripts measure what the command does not, and most of them have a self-test
+that damages a copy of their input and must see the check fail on it.
+
+Sign-off
+--------
+
+Main builds two levels, both with the top module ``orrville_hmb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release
+     - configuration
+     - locked limits
+     - bench
+   * - ``orrville_hmb_1100mhz``
+     - 1.4
+     - signoff/orrville_hmb_1100mhz.toml
+     - signoff/orrville_hmb_1100mhz.limits.toml
+     - the locked bench in tb/
+   * - ``orrville_hmb_eco2``
+     - 1.5
+     - signoff/orrville_hmb_eco2.toml
+     - signoff/orrville_hmb_eco2.limits.toml
+     - the patched bench (tb/ with eco/bench.patch)
+
+The limits of the earlier levels stay in signoff/ as copies.  Only SIGNOFF
+PASS is signed off.  ``make signoff`` runs the command at the release bars
+(``--release``) on both levels, the base level first, with the project's own
+scripts and the hand-off views of both levels beside the two runs.
+
+Timing, the bench on the RTL and on the netlists, coverage, mutants,
+equivalence, clocks, power, static IR drop, DRC and LVS are the command's.
+The ECO level adds its frozen check against the routed layout of release 1.4
+and the ECO's own goals (cells added, removed, moved and resized, and nets
+rerouted).  Deliberate faults are planted in every sign-off run, and each must
+fail the bench.  At the base level these are the two faults of the write
+response (finding R23 of the design review), and at the ECO level the two
+faults of ECO 2 (the bit read back but not applied, and the bit applied to
+line reads as well).  The patches are in tests/faults/.  A miss that is not
+yet met stands in signoff/pending or tb/pending with its figure, and at
+release 1.5 neither file exists.
+
+The project's own checks
+------------------------
+
+These cover what the command does not measure.  The last column names the
+make target that runs each check and its self-test.  A self-test marked "by
+hand" is part of neither ``make test`` nor ``make signoff``, so a release
+run does not show that check failing on its damaged input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it checks
+     - self-test
+     - run by
+   * - ``make scan-shift``
+     - shift simulation through every chain of the final netlist
+     - a constant on the cell that reads ``scan_in[5]``, which must fail on
+       chain 5 alone (``scan-shift-selftest``)
+     - ``make signoff``, self-test by hand
+   * - ``make xcheck``, ``make xcheck-netlist``
+     - four-state reset check from an unknown start, with a probe in every
+       clock gate, on the RTL and on the final netlist
+     - an undriven ``m_axi_wlast``, a copy whose resets never act, and a
+       copy whose page-table slot gates leave the reset out of their enable
+       (``xcheck-selftest``, on the RTL)
+     - ``make test`` (RTL, self-test), ``make signoff`` (both)
+   * - ``make formal-gates``
+     - every gated bank keeps its value after an edge with its gate enable
+       low, proved by induction for each unit
+     - the page-table slot gates without the reset, which must fail in that
+       unit alone (``formal-gates-selftest``)
+     - ``make test``, ``make signoff``
+   * - ``make formal-drain``
+     - a chunk can drain, shown by a cover on the stream table alone
+     - a copy in which a chunk never drains, where the cover must go
+       unreached (``formal-drain-selftest``)
+     - ``make test``
+   * - ``make formal-mutant``, ``make formal-mutant-15``
+     - mutants 103 and 15 of release 1.1 change no output of the stream
+       table
+     - the mutation script refuses a text found twice or not at all, and the
+       proofs fail on copies whose gate enables miss a load, whose reset
+       value differs or whose reset is left out (``formal-mutant-selftest``,
+       ``formal-mutant-15-selftest``)
+     - ``make signoff``, self-tests by hand
+   * - ``make mutant-tests``
+     - the ring fill test, which catches mutant 27 of release 1.3
+     - a copy with mutant 27 made by hand, where the test must fail on wrong
+       entries (``mutant-tests-selftest``)
+     - ``make test``
+   * - ``make check-floorplan``, ``make check-floorplan-routed``
+     - the flow's settings, outline, macro places and orientations,
+       keep-outs and pair channels, pins, the M7 reservation and scan, on
+       the placed and on the routed layout
+     - six damaged copies of the placed layout (a pin moved, a macro
+       flipped, a wire on a reserved M7 track, a chain link cut, a logic gate
+       and a gap spare in a channel), each failing in its rule
+       (``check-floorplan-selftest``)
+     - ``make test`` (placed, self-test), ``make signoff`` (both)
+   * - ``make check-spares``, ``make check-spares-routed``
+     - spare group mix, ties, chains, compactness (2.5 um) and reach (30 um),
+       on the placed and on the routed layout
+     - damaged copies of the placed layout, each of which must fail in the
+       rule that it breaks and name the group (``check-spares-selftest``)
+     - ``make test`` (placed, self-test), ``make signoff`` (both)
+   * - ``make spare-map-check``
+     - doc/spares.rst equals the map generated from the routed layout
+     - none, the check is a comparison
+     - ``make signoff``
+   * - ``make check-vt``
+     - SLVT share of the cells on the routed layout
+     - an all-SLVT copy of the placed layout (``check-vt-selftest``)
+     - ``make signoff``, self-test in ``make test``
+   * - ``make clock-report``
+     - latency, skew and slew at SS, TT and FF in every mode, with the kit's
+       libraries as shipped.  It fails on any unclocked register or macro
+       clock pin and on any clock pin over the constraints' slew limit.
+     - the widest ``clk`` buffer swapped for the smallest, and in ``shift``
+       the clock pin of a gated register cut, each named in the failure
+       (``clock-report-selftest``)
+     - ``make signoff``
+   * - ``make bist-macros``
+     - BIST once for each macro, with a stuck bit in that macro
+     - a copy in which macros 7 and 9 report on each other's bit, where
+       exactly those two runs must miss (``bist-macros-selftest``)
+     - ``make test``, ``make signoff``
+   * - ``make workload-1us``
+     - the prefetch rate at 1,100 cycles of host latency, at least 14.32
+       bytes a cycle
+     - the same run at 1,300 cycles, which must fail the rate
+       (``workload-1us-selftest``)
+     - ``make signoff``, self-test in ``make test``
+   * - ``make port-trace``
+     - the port traces of release 1.3 against release 1.2
+     - a copy of release 1.3 with its B register bypassed, where only the
+       comparison with B one cycle later may fail (``port-trace-selftest``)
+     - ``make signoff``
+   * - ``make gate-activity``
+     - each gated bank's flops and activity on the workload run
+     - none, a measurement
+     - ``make signoff``
+   * - ``make sram-model-test``
+     - the directed test of the project's macro model
+     - the same test on the PDK's model, which must fail
+       (``sram-model-test-stock``)
+     - ``make test``
+   * - ``make flow-ci``
+     - the placed design against its constraints, macros and supplies
+     - constraints that name a missing pin or leave the outputs
+       unconstrained, a macro off its site and a cell without ground
+       (``flow-ci-selftest``)
+     - ``make test``
+   * - ``make eq``
+     - equivalence of the placed netlist, spare cells included, with the RTL
+     - a netlist with ``lkup_rsp_valid`` inverted, which must be found not
+       equivalent (``eq-selftest``)
+     - ``make test``
+   * - ``make model``
+     - the ordering models (see *Ordering models*)
+     - seven broken variants, each failing with its own counterexample
+       (``make model-faults``)
+     - by hand, outside CI
+
+The ECO level has its own checks on the ECO layout and the patched sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it checks
+     - self-test
+     - run by
+   * - ``make eco-checks``
+     - scan shift, the reset checks on the patched RTL and the ECO netlist,
+       BIST once for each macro, the clock report, the floorplan check and
+       the SLVT share, on the ECO layout
+     - those of the base checks
+     - ``make signoff``
+   * - ``make check-spares-eco``
+     - the spare rules with the list of taken spares (eco/taken_spares.txt),
+       reach over the groups that keep an unused cell of every kind
+     - the ECO layout and the list damaged six ways
+       (``check-spares-eco-selftest``)
+     - ``make signoff``
+   * - ``make spare-map-eco-check``
+     - doc/spares_eco2.rst equals the map generated from the ECO layout
+     - none, the check is a comparison
+     - ``make signoff``
+   * - ``make eco-masks``
+     - the GDS layers that differ from release 1.4 are exactly V1 to M7
+     - the GDS of release 1.4 compared with itself, which must fail the same
+       test (``eco-masks-selftest``)
+     - ``make signoff``, self-test by hand
+   * - splice of the ECO stage
+     - the routed nets spliced into the edited layout
+     - a session with a changed net left unrouted and one with other vias,
+       both refused (``eco-splice-selftest``)
+     - ``make signoff``
+   * - ``make eco-workload-no-prefetch``
+     - the workload with ``CONFIG.NO_PREFETCH`` set before ENABLE, giving
+       figures with no bound.  The run fails on any chunk read.
+     - none, a measurement
+     - ``make signoff``
+
+The hand-off views of each level are checked by ``make handoff-check``,
+``make handoff-timing``, ``make handoff-layout`` and ``make
+pin-table-check``, each with a self-test on damaged views, in ``make
+signoff`` for both levels.  The timing check holds the ``func`` and
+``shift`` models to the netlist and SPEF on every port path at SS and FF,
+pessimistic by at most 5% of the period and optimistic by at most 5 ps.
+
+Sources of the figures
+----------------------
+
+Each figure of *Orrville-HMB*, section Targets and results, comes from the
+checks named here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - from
+   * - setup and hold, port budgets
+     - the sign-off's slack check
+   * - clock slew, unclocked registers
+     - ``make clock-report`` and ``make eco-clock-report``, the sign-off's
+       clocks check
+   * - workload power
+     - the sign-off's power and goals checks
+   * - static IR drop
+     - the sign-off's ir check
+   * - SLVT share
+     - ``make check-vt``, ``make eco-check-vt``
+   * - scan chains
+     - ``make scan-shift``
+   * - MBIST
+     - bench run ``test=bist``, ``make bist-macros``
+   * - prefetch at 1 us of host latency
+     - ``make workload-1us`` (run 011)
+   * - prefetch at 1,000 cycles, lookups on hits, hit latency
+     - bench run ``test=workload`` (Verilator), the sign-off's bench and goals
+       checks
+   * - workload with ``CONFIG.NO_PREFETCH`` set
+     - ``make eco-workload-no-prefetch``
+   * - die area
+     - the sign-off's goals check
+   * - outline, pins and macro places
+     - floorplan check, ``make pin-table-check``, the sign-off
+   * - pair channels
+     - ``make check-floorplan``, ``make check-floorplan-routed``
+   * - spare cells and reach
+     - ``make check-spares``, ``make check-spares-routed``, ``make
+       check-spares-eco``
+   * - metal-only change
+     - the sign-off's frozen and goals checks, ``make eco-masks``
+   * - new paths of the change
+     - ``make eco-flow`` (flow parasitics, ``func``)
+   * - equivalence
+     - the sign-off's equiv and rtl checks
+   * - AXI4-Lite responses
+     - the sign-off's bench, gatesim and faults checks
+   * - coverage and mutants
+     - the sign-off's coverage and mutants checks
+   * - DRC and LVS
+     - the sign-off's drc and lvs checks, the DRC windows of runs 013 and 014
+
+Estimates and samples
+---------------------
+
+Some of what passed rests on estimates or samples.  The macros have a
+typical-only timing view, which the constraints derate by 10%, and their
+power is that view's estimate.  The DRC deck reads a fifth of the die's
+windows in a run (85 of 425), and ``--seed`` draws others.  Runs 013 and 014
+give the windows read by the release draws and by extra seeds.  LVS traces
+metal to the cells' pins and extracts no devices.
+
+The known weaknesses of the locked testbench are listed in *Orrville-HMB
+testbench*, section Coverage and mutants.  Mutants survive within the bars,
+two of them proved to change no output and one caught by a test of the
+project's own.  ``drain_race`` drains one ring slot only, the two guards of
+a draining chunk mask each other, and the traffic of the random runs depends
+on the simulator.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make test``
+     - what CI runs: the sign-off's lock, design, bench, coverage and mutant
+       checks, the ECO level's lock, design and patched bench, the
+       self-tests of the project's checks (the reset check with its gate
+       probes, the 1 us workload run and the ring fill test among them),
+       BIST once for each macro, the formal cover of a draining chunk, the
+       gate proofs, the spare check's self-test, the flow through placement
+       at 909 ps with its CI checks, equivalence of the placed netlist
+       (spare cells included) with the RTL, the early sign-off on the placed
+       layout, the floorplan check and the spare check
+   * - ``make signoff``
+     - the flow to GDS, the ECO stage, the whole sign-off run of both levels
+       at the release bars, the project's own scripts on both layouts and
+       the hand-off views of both levels with their checks
+   * - ``make eco-flow``, ``make eco-checks``, ``make check-spares-eco``,
+       ``make eco-masks``, ``make eco-handoff``
+     - the ECO stage on the routed layout of release 1.4, and the ECO
+       level's own checks, spare check, mask comparison and views
+   * - ``make timing-classes``
+     - the failing setup endpoints of a routed layout sorted by class
+       (``CLASSES_LAYOUT``, ``CLASSES_PARASITICS`` and ``CLASSES_SLACK`` point
+       it at another layout or threshold)
+   * - ``make workload-1us``, ``make port-trace``, ``make mutant-tests``
+     - the prefetch rate at 1 us of host latency, the port traces against
+       release 1.2, and the ring fill test
+   * - ``make handoff handoff-check``
+     - GDS, LEF, Liberty, netlist, SPEF and SDC views in build/handoff, and
+       their check
+   * - ``make bench``, ``make bench-verilator``
+     - the top-level testbench in the simulator or in Verilator
+   * - ``make gate-activity``
+     - each gated bank's flops and activity on the workload run
+   * - ``make model``, ``make model-faults``
+     - the Murphi ordering models, and their broken variants
+   * - ``make check-spares``, ``make spare-map``
+     - the spare check on the placed layout, and doc/spares.rst from the
+       routed layout
+   * - ``make doc-pictures``
+     - the pictures in doc/
+
+A stage is redone when the content of its inputs changes, not their dates,
+and build/ is a link to a folder outside the checkout.

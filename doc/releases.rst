@@ -1,0 +1,340 @@
+Orrville-HMB releases
+=====================
+
+Every release of Orrville-HMB is signed off by a release run, which is ``make
+signoff`` at the release's commit in a fresh clone beside the project with an
+empty build folder, with the sign-off command at its release bars
+(``--release``).  The record of each release run is in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - release run
+     - what changed
+   * - 1.0
+     - b1fdae4
+     - run 008
+     - First release, RTL to GDS with the hand-off views.
+   * - 1.1
+     - 1d97283
+     - run 009
+     - Clock gates in front of the 18 macros and 126 register banks, and the
+       ring and journal write data loaded only for a write.  Workload power
+       fell from 75.9 mW to 20.6 mW.  Ports, registers, cycle behaviour,
+       outline, pins, macro places and modes are those of 1.0, and the 1.0
+       testbench passes unchanged.
+   * - 1.2
+     - 99ec23b
+     - run 010
+     - ECO 1 on the routed layout of 1.1.  The configuration slave answers
+       SLVERR to reads of unmapped offsets and to writes of unmapped offsets
+       or read-only registers.
+   * - 1.3
+     - 4701d67
+     - run 012
+     - The 1.1 GHz grade, laid out again from RTL.  ECO 1 is folded into the
+       RTL and the testbench, and the B channel is taken into registers ahead
+       of the write-back's outstanding count, so a B retires a cycle later
+       (the interface names the cycles that move).  The flow runs at 909 ps,
+       the channel rule is stated by connection and checked on the routed
+       layout, and the clock report and view checks read the kit's libraries
+       as shipped.  Outline, pins, pin order, ports, macro places and modes
+       are those of 1.2, and the locked testbench of 1.2 passes unchanged.
+   * - 1.4
+     - 4e22f02
+     - run 013
+     - Release 1.3 laid out again with 44 spare cell groups for metal-only
+       changes (26 in the rows, 9 on the gap's centre line and one in each
+       pair channel, 746 cells with 79 scan flops).  They are placed after
+       global placement as fixed cells, tied, held and stitched into the
+       chains.  ``shift`` leaves ``scan_en`` free on its 5 ns budget, so the
+       enable and the capture cycle are timed, and the channel rule admits
+       the channel's own spare group.  RTL, locked testbench, outline, pins,
+       pin order, ports, macro places, clocks and limits are those of 1.3.
+   * - 1.5
+     - ebde22e
+     - run 014
+     - ECO 2 on the routed layout of 1.4 in the metal layers alone.
+       ``CONFIG.NO_PREFETCH`` stops stream claims and chunk reads while the
+       engine stays enabled, from the second ``clk`` edge after the write.
+       Ten spare cells are taken in two groups, 20 nets are rerouted with
+       every other net held, and masks V1 to M7 change.  Base masks, ports,
+       pins, pin order, outline, clocks and limits are those of 1.4, and the
+       locked testbench passes unchanged on the 1.4 level.
+   * - 1.6
+     - —
+     - —
+     - Compact derivative of 1.5 at 62% starting utilization, level
+       ``orrville_hmb_compact``.
+
+Each release rebuilds from its own commit with ``make signoff`` from an empty
+build folder.  Releases 1.0, 1.1, 1.2 (both of its levels, with ECO 1), 1.3
+(commit 4701d67, without spare cells) and 1.4 (commit 4e22f02) are built from
+theirs.  Release 1.5 is built from main, which builds the layout of release
+1.4 byte for byte as the ECO's start and then the ECO level.
+
+RTL freeze
+----------
+
+Release 1.0 froze its RTL at commit a72a362, with one later fix (ENABLE
+written together with BIST_START is refused, commit bcbf19d).  The outline
+that 54% starting utilization gave then is a core of 239.436 x 159.570 um
+(38,207 um2) in a die of 249.156 x 166.050 um (41,372 um2), and the flow
+holds it at every grade.  Release 1.1 froze its RTL at commit 26c3c5a, and
+release 1.2 changed it only by ECO 1.  Release 1.3 folds ECO 1 into the RTL
+(commit 9f5db38, shown equivalent to the patched RTL of release 1.2).  It
+froze its RTL at commit d87ae5c, the B register, once placed timing at SS
+with scan, gates, OCV and uncertainty met 909 ps (run 011).  Release 1.4
+keeps that RTL, and release 1.5 changes it only by ECO 2 (eco/rtl.patch).
+
+Release 1.6
+-----------
+
+Release 1.6 adds the level ``orrville_hmb_compact``, a compact derivative of
+release 1.5.  It has the function of release 1.5 (the RTL with eco/rtl.patch)
+laid out again in a 3:2 outline at 62% starting utilization, the
+derivative's own target.  The 54% outline stays that of the block itself
+(releases 1.0 to 1.5).  The die is 233.172 x 155.520 um (36,262.9 um2)
+around a core of 223.452 x 149.040 um, and the level's locked limits hold
+the die area at 36,263 um2 at most.  Clocks (909 and 1,818 ps) and every
+other limit are those of release 1.5.  The level is a new layout, not an
+ECO, so it has no frozen table.  The levels of releases 1.4 and 1.5 stay as
+they are.  Release 1.6 has no release run yet.
+
+Release 1.5
+-----------
+
+Release 1.5 is signed off at commit ebde22e.  Its release run (run 014) is
+``make signoff`` at that commit from an empty build folder, which rebuilt
+release 1.4 byte for byte and ran the command at the release bars on both
+levels.  ``orrville_hmb_1100mhz`` ended SIGNOFF PASS with 30 checks passed,
+with the locked bench unchanged.  ``orrville_hmb_eco2`` ended SIGNOFF PASS
+with 31 checks passed, frozen and the ECO's goals among them, with the
+patched bench.  The checks antenna (ASAP7 has no antenna rules), rebuilt (no
+committed view is listed) and levels (no macro is a hardened block) had
+nothing to judge at either level, and frozen had nothing to judge at the base
+level.  The two faults of the write response are planted in every run of the
+base level, and the two faults of ECO 2 (the bit read back but not applied,
+and the bit applied to line reads as well) in every run of the ECO level.
+Each fails the bench.  signoff/pending and tb/pending do not exist.
+
+The layout pictures (doc/layout.png, doc/spares.png, and doc/eco2.png with
+the changed nets) are of that run.  Later commits change documents, the CI's
+package list and a figure of the specification, and add the picture of the
+changed nets (doc/eco2.png, from the release build).
+
+The ECO level's results beyond those given in *Orrville-HMB*, section
+Targets and results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - metal-only change
+     - The frozen check passes with 0 cells added, removed, moved or resized
+       and 20 nets rerouted, the 20 that the stage lists.  M1 changes on 18
+       of them only.  The masks that differ in the GDS are V1 to M7 (``make
+       eco-masks``).
+   * - function
+     - The equivalence and RTL checks pass against the patched RTL.  The
+       patched bench passes, and its NO_PREFETCH run checks the W+2 bound on
+       AR.
+   * - new paths, every mode
+     - The worst setup path is +205.5 ps at SS, through the moved loads of
+       ``enabled``, and the worst hold path +21.4 ps at FF, into the ``clk``
+       copy of the bit (``make eco-flow``, flow parasitics, ``func``).
+   * - workload power, TT
+     - 22.49 mW after the change, 22.48 mW before it.
+   * - spare reach after the change
+     - Every logic cell must be within 30 um of a group that keeps an unused
+       cell of every kind.  43 of 44 groups stay full, and the reach is
+       27.7 um in the rows, 22.2 um in the gap and 25.2 um in the channels
+       (``make check-spares-eco``).
+
+The views delivered with release 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delivered
+     - where
+   * - merged GDS, LEF abstract with the pin order, scan-inserted netlist,
+       SPEF at SS, TT and FF, timing models of ``func`` and ``shift`` at SS,
+       TT and FF, SDC of ``func``, ``mbist`` and ``shift``
+     - build/handoff-eco2/ for release 1.5 and build/handoff/ for release
+       1.4, described in *Orrville-HMB integration notes*, section Hand-off
+       views
+   * - pin table (every pin with edge, layer and position), unchanged from
+       release 1.2
+     - *Orrville-HMB pins* (doc/pins.rst), generated from the abstract
+   * - spare cell maps (group, place, clocks, cells) and picture
+     - *Orrville-HMB spare cell map* (doc/spares.rst), generated from the
+       routed layout of release 1.4, and doc/spares.png; *Orrville-HMB spare
+       cell map of ECO 2* (doc/spares_eco2.rst), generated from the ECO layout
+       with the taken spares marked
+   * - picture of the ECO's changed nets
+     - doc/eco2.png
+   * - BIST register map, procedure and macro map
+     - *Memory BIST* (doc/bist.rst)
+   * - integration notes (clocks of both grades, clock gates, resets, drain,
+       port budgets, routing over the block, supplies, spare cells, scan,
+       BIST)
+     - *Orrville-HMB integration notes* (doc/integration.rst)
+   * - run records
+     - runs/, with the table in runs/runs.csv
+
+What was run for release 1.5 is the whole sign-off at the release bars on
+both levels with the power goal and the four faults, and the project's own
+scripts on both layouts.  These include the ECO layout's scan shift, reset
+checks, BIST, clock report, floorplan, spare and SLVT checks, the spare maps
+of both levels, the mask comparison and the splice's self-test.  The
+hand-off checks ran on both levels' views, each with its self-test.  Not
+run were macro timing beyond a typical-only view with a 10% derate, DRC on
+the windows that no draw read, LVS with device extraction, ATPG, and timing
+models of ``mbist``, whose ports have the budgets of ``func``.
+
+Release 1.4
+-----------
+
+Release 1.4 is signed off at commit 4e22f02 by run 013, 39 min 21 s on 8
+sign-off jobs.  ``orrville_hmb_1100mhz`` ended SIGNOFF PASS with 30 checks.
+The flow rebuilt byte for byte the layout of the whole ``--record`` run at
+commit 8f414c8, whose figures are the level's rows of runs/signoff.csv.
+Run 014 rebuilt the same layout again, so the level's figures in
+*Orrville-HMB*, section Targets and results, are run 014's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - outline, pins, macro places
+     - Core 239.436 x 159.570 um, 61.1% routed.  Every pin, layer and macro
+       place is as in release 1.2 (the routed DEFs compared in run 013), and
+       the pin table generated from the new abstract is unchanged.
+   * - clocked registers
+     - 0 of 11,862 registers (79 spare flops included) and 0 of 18 macro
+       pins unclocked in every mode, ``shift`` included.
+   * - pair channels
+     - Met on the placed and the routed layout.  37 gates rebuilt by repair
+       stand on collar nets, and no cell of other logic or of another group
+       is in a channel.
+   * - spare cells
+     - Groups of about 20 cells on a grid of about 25 um, on the gap's
+       centre line and in each pair channel, tied and scannable, with every
+       logic cell within 30 um of a group centre.  There are 44 groups (26 in
+       the rows, 9 in the gap, 9 in the channels) of 746 cells, 79 of them
+       flops (6 on ``cfg_clk``), 0.81% of the cell area.  The reach is
+       27.7 um in the rows, 22.2 um in the gap and 25.2 um in the channels.
+   * - MBIST
+     - 5,123 cycles.  A stuck bit in any one macro, stuck at 1 or at 0, is
+       reported on that macro alone.
+   * - DRC
+     - Five draws read 207 of the 425 windows, and 33 of the 44 spare group
+       centres lie in them.  No marker is beyond the stock classes.
+
+The project's own scripts and the hand-off checks passed beside the run.  Not
+checked at release 1.4 were a metal-only change itself (the spares' ties and
+places were read, the change and its frozen check came with release 1.5) and
+the compactness of a spare group.  218 DRC windows were read by no draw,
+and 11 of the 44 spare groups lie in them.  Mutants 15, 103 and 27 survived
+the locked bench as in release 1.3, macro timing and power rest on a
+typical-only view, and the open-gate equivalence was not run.
+
+Release 1.3
+-----------
+
+Release 1.3 is signed off at commit 4701d67 by run 012, 34 min 26 s on 8
+sign-off jobs, with ``orrville_hmb_1100mhz`` at SIGNOFF PASS with 30
+checks.  The flow rebuilt run 011's layout byte for byte, and against the
+routed layout of release 1.2 the die, the 18 macro places and the 791 pins
+are identical.  Workload power is 22.37 mW at TT, against 20.64 mW at 1.0 GHz
+in release 1.2.  The 1 us workload run gives 15.303 bytes a cycle (16.83 GB/s)
+in runs 011 and 012.  The project's own scripts and the hand-off checks
+passed.  The release draw and seeds 2 to 7 read 236 of the 425 DRC windows,
+with no marker beyond the 13 stock classes.  Not checked were macro timing
+and power beyond a typical-only view and LVS with device extraction.
+Mutants 15 and 103 (proved to change no output) and 27 (caught by ``make
+mutant-tests``, which the sign-off does not count at a release) survive the
+locked bench, which catches 27 of 30 and 16 of 20 against the bars of 26
+and 14.  ATPG and timing models of ``mbist`` were not made.
+
+Release 1.2
+-----------
+
+Release 1.2 is signed off at commit 99ec23b by run 010, 67 minutes on 8
+threads.  The frozen level ``orrville_hmb`` ended SIGNOFF PASS with 29
+checks and the ECO level ``orrville_hmb_eco1`` with 30.  The ECO added 49
+cells, removed two tie cells and rerouted 77 nets, and workload power stayed
+at 20.64 mW.  The project's own scripts passed on both layouts.  Three of
+the 15 DRC windows that the ECO touches, holding 28 of its 49 new cells, were
+read by none of 14 draws, and 152 of the 425 windows stayed unread.  The
+sign-off's mutant check counts mutants 15 and 103 as survivors, and the
+project's own proofs show that neither changes an output.  The faults of
+finding R23 and two mutants were shown to fail the patched bench in
+Verilator by hand, outside make.  In ``shift`` the 18 macro clock pins are
+unclocked in OpenSTA, where their gates' enables are held at 0.
+
+Release 1.1
+-----------
+
+Release 1.1 is signed off at commit 1d97283 by run 009, 56 minutes on 8
+threads, with SIGNOFF PASS and 29 checks.  It rebuilt byte for byte the
+routed layout of a whole ``--record`` run at commit 74dd242 (SIGNOFF PASS, 28
+checks).  Workload power
+is 20.64 mW against 75.87 mW in release 1.0.  The project's own scripts and
+the hand-off checks passed, and four DRC draws read 202 of the 425 windows
+with no marker beyond the stock classes.  Three mutants that the new RTL
+drew survive the locked bench of release 1.0 (*Orrville-HMB testbench*,
+section Coverage and mutants).  The equivalence tool could not compare the
+gated netlist with the RTL whose gates are held open, and ``make
+formal-gates`` proves that claim on the RTL instead.
+
+Release 1.0
+-----------
+
+Release 1.0 is signed off at commit b1fdae4 by run 008, 39 minutes on 8
+threads, with SIGNOFF PASS and 29 checks.  The lock was compared, and the
+project's own scripts and the hand-off checks passed.  The DRC deck read 85
+of the 425 windows and left out 40,859 markers in 13 rules that stock blocks
+break too.  ASAP7 has no antenna rules.  LVS traced metal and vias to the
+cells' pins without extracting devices and took the macros as black boxes.
+Paths through the macros rest on their typical-only view with a 10% derate,
+and the macros' power is their view's estimate.
+
+Open at release 1.5
+-------------------
+
+* Six of the 30 DRC windows that hold a changed wire (five around the
+  configuration slave and r05) and 178 of the die's 425 windows were read by
+  none of nine draws on the ECO layout (run 014).
+* The patched bench's mutant draw leaves seven survivors outside the ECO's
+  logic.  Six of them are the changes of earlier releases listed in
+  *Orrville-HMB testbench*, section ECO 2 bench.  The seventh, release 1.3's
+  mutant 27, is caught only by the project's ring fill test, which the
+  sign-off does not count.  A case of the patched bench that catches it was
+  written but is not in this release.
+* The patched bench reached only one of the two chunk reads that the AR
+  queue allows after the bound.  It has no case with the bit set during BIST,
+  with a failing read, or under both resets together.
+* The worst clock pin slew at SS is 48.4 ps, 1.6 ps under its limit, on the
+  tree of release 1.4.
+* Mutants 15 and 103 of the base level's draw count as survivors though
+  proved to change no output, and mutant 27 survives the locked bench,
+  caught only by the ring fill test.
+* The traffic of the locked bench's random runs depends on the simulator.
+* The 1 us workload run is judged at 14.32 bytes a cycle, and accepts that the
+  locked run's own bound of 15.75 bytes a cycle fails at 1,100 cycles.
+* The faults of ECO 1 other than the two of the design review are still run
+  by hand.
+* The message model runs 234 s against its 5-minute bound.
+* The open-gate equivalence could not be run with the equivalence tool, and
+  ``make formal-gates`` stands in.
+* The self-tests of the scan shift, of the two mutant proofs and of the mask
+  comparison are run by neither ``make test`` nor ``make signoff``
+  (*Orrville-HMB checks*, section The project's own checks).
+
+Nothing is listed in signoff/pending or tb/pending.
