@@ -1,17 +1,20 @@
 FLOW_WORK ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_NETLIST ?= build/synth/orrville_hmb.v
+# another level's settings and its own content record
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONTENT ?= flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/orrville_hmb/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/orrville_hmb/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/orrville_hmb/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
-FLOW_SOURCES := flow/config.mk $(wildcard flow/constraints/*.sdc) $(filter-out \
-	$(addprefix flow/scripts/,handoff_% picture% report_placement.tcl write_views.tcl ci_% eco2_%), $(wildcard flow/scripts/*.tcl))
+FLOW_SOURCES := $(sort flow/config.mk $(FLOW_CONFIG)) $(wildcard flow/constraints/*.sdc) $(filter-out \
+	$(addprefix flow/scripts/,handoff_% picture% report_placement.tcl write_views.tcl write_floorplan.tcl ci_% eco2_%), $(wildcard flow/scripts/*.tcl))
 
 # place and route runs the stock ORFS stages with the project's hooks
 LAYPNR = /usr/local/bin/laypnr
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
 	SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 
 # fresh sessions on a saved stage: laypnr for its own databases, openroad for DEF and pictures
@@ -21,13 +24,13 @@ FLOW_RUN = FLOW_RESULTS=$(CURDIR)/$(FLOW_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM)
 FLOW_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_WORK=$(CURDIR)/$(FLOW_WORK) \
 	openroad -threads $(FLOW_THREADS) -exit
 FLOW_CHECK = openroad -python -exit scripts/check_floorplan.py --platform $(FLOW_PLATFORM) \
-	--config flow/config.mk --netlist $(FLOW_NETLIST)
+	--config $(FLOW_CONFIG) --netlist $(FLOW_NETLIST)
 
 .PHONY: floorplan place cts grt route finish clock-report clock-report-selftest flow-ci flow-ci-selftest picture check-floorplan check-floorplan-routed check-floorplan-selftest
 
 floorplan: $(FLOW_WORK)/floorplan.stamp
 
-$(FLOW_WORK)/floorplan.stamp: $(FLOW_NETLIST) $(call content,flow,$(FLOW_SOURCES))
+$(FLOW_WORK)/floorplan.stamp: $(FLOW_NETLIST) $(call content,$(FLOW_CONTENT),$(FLOW_SOURCES))
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/objects $(FLOW_WORK)/reports
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
