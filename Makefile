@@ -29,11 +29,14 @@ include tools/eco.mk
 include tools/eco_checks.mk
 include tools/eco_bench.mk
 include mk/eco_masks.mk
+include mk/compact.mk
+include mk/compact_checks.mk
 
-.PHONY: test function function-eco selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
+.PHONY: test function function-eco function-compact selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 
 # what CI runs on every landing
-test: function function-eco selftests flow-ci eq early check-floorplan check-spares
+test: function function-eco function-compact selftests flow-ci eq early check-floorplan check-spares \
+	compact-early compact-check-floorplan compact-check-spares
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
@@ -41,6 +44,10 @@ function:
 # the ECO level's lock, design and bench on the patched copies
 function-eco: eco-sources
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function-eco
+
+# the compact level's lock and design, on the same patched copies
+function-compact: eco-sources
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out build/signoff-function-compact
 
 selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
 	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest \
@@ -50,22 +57,24 @@ selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selft
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
 
-# both levels at the release bars: the block of release 1.4, then ECO 2 on its routed database. the project's
-# own scripts and the hand-off views of both levels run beside the two sign-off runs
+# the three levels at the release bars: the block of release 1.4, ECO 2 on its routed database, and the compact
+# derivative. the project's own scripts and the hand-off views of every level run beside the sign-off runs
 SIGNOFF_BARS ?= --release
 
 signoff: finish
 	$(MAKE) --no-print-directory eco-flow eco-synth
+	$(MAKE) --no-print-directory compact-finish
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-scripts > build/signoff-scripts.log 2>&1 & scripts=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_1100mhz || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_eco2 || status=1; \
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_compact || status=1; \
 	wait $$scripts || { status=1; echo 'the project scripts failed'; }; \
 	cat build/signoff-scripts.log; \
 	exit $$status
 
-# own scripts on the layout of release 1.4, then on the ECO layout, then the hand-off views of both levels and
-# their checks
+# own scripts on the layout of release 1.4, on the ECO layout and on the compact layout, then the hand-off views
+# of the three levels and their checks
 signoff-scripts: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-floorplan-routed \
@@ -73,10 +82,14 @@ signoff-scripts: finish
 	  formal-gates formal-mutant formal-mutant-15 workload-1us port-trace port-trace-selftest CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks eco-splice-selftest check-spares-eco check-spares-eco-selftest \
 	  spare-map-eco-check eco-masks eco-workload-no-prefetch CLOCK_JOBS=2 || status=1; \
+	$(MAKE) --no-print-directory -k compact-checks compact-check-floorplan compact-check-floorplan-routed \
+	  compact-check-floorplan-selftest compact-check-spares compact-check-spares-routed compact-check-spares-selftest \
+	  CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \
 	$(MAKE) --no-print-directory -k eco-handoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k compact-handoff-checks || status=1; \
 	exit $$status
 
 # failing setup endpoints of a routed layout by class, at SS in func and mbist

@@ -6,10 +6,18 @@ import sys
 
 import odb
 
-UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.005
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import read_settings
+
+# the specification's outlines, each with the starting utilization that it was derived at: the block's own
+# and the compact derivative's
+OUTLINES = {"239.436 159.570": "0.54", "223.452 149.040": "0.62"}
+# 0.5 points at the block's 54%, and the same share of any other target, so every level allows the same
+# growth of the netlist's area after its outline was fixed
+UTILIZATION_TOLERANCE = 0.005 / 0.54
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
+# the floorplan script's own figures, which a level's settings may replace
 CHANNEL_UM = 12.0
 GAP_UM = 24.0
 PLACEMENT_SLACK_UM = 0.3
@@ -53,16 +61,6 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_settings(path):
-    settings = {}
-    with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
-
-
 def netlist_masters(path):
     counts = {}
     instance = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(")
@@ -91,7 +89,10 @@ def check_settings(report, settings):
         report.fail("layers", f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not M7")
     if settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
         report.fail("layers", f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, below M1 or missing")
-    if settings.get("CORE_UTILIZATION_TARGET") != str(UTILIZATION):
+    outline = " ".join(settings.get("CORE_OUTLINE", "").split())
+    if outline not in OUTLINES:
+        report.fail("settings", f"CORE_OUTLINE is {settings.get('CORE_OUTLINE')}, not an outline of the specification")
+    elif settings.get("CORE_UTILIZATION_TARGET") != OUTLINES[outline]:
         report.fail("settings", f"CORE_UTILIZATION_TARGET is {settings.get('CORE_UTILIZATION_TARGET')}")
     if settings.get("CORE_ASPECT") != str(ASPECT):
         report.fail("settings", f"CORE_ASPECT is {settings.get('CORE_ASPECT')}")
@@ -100,7 +101,7 @@ def check_settings(report, settings):
     report.note("layers", f"signals {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
 
 
-def check_outline(report, db, block, netlist):
+def check_outline(report, db, block, netlist, settings):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     die = block.getDieArea()
@@ -110,6 +111,9 @@ def check_outline(report, db, block, netlist):
         aspect = box.dx() / box.dy()
         if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
             report.fail("outline", f"{name} is {box.dx() / dbu:.3f} x {box.dy() / dbu:.3f} um, aspect {aspect:.4f}")
+    outline = [round(float(size) * dbu) for size in settings.get("CORE_OUTLINE", "").split()]
+    if outline != [core.dx(), core.dy()]:
+        report.fail("outline", f"core is {core_width:.3f} x {core_height:.3f} um, the settings fix {settings.get('CORE_OUTLINE')}")
     report.note("outline", f"core {core_width:.3f} x {core_height:.3f} um, die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um")
 
     cells = 0.0
@@ -129,11 +133,12 @@ def check_outline(report, db, block, netlist):
         return
     utilization = (cells + macros) / (core_width * core_height)
     report.note("utilization", f"synthesized cells {cells:.1f} um2 and macros {macros:.1f} um2 fill {100 * utilization:.2f}% of the core")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        report.fail("utilization", f"{100 * utilization:.2f}% at the floorplan, target {100 * UTILIZATION:.0f}%")
+    target = float(settings.get("CORE_UTILIZATION_TARGET", "nan"))
+    if not abs(utilization - target) <= UTILIZATION_TOLERANCE * target:
+        report.fail("utilization", f"{100 * utilization:.2f}% at the floorplan, target {100 * target:.0f}%")
 
 
-def check_macros(report, block):
+def check_macros(report, block, settings):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     row = block.getRows()[0].getSite()
@@ -173,13 +178,14 @@ def check_macros(report, block):
         return inst.getBBox()
 
     slack = PLACEMENT_SLACK_UM * dbu
+    channel_um = float(settings.get("FLOORPLAN_CHANNEL", CHANNEL_UM))
     for ring in range(4):
         for bank in range(2):
             left = box(rings[(ring, bank, 0)])
             right = box(rings[(ring, bank, 1)])
             channel = (right.xMin() - left.xMax()) / dbu
-            if abs(channel - CHANNEL_UM) > PLACEMENT_SLACK_UM or left.yMin() != right.yMin():
-                report.fail("macros", f"ring {ring} bank {bank} channel is {channel:.3f} um")
+            if abs(channel - channel_um) > PLACEMENT_SLACK_UM or left.yMin() != right.yMin():
+                report.fail("macros", f"ring {ring} bank {bank} channel is {channel:.3f} um, set to {channel_um:.2f} um")
         if ring < 3:
             nearest = box(rings[(ring, 0, 1)]).xMax()
             following = box(rings[(ring + 1, 0, 0)]).xMin()
@@ -188,8 +194,9 @@ def check_macros(report, block):
     lower = box(rings[(0, 1, 0)])
     upper = box(rings[(0, 0, 0)])
     gap = (upper.yMin() - lower.yMax()) / dbu
-    if abs(gap - GAP_UM) > PLACEMENT_SLACK_UM:
-        report.fail("macros", f"gap between the rows is {gap:.3f} um")
+    gap_um = float(settings.get("FLOORPLAN_GAP", GAP_UM))
+    if abs(gap - gap_um) > PLACEMENT_SLACK_UM:
+        report.fail("macros", f"gap between the rows is {gap:.3f} um, set to {gap_um:.2f} um")
     if any(box(inst).yMin() != lower.yMin() for key, inst in rings.items() if key[1] == 1):
         report.fail("macros", "lower row is not level")
     if any(box(inst).yMin() != upper.yMin() for key, inst in rings.items() if key[1] == 0):
@@ -202,8 +209,8 @@ def check_macros(report, block):
     if west.xMin() - core.xMin() > slack or core.yMax() - west.yMax() > 2.2 * dbu:
         report.fail("macros", "journal pair is not in the north-west corner")
     journal_channel = (box(journal[1]).xMin() - west.xMax()) / dbu
-    if abs(journal_channel - CHANNEL_UM) > PLACEMENT_SLACK_UM:
-        report.fail("macros", f"journal channel is {journal_channel:.3f} um")
+    if abs(journal_channel - channel_um) > PLACEMENT_SLACK_UM:
+        report.fail("macros", f"journal channel is {journal_channel:.3f} um, set to {channel_um:.2f} um")
     array_width = (box(rings[(3, 0, 1)]).xMax() - box(rings[(0, 0, 0)]).xMin()) / dbu
     array_height = (upper.yMax() - lower.yMin()) / dbu
     report.note("macros", f"array {array_width:.3f} x {array_height:.3f} um, gap {gap:.3f} um, west strip {(box(rings[(0, 0, 0)]).xMin() - core.xMin()) / dbu:.3f} um")
@@ -305,8 +312,21 @@ def check_keepouts(report, block, rings, journal):
                     f"{rebuilt} gates rebuilt by repair on the collars' own nets, {spare} cells of its spare group")
 
 
-def check_pins(report, block):
+def check_pins(report, block, placed):
+    dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
+    core = block.getCoreArea()
+
+    # spans: the north edge over the core, the west edge below the journal pair, the south edge west of the array
+    spans = {}
+    if placed:
+        rings, journal = placed
+        spans = {
+            "north": (core.xMin(), core.xMax()),
+            "west": (core.yMin(), min(inst.getBBox().yMin() for inst in journal.values())),
+            "south": (core.xMin(), min(inst.getBBox().xMin() for inst in rings.values())),
+        }
+
     for bterm in block.getBTerms():
         name = plain(bterm.getName())
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -331,6 +351,12 @@ def check_pins(report, block):
         }
         if not actual[edge]:
             report.fail("pins", f"{name} is not on the {edge} edge")
+        elif spans:
+            low, high = spans[edge]
+            start, end = (shape.yMin(), shape.yMax()) if edge == "west" else (shape.xMin(), shape.xMax())
+            if start < low or end > high:
+                report.fail("pins", f"{name} at {(start + end) / 2 / dbu:.3f} um is outside the {edge} edge's span "
+                            f"of {low / dbu:.3f} to {high / dbu:.3f} um")
 
 
 def reserved_tracks(block, layer):
@@ -537,13 +563,14 @@ def check_scan(report, block):
 def run_checks(arguments):
     report = Report()
     try:
-        check_settings(report, read_settings(arguments.config))
+        settings = read_settings(arguments.config)
+        check_settings(report, settings)
         db, block = load(arguments.platform, arguments.def_file)
-        check_outline(report, db, block, arguments.netlist)
-        placed = check_macros(report, block)
+        check_outline(report, db, block, arguments.netlist, settings)
+        placed = check_macros(report, block, settings)
         if placed:
             check_keepouts(report, block, *placed)
-        check_pins(report, block)
+        check_pins(report, block, placed)
         check_tracks(report, db, block)
         check_scan(report, block)
     except Exception as error:
@@ -561,6 +588,11 @@ def damage(source, target, kind):
     if kind == "pin":
         pattern = re.compile(r"(- m_axi_arvalid \+ NET m_axi_arvalid .*?\+ (?:PLACED|FIXED) \( )\d+ \d+", re.S)
         text, count = pattern.subn(r"\g<1>20000 20000", text, count=1)
+    elif kind == "span":
+        # a south pin moved east along its own edge, under the array
+        east = int(re.search(r"\nDIEAREA \( -?\d+ -?\d+ \) \( (\d+) \d+ \)", text).group(1))
+        pattern = re.compile(r"(- s_axil_awvalid \+ NET s_axil_awvalid .*?\+ (?:PLACED|FIXED) \( )\d+( \d+)", re.S)
+        text, count = pattern.subn(lambda match: f"{match.group(1)}{east - 30000}{match.group(2)}", text, count=1)
     elif kind == "macro":
         pattern = re.compile(r"(- \S*u_ring2\S*u_collar_b0h1\S*u_macro fakeram_256x64 .*?\( -?\d+ -?\d+ \) )N ")
         text, count = pattern.subn(r"\1FS ", text, count=1)
@@ -599,7 +631,7 @@ def damage(source, target, kind):
 
 def selftest(arguments):
     os.makedirs(arguments.selftest, exist_ok=True)
-    cases = {"pin": "pins", "macro": "macros", "track": "M7", "chain": "scan", "channel": "keep-outs",
+    cases = {"pin": "pins", "span": "pins", "macro": "macros", "track": "M7", "chain": "scan", "channel": "keep-outs",
              "spare": "keep-outs"}
     failures = 0
     for kind, group in cases.items():

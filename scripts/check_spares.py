@@ -5,6 +5,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import read_settings
+
 REACH_UM = 30.0
 
 # the flow packs a group into three rows at most 3.2 um wide, which keeps every cell of release 1.4 within
@@ -13,13 +16,13 @@ REACH_UM = 30.0
 # group (an inverter in an outer row soonest, a flop in the middle row last) already breaks the bound
 GROUP_SPREAD_UM = 2.5
 
-ROW_GROUPS = [f"r{index:02d}" for index in range(26)]
-GAP_GROUPS = [f"g{index}" for index in range(9)]
+# group counts of the block's own floorplan, which a level's settings may replace. the nine channel groups
+# follow the macro pairs, which every level keeps
+ROW_GROUPS = 26
+GAP_GROUPS = 9
+CORNER_GROUPS = 6
 CHANNEL_GROUPS = {f"channel_r{ring}_b{bank}": f"cr{ring}b{bank}" for ring in range(4) for bank in range(2)}
 CHANNEL_GROUPS["channel_journal"] = "cj"
-KIND_OF = {**{tag: "row" for tag in ROW_GROUPS}, **{tag: "gap" for tag in GAP_GROUPS},
-           **{tag: "channel" for tag in CHANNEL_GROUPS.values()}}
-CORNER_GROUPS = 6
 SCAN_CHAINS = 26
 SCAN_LIMIT = 500
 LIBRARY = "_ASAP7_75t_L"
@@ -67,6 +70,26 @@ class Report:
 
 def plain(name):
     return name.replace("\\", "")
+
+
+class Level:
+    def __init__(self, path):
+        settings = read_settings(path) if path else {}
+        self.rows = self.count(settings, "SPARE_ROW_GROUPS", ROW_GROUPS)
+        self.gaps = self.count(settings, "SPARE_GAP_GROUPS", GAP_GROUPS)
+        self.corners = self.count(settings, "SPARE_CORNER_GROUPS", CORNER_GROUPS)
+        if self.corners > self.rows:
+            raise ValueError(f"{self.corners} corner groups among {self.rows} row groups")
+        self.kind_of = {f"r{index:02d}": "row" for index in range(self.rows)}
+        self.kind_of.update({f"g{index}": "gap" for index in range(self.gaps)})
+        self.kind_of.update({tag: "channel" for tag in CHANNEL_GROUPS.values()})
+
+    @staticmethod
+    def count(settings, name, default):
+        value = settings.get(name, str(default))
+        if not value.isdigit() or int(value) == 0:
+            raise ValueError(f"{name} is {value}, not a count of groups")
+        return int(value)
 
 
 def load(platform, def_path):
@@ -138,9 +161,9 @@ class Floorplan:
 
 
 class Group:
-    def __init__(self, tag):
+    def __init__(self, tag, kind):
         self.tag = tag
-        self.kind = KIND_OF[tag]
+        self.kind = kind
         self.cells = {}
         self.taken = {}
         self.box = None
@@ -206,18 +229,18 @@ def clock_source(flop):
     return None, gated, inversions
 
 
-def collect(report, block):
+def collect(report, block, level):
     groups = {}
     for inst in block.getInsts():
         name = plain(inst.getName())
         if not name.startswith("spare_"):
             continue
         match = SPARE.match(name)
-        if match is None or match.group(1) not in KIND_OF:
+        if match is None or match.group(1) not in level.kind_of:
             report.fail("mix", f"{name} belongs to no known group")
             continue
         tag, role = match.groups()
-        groups.setdefault(tag, Group(tag)).cells[role] = inst
+        groups.setdefault(tag, Group(tag, level.kind_of[tag])).cells[role] = inst
     for group in groups.values():
         group.place()
     return groups
@@ -263,13 +286,13 @@ def physical(master):
     return master.getType().startswith(PHYSICAL_TYPES) or master.getName().startswith(PHYSICAL_NAMES)
 
 
-def check_mix(report, block, floorplan, groups):
+def check_mix(report, block, floorplan, groups, level):
     um = floorplan.um
-    for kind, expected in (("row", len(ROW_GROUPS)), ("gap", len(GAP_GROUPS)), ("channel", len(CHANNEL_GROUPS))):
+    for kind, expected in (("row", level.rows), ("gap", level.gaps), ("channel", len(CHANNEL_GROUPS))):
         found = sum(group.kind == kind for group in groups.values())
         if found != expected:
             report.fail("mix", f"{found} {kind} groups, not {expected}")
-    for tag in KIND_OF:
+    for tag in level.kind_of:
         if tag not in groups:
             report.fail("mix", f"{tag} has no cells")
 
@@ -308,8 +331,8 @@ def check_mix(report, block, floorplan, groups):
             box = floorplan.channels[channel]
             if not (box[0] <= group.box[0] and group.box[2] <= box[2] and box[1] <= group.box[1] and group.box[3] <= box[3]):
                 report.fail("mix", f"{tag} reaches out of {channel}")
-    if corners != CORNER_GROUPS:
-        report.fail("mix", f"{corners} row groups in the south-west corner, not {CORNER_GROUPS}")
+    if corners != level.corners:
+        report.fail("mix", f"{corners} row groups in the south-west corner, not {level.corners}")
 
     gap_x = [group.centre[0] for group in groups.values() if group.kind == "gap"]
     for channel, box in sorted(floorplan.channels.items()):
@@ -663,15 +686,16 @@ def check_compactness(report, floorplan, groups):
 def run_checks(arguments):
     report = Report()
     try:
+        level = Level(arguments.config)
         db, block = load(arguments.platform, arguments.def_file)
         floorplan = Floorplan(block)
-        groups = collect(report, block)
+        groups = collect(report, block, level)
         classify(floorplan, groups)
         if arguments.taken:
             count = read_taken(report, arguments.taken, block, groups)
             touched = sum(bool(group.taken) for group in groups.values())
             report.note("taken", f"{count} spare cells taken in {touched} groups")
-        check_mix(report, block, floorplan, groups)
+        check_mix(report, block, floorplan, groups, level)
         check_compactness(report, floorplan, groups)
         check_ties(report, block, groups)
         check_chains(report, block, groups)
@@ -690,6 +714,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--taken", help="list of the spare cells that a metal-only change takes into use")
+    parser.add_argument("--config", help="the level's flow settings, for its group counts")
     return run_checks(parser.parse_args())
 
 

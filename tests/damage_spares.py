@@ -312,10 +312,12 @@ def damage(block, case):
         raise ValueError(case)
 
 
-def check(platform, def_path, log_path, taken_path=None):
+def check(platform, def_path, log_path, taken_path=None, config=None):
     command = ["openroad", "-python", "-exit", CHECK, "--platform", platform, "--def", def_path]
     if taken_path:
         command += ["--taken", taken_path]
+    if config:
+        command += ["--config", config]
     result = subprocess.run(command, capture_output=True, text=True)
     with open(log_path, "w") as log:
         log.write(result.stdout + result.stderr)
@@ -329,13 +331,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--taken", help="list of taken spares, which selects the cases of a layout with spares in use")
     parser.add_argument("--case", action="append", choices=sorted(CASES) + sorted(TAKEN_CASES))
+    parser.add_argument("--config", help="the level's flow settings, passed on to the check")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     taken = read_taken(arguments.taken) if arguments.taken else None
 
     # the undamaged layout must pass first
     status, failures = check(arguments.platform, arguments.def_file, os.path.join(arguments.out, "undamaged.log"),
-                             arguments.taken)
+                             arguments.taken, arguments.config)
     if status != 0:
         print(f"spare check selftest: the undamaged layout fails ({len(failures)} lines, such as {failures[:1]})")
         return 1
@@ -358,7 +361,8 @@ def main():
         damaged = os.path.join(arguments.out, f"{case}.def")
         odb.write_def(block, damaged)
         odb.dbDatabase.destroy(db)
-        status, failures = check(arguments.platform, damaged, os.path.join(arguments.out, f"{case}.log"), taken_path)
+        status, failures = check(arguments.platform, damaged, os.path.join(arguments.out, f"{case}.log"), taken_path,
+                                 arguments.config)
         absent = [line for line in expected if not any(failure.startswith(line) for failure in failures)]
         unwanted = [failure for failure in failures if any(failure.startswith(line) for line in forbidden)]
         crashed = any(line.startswith("FAIL check:") for line in failures)

@@ -10,6 +10,13 @@ proc plain_name {object} {
   string map {\\ {}} [$object getName]
 }
 
+proc env_or {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # macros by name
 set ring_macros [dict create]
 set journal_macros [dict create]
@@ -33,8 +40,10 @@ if {[dict size $ring_macros] != 16 || [dict size $journal_macros] != 2} {
 set master [[dict get $ring_macros 0,0,0] getMaster]
 set macro_width [$master getWidth]
 set macro_height [$master getHeight]
-set channel [expr {round(12.0 * $dbu)}]
-set gap [expr {round(24.0 * $dbu)}]
+# the channel between the macros of a pair and the gap between the macro rows, as requested before the
+# macros snap to sites and to rows whose pins meet M4 tracks
+set channel [expr {round([env_or FLOORPLAN_CHANNEL 12.0] * $dbu)}]
+set gap [expr {round([env_or FLOORPLAN_GAP 24.0] * $dbu)}]
 set pair_width [expr {2 * $macro_width + $channel}]
 
 # placement grid
