@@ -31,6 +31,22 @@ orrville_hmb_1100mhz,setup_slack_ns,0.038833
 orrville_hmb_1100mhz,synth_cells,59538
 orrville_hmb_1100mhz,timed_endpoints,88620
 orrville_hmb_1100mhz,wire_length_um,670764
+orrville_hmb_compact,bench_bist_cycles,5123
+orrville_hmb_compact,bench_hit_latency_max_cycles,4
+orrville_hmb_compact,bench_hit_lookups_per_cycle,1
+orrville_hmb_compact,bench_prefetch_bytes_per_cycle,15.998
+orrville_hmb_compact,cell_area_um2,10667.1
+orrville_hmb_compact,core_area_um2,33303.3
+orrville_hmb_compact,die_area_um2,36262.9
+orrville_hmb_compact,excepted_endpoints,0
+orrville_hmb_compact,exceptions,4
+orrville_hmb_compact,hold_slack_ns,0.01086
+orrville_hmb_compact,period_ns,0.909
+orrville_hmb_compact,power_mw,22.7242
+orrville_hmb_compact,setup_slack_ns,0.046348
+orrville_hmb_compact,synth_cells,59431
+orrville_hmb_compact,timed_endpoints,88602
+orrville_hmb_compact,wire_length_um,673724
 orrville_hmb_eco1,bench_bist_cycles,5123
 orrville_hmb_eco1,bench_hit_latency_max_cycles,4
 orrville_hmb_eco1,bench_hit_lookups_per_cycle,1
