@@ -105,3 +105,12 @@ compact-handoff-checks: compact-handoff build/handoff/orrville_hmb.lef
 
 compact-pin-table: compact-handoff build/handoff/orrville_hmb.lef
 	$(MAKE) --no-print-directory pin-table $(COMPACT_HANDOFF)
+
+# the compact level's pictures in doc/, from the same scripts as the base level's
+.PHONY: compact-pictures
+
+compact-pictures: compact-finish
+	$(COMPACT) picture
+	cp $(COMPACT_FLOW)/orrville_hmb_layout_small.png doc/compact_layout.png
+	cp $(COMPACT_FLOW)/orrville_hmb_density_small.png doc/compact_density.png
+	cp $(COMPACT_FLOW)/orrville_hmb_spares.png doc/compact_spares.png
