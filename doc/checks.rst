@@ -8,7 +8,7 @@ that damages a copy of their input and must see the check fail on it.
 Sign-off
 --------
 
-Main builds two levels, both with the top module ``orrville_hmb``.
+Main builds three levels, each with the top module ``orrville_hmb``.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +28,17 @@ Main builds two levels, both with the top module ``orrville_hmb``.
      - signoff/orrville_hmb_eco2.toml
      - signoff/orrville_hmb_eco2.limits.toml
      - the patched bench (tb/ with eco/bench.patch)
+   * - ``orrville_hmb_compact``
+     - 1.6
+     - signoff/orrville_hmb_compact.toml
+     - signoff/orrville_hmb_compact.limits.toml
+     - the patched bench, as at the ECO level
 
 The limits of the earlier levels stay in signoff/ as copies.  Only SIGNOFF
 PASS is signed off.  ``make signoff`` runs the command at the release bars
-(``--release``) on both levels, the base level first, with the project's own
-scripts and the hand-off views of both levels beside the two runs.
+(``--release``) on the three levels, the base level first and the compact level
+last, with the project's own scripts and the hand-off views of every level
+beside the runs.
 
 Timing, the bench on the RTL and on the netlists, coverage, mutants,
 equivalence, clocks, power, static IR drop, DRC and LVS are the command's.
@@ -42,9 +48,9 @@ rerouted).  Deliberate faults are planted in every sign-off run, and each must
 fail the bench.  At the base level these are the two faults of the write
 response (finding R23 of the design review), and at the ECO level the two
 faults of ECO 2 (the bit read back but not applied, and the bit applied to
-line reads as well).  The patches are in tests/faults/.  A miss that is not
+line reads as well), which the compact level plants too.  The patches are in tests/faults/.  A miss that is not
 yet met stands in signoff/pending or tb/pending with its figure, and at
-release 1.5 neither file exists.
+release 1.6 neither file exists.
 
 The project's own checks
 ------------------------
@@ -211,10 +217,57 @@ The ECO level has its own checks on the ECO layout and the patched sources.
      - none, a measurement
      - ``make signoff``
 
+The compact level has its own checks on the compact layout, the patched
+bench and its own settings (flow/config_compact.mk).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it checks
+     - self-test
+     - run by
+   * - ``make compact-checks``
+     - scan shift through every chain, the four-state reset check on the
+       compact netlist, BIST once for each macro with the patched bench, the
+       clock report at SS, TT and FF in every mode, the SLVT share, and
+       doc/spares_compact.rst against the map of the routed layout
+     - those of the base checks
+     - ``make signoff``
+   * - ``make compact-check-floorplan``, ``make
+       compact-check-floorplan-routed``
+     - the floorplan rules with the compact settings on the placed and the
+       routed layout
+     - the compact layout against the base settings must fail on the
+       outline, the utilization and every pair channel, and the damaged
+       copies under the compact settings
+       (``compact-check-floorplan-selftest``)
+     - ``make test`` (placed), ``make signoff``
+   * - ``make compact-check-spares``, ``make compact-check-spares-routed``
+     - the spare rules with the compact group counts (22 row, 4 corner, 9
+       gap groups)
+     - the compact layout against the base counts must fail, and the
+       damaged copies under the compact counts
+       (``compact-check-spares-selftest``)
+     - ``make test`` (placed), ``make signoff``
+   * - ``make compact-regions``, ``make compact-regions-placed``
+     - the region table of the two candidate floorplans against the routed
+       layout of release 1.5, and the density by region of the compact
+       layout; overflowing gcells by region with ``--overflow``
+     - none, a measurement
+     - by hand
+   * - ``make compact-early``
+     - the early sign-off on the placed compact layout
+     - none, the command's own
+     - ``make test``
+
 The hand-off views of each level are checked by ``make handoff-check``,
 ``make handoff-timing``, ``make handoff-layout`` and ``make
 pin-table-check``, each with a self-test on damaged views, in ``make
-signoff`` for both levels.  The timing check holds the ``func`` and
+signoff`` for every level.  At the compact level the pin table is
+doc/pins_compact.rst, and its check also holds the order of the pins on each
+edge and layer to the abstract of release 1.4, whose order is release 1.2's.
+A copy of the abstract with two north pins swapped must fail it.  The timing check holds the ``func`` and
 ``shift`` models to the netlist and SPEF on every port path at SS and FF,
 pessimistic by at most 5% of the period and optimistic by at most 5 ps.
 
@@ -307,11 +360,19 @@ Make targets
        gate proofs, the spare check's self-test, the flow through placement
        at 909 ps with its CI checks, equivalence of the placed netlist
        (spare cells included) with the RTL, the early sign-off on the placed
-       layout, the floorplan check and the spare check
+       layout, the floorplan check and the spare check, and at the compact
+       level the lock and design checks, the placement, the early sign-off,
+       the floorplan check and the spare check
    * - ``make signoff``
-     - the flow to GDS, the ECO stage, the whole sign-off run of both levels
-       at the release bars, the project's own scripts on both layouts and
-       the hand-off views of both levels with their checks
+     - the flow to GDS, the ECO stage, the compact layout, the whole sign-off
+       run of the three levels at the release bars, the project's own scripts
+       on the three layouts and the hand-off views of every level with their
+       checks
+   * - ``make compact-finish``, ``make compact-checks``, ``make
+       compact-handoff``, ``make compact-pin-table``, ``make
+       compact-spare-map``, ``make compact-pictures``
+     - the compact layout, its own checks, views, pin table, spare map and
+       pictures
    * - ``make eco-flow``, ``make eco-checks``, ``make check-spares-eco``,
        ``make eco-masks``, ``make eco-handoff``
      - the ECO stage on the routed layout of release 1.4, and the ECO

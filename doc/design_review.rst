@@ -17,7 +17,11 @@ metal-only changes), and R39 to R43 from the review of the release 1.5 plan
 (ECO 2, the prefetch switch as a metal-only change), which also found that
 the prefetch enable already blocks chunk commits while a pending claim
 completes, that no clock-gate enable depends on it, and that the corner
-groups hold enough gates.  Each was
+groups hold enough gates.  Findings R44 to R48 come from the review of
+the release 1.6 plan (a compact derivative at 62% starting utilization),
+which also recomputed the outline, the west strip, the pin tracks, the phase
+of the M5 straps and reserved M7 tracks, the spare grid's reach and the
+static IR drop, and found them holding.  Each was
 fixed in the plan, and the fix is part of *Orrville-HMB specification*.
 
 The last column gives the result of the covering test or run.  The bench
@@ -26,7 +30,8 @@ sign-off's bench check at the commit named in tb/README.rst (Coverage and
 mutants).  The rows R23 to R25 give the release run of release 1.2 (run
 010).  The rows R26 to R32 give run 011 and the release run of release 1.3,
 the rows R33 to R38 the release run of release 1.4 (run 013), and the rows
-R39 to R43 the release run of release 1.5 (run 014).
+R39 to R43 the release run of release 1.5 (run 014), and the rows R44 to R48
+the layout runs and the release run of release 1.6 (run 015).
 
 .. list-table::
    :header-rows: 1
@@ -640,6 +645,76 @@ R39 to R43 the release run of release 1.5 (run 014).
        cycles of the crossing, each with a lookup and a register read in the
        first cycle after the reset, and passes; the bench's model clears the
        bit with a configuration reset alone
+
+   * - R44
+     - Cutting the gap between the macro rows to fit the journal pair
+       overfills the gap, whose logic must stay beside the macro read pins,
+       and with the gap uncut the journal fits neither over the array nor in
+       the west strip.  The floorplan document also placed the journal 1.2 um
+       under the north edge.
+     - serious
+     - A region table from the routed layout of release 1.5 chooses between
+       a gap one 2.16 um step lower and pair channels one step narrower
+       before the first placement.  The journal's place is corrected to
+       2.01 um.
+     - ``make compact-regions``; density by region on the placed and routed
+       layout (``make compact-regions-placed``)
+     - run 015: candidate A's gap 64.5% and west strip 75.6%, candidate B's
+       gap 61.3% and no region over 62.4%; B built, placed at 56.7% in the
+       gap and 55.6% at most elsewhere, routed at 64.0% in the gap
+
+   * - R45
+     - Asking for no global-route overflow before detailed routing rejects
+       every layout that the block has signed off (run 013 had 268
+       overflowing edges and routed clean).
+     - serious
+     - Global route is judged against run 013 at the same layer adjustment,
+       with the gap counted on its own, and a detailed route with no
+       violation is the mark.
+     - global route and detailed route of the compact layout; the
+       congestion report counted by region (``make compact-regions-placed``
+       and the region table script)
+     - run 015: 210 overflowing edges, at most 4 horizontal and 4 vertical
+       tracks over (268, 6 and 5 for the block in the same build); 37
+       overflowing gcells in the gap against 117, 50 in the pair channels
+       against 22; detailed route with no violation
+
+   * - R46
+     - The base scripts fix the 24 um gap, 54% and the base spare group
+       counts, so the floorplan and spare checks would fail on the
+       derivative.
+     - minor
+     - The floorplan script and both checks read the gap, the channel, the
+       outline, the utilization target and the group counts from the level's
+       settings.  The base levels' outputs stay byte for byte.
+     - base levels rebuilt by the release run; ``make
+       compact-check-floorplan-selftest`` and ``make
+       compact-check-spares-selftest``, where the compact layout checked
+       against the base settings must fail
+     - run 015: routed DEF sha1 52f9da24 and 3e446543 as in release 1.5;
+       the compact layout fails the base settings on the outline, the
+       utilization and all nine channels, and the base spare counts on 22
+       row groups against 26 and 4 corner groups against 6
+
+   * - R47
+     - The requirements fix a starting utilization of 54%, which the
+       derivative's 62% must not appear to replace.
+     - minor
+     - The specification states 62% as the derivative's own target, and the
+       54% outline stays the block's for releases 1.0 to 1.5.
+     - none, a statement in the specification (Compact derivative, Outline)
+     - stated
+
+   * - R48
+     - The plan gave the south pin span of candidate A as 41.7 um where it
+       is 39.53 um.
+     - minor
+     - Corrected in the plan.  Candidate B is built, whose south span is the
+       50.3 um west strip.
+     - the derivative's pin table, generated from its abstract, with the pin
+       order of release 1.2 on every edge and layer
+     - run 015: 180 south pins at x 4.956 to 52.908 um, 0.240 or 0.288 um
+       apart; order equal to release 1.2's on every edge
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

@@ -112,8 +112,9 @@ the channels at 11.954 um. The built array is 181.744 x 107.880 um.
      - collars, per-macro address and enable registers, hold buffers
 
 The journal pair is placed with its own 12 um channel, flush with the west core
-edge and 1.2 um below the north edge, the nearest row at which its pins stand
-on tracks.
+edge and 2.01 um below the north edge, the nearest row below the edge at which
+its pins stand on tracks (measured on the routed layout of release 1.5 by
+``make compact-regions``).
 
 Keep-outs and channel fences
 ----------------------------
@@ -338,6 +339,215 @@ map base register in ``u_ctrl`` and runs through the 64-bit address add, 27
 cell levels of which 850 ps are logic and almost nothing is wire. The worst
 misses by 12.3 ps.
 
+Compact derivative
+------------------
+
+Release 1.6 lays the netlist of release 1.5 out again in a smaller outline,
+the level ``orrville_hmb_compact``.  Its settings are ``flow/config_compact.mk``,
+which takes the base settings and changes the outline, the utilization
+target, the pair channel width, the clock tree's slew target and the spare
+group counts that the spare check expects.  The floorplan script, the
+floorplan check and the spare check read these figures from the level's
+settings, and the base settings keep the figures given above.  Every figure
+in this section comes from the layout built by ``make compact-finish`` (run
+015) unless another run is named.
+
+Core and die
+~~~~~~~~~~~~
+
+The outline is derived as the block's is, from the same figures, and is
+fixed from them, so it does not follow later netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - standard cells
+     - 7,991.1 um2
+     - synthesized netlist of the frozen RTL, before scan
+   * - macros
+     - 12,640.3 um2
+     - 18 x 16.72 x 42.00 um
+   * - core area target
+     - 33,276.5 um2
+     - (7,991.1 + 12,640.3) / 0.62
+   * - core
+     - 223.452 x 149.040 um
+     - width sqrt(1.5 x area) = 223.416 um, rounded up to 4,138 sites;
+       height area / width = 148.92 um, rounded up to 552 rows
+   * - die
+     - 233.172 x 155.520 um, 36,262.9 um2
+     - core plus the block's margins, 12.4% under 41,372 um2
+   * - utilization at the floorplan
+     - 62.46%
+     - the netlist of release 1.5 (8,162.5 um2 of cells), which the level
+       lays out
+
+Region table
+~~~~~~~~~~~~
+
+The ring array of release 1.5 is 181.76 um wide, which leaves a west strip of
+41.71 um in the new core.  The journal pair needs 47.60 um with its
+keep-outs, and over the array the north strip is 41.16 um high against the
+42.12 um that the journal needs.  Two floorplans fit it.  In candidate A the
+gap between the macro rows is one 2.16 um step lower (21.72 um) and the
+journal pair stands 1.20 um above the upper macro row.  In candidate B every
+pair channel is one step narrower (9.79 um), so the array is 173.1 um wide and
+the journal pair stays in a 50.3 um west strip.
+
+``make compact-regions`` builds both floorplans and counts, region by region,
+the cell area that the routed layout of release 1.5 places there (taps
+included, fill and decap cells left out).  Free area is the rows outside the
+macro keep-outs.  A cell belongs to a pair channel when it stands in a channel
+fence, and to the gap when it stands between the macro rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - release 1.5 free area
+     - release 1.5 cells
+     - release 1.5 density
+     - A free area
+     - A density
+     - B free area
+     - B density
+   * - west strip
+     - 6,934.0 um2
+     - 3,248.0 um2
+     - 46.8%
+     - 4,298.0 um2
+     - 75.6%
+     - 5,424.7 um2
+     - 59.9%
+   * - north strip
+     - 9,231.8 um2
+     - 4,342.0 um2
+     - 47.0%
+     - 7,453.5 um2
+     - 58.3%
+     - 6,961.2 um2
+     - 62.4%
+   * - gap
+     - 4,033.8 um2
+     - 2,348.3 um2
+     - 58.2%
+     - 3,638.8 um2
+     - 64.5%
+     - 3,828.5 um2
+     - 61.3%
+   * - pair channels
+     - 3,700.6 um2
+     - 552.7 um2
+     - 14.9%
+     - 3,700.6 um2
+     - 14.9%
+     - 2,881.8 um2
+     - 19.2%
+
+The journal corner holds the journal macros and their keep-outs and only
+slivers of rows (22 um2 of cells in release 1.5).  Candidate B is built.  Its
+gap, whose fill buffers, read selection and response register must stay
+beside the macro read pins, would be 61.3% full against 64.5% in A, and no
+region of B comes near 70%, while A's west strip would be 75.6% full and
+would need a unit moved to the north strip.  B's narrower channels hold the
+collar cells at 19.2%.
+
+Macros
+~~~~~~
+
+The macro orientations, the array's place flush with the south and east core
+edges and the keep-outs are those of the block.  The floorplan script
+requests a 9.84 um channel and a 24 um gap, and snapping to sites and to rows
+whose M4 pins meet M4 tracks builds channels of 9.794 um (9.740 um in ring 2),
+a gap of 23.88 um and an array of 173.104 x 107.880 um.  The west strip is
+50.328 um wide.  The journal pair stands flush with the west core edge, 0.12 um
+under the north core edge, with a 9.794 um channel, and its lower edge lies
+0.96 um below the top of the upper macro row.
+
+Pins
+~~~~
+
+The pins keep the edges, layers and order of the block, and the pin table
+check compares the order on each edge and layer with the abstract of release
+1.4, whose order is that of release 1.2.  The table of the derivative is
+*Orrville-HMB pins of the compact derivative*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - centres, um from the die origin
+     - pitch
+   * - north
+     - M5
+     - 456
+     - x 5.100 to 228.060
+     - 0.480 or 0.528 um
+   * - west
+     - M4
+     - 153
+     - y 3.612 to 107.772
+     - 0.672 or 0.720 um
+   * - south
+     - M5
+     - 180
+     - x 4.956 to 52.908
+     - 0.240 or 0.288 um
+
+Power grid and M7 tracks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has the layers, widths and pitches of the block, and the core origin
+stays at 4.86 by 3.24 um, so the M5 straps and the reserved M7 tracks keep
+their phase.  The supply pins are 10 VDD and 11 VSS straps on M9.  Of 3,643 M7
+tracks, 1,214 are reserved for the top level, and none of the 2,324 supply
+shapes on M7 covers one.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare script places 40 groups with 670 cells and 71 flops: 22 row groups
+(two columns of four in the west strip below the journal and two rows of
+seven in the north strip), 9 on the gap's centre line and one in each pair
+channel.  The four row groups west of the array and below the top of the gap
+hold a ``cfg_clk`` flop.  On the routed layout every logic cell lies within
+25.5 um of a full group, and every channel cell within 24.5 um of a group
+that it may use.  The map is *Orrville-HMB spare cell map of the compact
+derivative*.
+
+Scan
+~~~~
+
+The 26 chains are stitched as in the block.  The 25 ``clk`` chains hold 465
+or 466 flops and chain 25 holds the 220 ``cfg_clk`` flops, spare flops
+included.
+
+Placement, global route and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At placement, with ideal clocks at SS, the worst setup slack is -23.1 ps, on
+the two BIST status outputs ``bist_fail[12]`` and ``bist_fail[9]``, whose
+collar registers in rings 3 and 2 stand far from the south pins (within the
+5% of 909 ps that a placement may miss by).  The placed layout fills the west
+strip to 55.5%, the north strip to 55.6%, the gap to 56.7% and the pair
+channels to 14.2%, and the routed one to 60.7%, 61.9%, 64.0% and 20.1%.
+
+Global routing, at the base layer adjustment, ends with 210 overflowing edges
+(at most 4 horizontal and 4 vertical tracks over), against 268 (6 and 5) for
+the block's layout in the same build.  Counted by region in the congestion
+report, the gap has 37 overflowing gcells against 117 in the block, and the
+pair channels 50 against 22, since the narrower channels carry the same macro
+pin wiring.  The detailed route ends with no violation.
+
+The tree is built with a 45 ps sink slew target.  At SS the slowest clock pin
+sees 44.7 ps, at the input of a tree buffer and at the output of a clock gate
+of ring 1.
+
 Checks
 ------
 
@@ -359,5 +569,21 @@ reserved M7 track and no supply shape on one, and the scan chains (26 chains
 from ``scan_in[k]`` to ``scan_out[k]``, at most 500 flops each, one clock a
 chain, every scan flop on a chain, every scan enable on the ``scan_en`` tree).
 ``make check-floorplan-selftest`` damages copies of the placed DEF (a pin
-moved off its edge, a macro flipped, a supply stripe on a reserved M7 track, a
-scan input cut) and passes only when the check fails on each.
+moved off its edge or out of its edge's span, a macro flipped, a supply stripe
+on a reserved M7 track, a scan input cut) and passes only when the check fails
+on each.
+
+The check reads its figures from the level's settings file, following its
+includes: the core outline, which must be one of the specification's two
+outlines with its own utilization target, the gap and the channel width.  The
+layout's core must equal the outline, and each pin must lie within its edge's
+span (the north edge over the core, the west edge below the journal pair, the
+south edge west of the array).  ``make compact-check-floorplan`` and ``make
+compact-check-floorplan-routed`` run it on the compact layout with
+``flow/config_compact.mk``.  ``make compact-check-floorplan-selftest`` runs it
+on the compact layout with the base settings, where it must fail on the
+outline, the utilization and every pair channel, and then runs the damaged
+copies with the compact settings.  The spare check takes the counts of row,
+corner and gap groups from the same file, and ``make
+compact-check-spares-selftest`` requires the compact layout to fail the base
+counts.

@@ -258,18 +258,69 @@ and their order are unchanged (doc/pins.rst is generated again from the new
 abstract and compares equal), and the netlist, the SPEF files, the timing
 models and the GDS are delivered again from run 014.
 
+Release 1.6 (compact derivative)
+--------------------------------
+
+Release 1.6 is the function of release 1.5 in a smaller die, for a chip
+floorplan that wants the block smaller.  Its top module, ports, clocks, port
+budgets, registers, scan and BIST are those of release 1.5, and firmware
+sees no difference.  The outline, the pin positions and the spare places are
+its own, so it takes a place of its own in the chip floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.5
+     - release 1.6
+   * - die
+     - 249.156 x 166.050 um, 41,372 um2
+     - 233.172 x 155.520 um, 36,262.9 um2
+   * - north pins (M5)
+     - x 5.100 to 244.044 um
+     - x 5.100 to 228.060 um
+   * - west pins (M4)
+     - y 3.612 to 118.284 um
+     - y 3.612 to 107.772 um
+   * - south pins (M5)
+     - x 5.004 to 60.204 um
+     - x 4.956 to 52.908 um
+   * - supply pins (M9 straps, 21.504 um pitch)
+     - 11 VDD, 11 VSS
+     - 10 VDD, 11 VSS
+   * - reserved M7 tracks for the top level
+     - 1,289
+     - 1,214
+   * - spare groups
+     - 44 (746 cells, 79 flops)
+     - 40 (670 cells, 71 flops)
+
+Every pin keeps its edge, layer and order, so the wiring at each edge keeps
+its topology and only stretches.  *Orrville-HMB pins of the compact
+derivative* (doc/pins_compact.rst, generated from its abstract by ``make
+compact-pin-table``) lists each pin's position.  Routing over the block
+follows the block's rules: every third M7 track from the die origin is left to
+the top level and free in the abstract, no other M7 track over the block may
+be used, and M8 and M9 carry the block's power mesh.  The spare groups,
+named as in the block, are listed in *Orrville-HMB spare cell map of the
+compact derivative* (doc/spares_compact.rst), and doc/compact_spares.png shows
+them over the floorplan.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff/ from the final
 layout, and ``make signoff`` builds them after the sign-off run and checks
-them, and ``make eco-handoff`` writes those of release 1.5 into
-build/handoff-eco2/ from the ECO layout.  The views of release 1.5 come from
-its release run (run 014), those of release 1.4 from run 013, those
-of release 1.3 from run 012, of release 1.2 from run 010, of release 1.1 from
-run 009 and of release 1.0 from run 008.  The pins, their order and the
-outline are the same in all six, and the views of the two grades differ in
-their timing only.  The netlist of release 1.4 holds the spare cells.
+them.  ``make eco-handoff`` writes those of release 1.5 into
+build/handoff-eco2/ from the ECO layout, and ``make compact-handoff`` those of
+release 1.6 into build/handoff-compact/ from the compact layout.  The views
+of release 1.6 come from its release run (run 015), those of release 1.5 from
+run 014, of release 1.4 from run 013, of release 1.3 from run 012, of release
+1.2 from run 010, of release 1.1 from run 009 and of release 1.0 from run
+008.  The pins, their order and the outline are the same in the first six,
+and the views of the two grades differ in their timing only.  Release 1.6
+keeps the pin order in its own outline.  The netlists from release 1.4 on
+hold the spare cells.
 
 .. list-table::
    :header-rows: 1

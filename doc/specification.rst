@@ -19,6 +19,10 @@ At 1.0 GHz the level and the sign-off configuration are also named
 and is signed off as a level of its own, ``orrville_hmb_eco1`` (see ECO 1).
 Release 1.3 folds ECO 1 into the RTL and is built and signed off as the level
 ``orrville_hmb_1100mhz``, a drop-in for release 1.2 (see The 1.1 GHz grade).
+Release 1.4 adds spare cells, and release 1.5 adds ``CONFIG.NO_PREFETCH`` as
+a metal-only change, the level ``orrville_hmb_eco2`` (see Spare cells and
+ECO 2).  Release 1.6 lays the function of release 1.5 out again in a smaller
+die, the level ``orrville_hmb_compact`` (see Compact derivative).
 
 The ports, registers and the behaviour seen at them are specified in
 *Orrville-HMB interface*, which this document does not repeat.  Cell counts,
@@ -1480,6 +1484,73 @@ stage (``make eco-flow``) runs on the routed database of release 1.4:
 No cell is created, moved, resized or removed, and no filler is touched.  A
 hold miss would be mended with the spare hold buffers alone; none was found.
 
+Compact derivative
+------------------
+
+The controller's next floorplan wants the block smaller.  Release 1.6 is the
+function of release 1.5, the RTL with ECO 2 applied, laid out again from its
+synthesized netlist in a 3:2 outline at 62% starting utilization instead of
+54%.  The 62% target belongs to this derivative alone.  The block's own
+outline stays the 54% outline of releases 1.0 to 1.5, and those levels keep
+rebuilding byte for byte.
+
+The derivative keeps the units, macros, function, ports, clocks (909 and
+1,818 ps), modes, port budgets, scan, BIST, spare cell mix and every limit of
+release 1.5.  The outline, the floorplan inside it and the pin positions are
+new.  Every pin keeps its edge, layer and order.  The level
+``orrville_hmb_compact`` has its own configuration, which takes the ECO
+level's design (the patched RTL and the patched testbench, with the same
+runs), plants the two faults of ECO 2 and has no frozen table, since the
+layout is new.  Its locked limits are those of the grade with the die area
+held to at most 36,263 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.5
+     - compact derivative
+   * - starting utilization
+     - 54%
+     - 62%
+   * - core
+     - 239.436 x 159.570 um
+     - 223.452 x 149.040 um (4,138 sites, 552 rows)
+   * - die
+     - 249.156 x 166.050 um, 41,372 um2
+     - 233.172 x 155.520 um, 36,262.9 um2
+   * - pair channel
+     - 11.95 um
+     - 9.79 um
+   * - gap between the macro rows
+     - 23.88 um
+     - 23.88 um
+   * - west strip
+     - 57.7 um
+     - 50.3 um
+   * - spare groups
+     - 44 (26 row, 6 in the south-west corner)
+     - 40 (22 row, 4 in the south-west corner)
+   * - clock pin slew built to, at SS
+     - 50 ps
+     - 45 ps
+
+The outline is derived from the same figures as the block's (the frozen
+RTL's synthesized cells before scan and the macros) at 62%, with the block's
+margins, and is fixed from them (*Orrville-HMB floorplan*, Compact
+derivative).
+
+The ring array keeps its structure, because the fill bus, the ring read path
+and the collars were closed on it.  The journal pair no longer fits beside
+the array of release 1.5, so each pair channel is one 2.16 um step narrower
+and the journal pair stands in a 50.3 um west strip as in release 1.5.  The
+gap keeps its width, because its fill buffers, read selection and response
+register must stay beside the macro read pins.  The choice and its figures
+are given in *Orrville-HMB floorplan*, section Compact derivative.
+
+The clock tree is built to 45 ps at every clock pin at SS, 5 ps under the
+constraints' 50 ps limit, which the clock report still applies.
+
 Floorplan
 ---------
 
@@ -1739,6 +1810,10 @@ once it passed the locked testbench, the four-state reset check and the scan
 shift simulation of its layout.  Its netlist has 59,146 cells, 54.4% of the
 same core at the floorplan.
 The width must also hold the 55 um west strip beside the 182 um macro array.
+
+The compact derivative of release 1.6 has its own outline at 62% starting
+utilization, derived from the same figures (see Compact derivative).  That
+target applies to the derivative only.
 
 Pins
 ~~~~
