@@ -32,11 +32,22 @@ include mk/eco_masks.mk
 include mk/compact.mk
 include mk/compact_checks.mk
 
-.PHONY: test function function-eco function-compact selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
+.PHONY: test test-base test-compact function function-eco function-compact selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 
 # what CI runs on every landing
-test: function function-eco function-compact selftests flow-ci eq early check-floorplan check-spares \
-	compact-early compact-check-floorplan compact-check-spares
+# the compact level's chain (synthesis of the patched rtl, placement, early sign-off and checks) runs beside the
+# base level's, once the patched sources both read are in place
+test: eco-sources
+	status=0; \
+	$(MAKE) --no-print-directory test-compact > build/test-compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory test-base || status=1; \
+	wait $$compact || { status=1; echo 'the compact level failed its tests'; }; \
+	cat build/test-compact.log; \
+	exit $$status
+
+test-base: function function-eco selftests flow-ci eq early check-floorplan check-spares
+
+test-compact: function-compact compact-early compact-check-floorplan compact-check-spares
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function

@@ -352,7 +352,8 @@ Make targets
    * - command
      - what it does
    * - ``make test``
-     - what CI runs: the sign-off's lock, design, bench, coverage and mutant
+     - what CI runs, the compact level's chain beside the base level's
+       (``test-compact`` and ``test-base``): the sign-off's lock, design, bench, coverage and mutant
        checks, the ECO level's lock, design and patched bench, the
        self-tests of the project's checks (the reset check with its gate
        probes, the 1 us workload run and the ring fill test among them),
