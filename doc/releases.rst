@@ -64,10 +64,16 @@ empty build folder, with the sign-off command at its release bars
        pins, pin order, outline, clocks and limits are those of 1.4, and the
        locked testbench passes unchanged on the 1.4 level.
    * - 1.6
-     - —
-     - —
-     - Compact derivative of 1.5 at 62% starting utilization, level
-       ``orrville_hmb_compact``.
+     - 52808cc
+     - run 015
+     - The function of 1.5 laid out again in a die of 233.172 x 155.520 um
+       (36,262.9 um2, 12.4% less) at 62% starting utilization, the level
+       ``orrville_hmb_compact``.  Each pair channel is one 2.16 um step
+       narrower so that the journal pair stays in the west strip, the clock
+       tree is built to 45 ps, and the spare places follow the new floorplan
+       (40 groups).  Pins keep their edges, layers and order.  Units,
+       function, ports, clocks, modes, limits and the patched testbench are
+       those of 1.5, and releases 1.4 and 1.5 rebuild byte for byte.
 
 Each release rebuilds from its own commit with ``make signoff`` from an empty
 build folder.  Releases 1.0, 1.1, 1.2 (both of its levels, with ECO 1), 1.3
@@ -92,16 +98,53 @@ keeps that RTL, and release 1.5 changes it only by ECO 2 (eco/rtl.patch).
 Release 1.6
 -----------
 
-Release 1.6 adds the level ``orrville_hmb_compact``, a compact derivative of
-release 1.5.  It has the function of release 1.5 (the RTL with eco/rtl.patch)
-laid out again in a 3:2 outline at 62% starting utilization, the
-derivative's own target.  The 54% outline stays that of the block itself
-(releases 1.0 to 1.5).  The die is 233.172 x 155.520 um (36,262.9 um2)
-around a core of 223.452 x 149.040 um, and the level's locked limits hold
-the die area at 36,263 um2 at most.  Clocks (909 and 1,818 ps) and every
-other limit are those of release 1.5.  The level is a new layout, not an
-ECO, so it has no frozen table.  The levels of releases 1.4 and 1.5 stay as
-they are.  Release 1.6 has no release run yet.
+Release 1.6 is signed off at commit 52808cc.  Its release run (run 015) is
+``make signoff`` at that commit from an empty build folder, which rebuilt the
+layouts of releases 1.4 and 1.5 byte for byte (routed DEF sha1 52f9da24 and
+3e446543), built the compact layout (sha1 e0108f42, as in the whole
+``--record`` run at 6f65de3 that gave the level's rows of runs/signoff.csv),
+and ran the command at the release bars on the three levels.
+``orrville_hmb_1100mhz`` ended SIGNOFF PASS with 30 checks passed,
+``orrville_hmb_eco2`` with 31 and ``orrville_hmb_compact`` with 30,
+the last two with the patched bench and the two faults of ECO 2, each of
+which failed the bench.  At the compact level antenna, rebuilt, levels and
+frozen had nothing to judge.  signoff/pending and tb/pending do not exist.
+
+The project's own scripts and the hand-off checks passed on the three
+layouts beside the runs.  The views of release 1.6 are in
+build/handoff-compact/, its pin table is doc/pins_compact.rst and its spare
+map doc/spares_compact.rst, and doc/compact_layout.png,
+doc/compact_density.png and doc/compact_spares.png are pictures of its
+layout from the same build.  The floorplan, its region table and the figures
+as built are in *Orrville-HMB floorplan*, Compact derivative.
+
+What was run for release 1.6 is the whole sign-off at the release bars on the
+three levels and the project's own scripts listed in *Orrville-HMB checks*
+on each layout.  What was not: DRC on the windows that the release draws did
+not read (the compact layout's draw read 77 of its 384 windows), the 1 us
+workload, the port traces and the NO_PREFETCH workload figures on the
+compact layout, macro timing beyond a typical-only view, LVS with device
+extraction, ATPG, and timing models of ``mbist``.
+
+Open at release 1.6
+-------------------
+
+* The compact layout's DRC was read in 77 of 384 windows, by one draw.
+* The bench gaps of release 1.5 stay, because the bench is locked for this
+  release: no case with ``CONFIG.NO_PREFETCH`` set during BIST, with a
+  failing read or under both resets together, one of the two AR reads after
+  the bound seen, and the ECO draw's mutant 28 caught only by the ring fill
+  test.
+* The clock tree of releases 1.4 and 1.5 keeps 1.6 ps of slew margin at SS
+  (F10).  The compact tree was built to 45 ps and reaches 44.7 ps.
+* The 1 us workload run, the port traces and the NO_PREFETCH workload were
+  not run on the compact layout.
+* ``make test`` took 25 min 44 s with the compact chain after the base
+  chain, and 26 min 13 s with the two chains side by side while a release
+  run loaded the machine; no trial on an idle machine was made of the second
+  form.
+* The items open at release 1.5 below stand, apart from the compact level's
+  release run.
 
 Release 1.5
 -----------

@@ -15,3 +15,4 @@ run,commit or description,stage reached,WNS setup ps,TNS setup ps,worst hold ps,
 012,"commit 4701d67: release 1.3 run, 1.1 GHz grade from RTL (routed DEF equal to run 011's), --release",GDS and whole sign-off,56.8,0.0,12.4,none reported,0,10526.4,61.1
 013,"commit 4e22f02: release 1.4 run, 44 spare groups (746 cells, 79 flops) placed after global placement, scan_en free in shift, --release",GDS and whole sign-off,38.8,0.0,9.5,none reported,0,10539.2,61.1
 014,"commit ebde22e: release 1.5 run, ECO 2 (CONFIG.NO_PREFETCH) on the routed layout of 1.4 with ten spares, 20 nets rerouted with every other net held, both levels --release",ECO stage and whole sign-off of both levels,38.4,0.0,9.2,none reported,0,10539.2,61.1
+015,"commit 52808cc: release 1.6 run, compact derivative of 1.5 (core 223.452 x 149.040 um, pair channels 9.79 um, clock tree built to 45 ps, 40 spare groups), the three levels --release; layout equal to the --record run at 6f65de3",GDS and whole sign-off of three levels,46.3,0.0,10.9,"210 edges, 4 and 4 tracks over",0,10667.1,70.4
