@@ -31,6 +31,7 @@ include tools/eco_bench.mk
 include mk/eco_masks.mk
 include mk/compact.mk
 include mk/compact_checks.mk
+include tools/compact.mk
 
 .PHONY: test test-base test-compact function function-eco function-compact selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 

@@ -20,28 +20,9 @@ compact-early: compact-place
 compact-check-floorplan: compact-place
 	$(COMPACT) check-floorplan
 
-# the region table that chose the floorplan: the cells of release 1.5's routed layout counted in each region,
-# against the regions of the two candidate floorplans (A: the gap one row step lower, B: each pair channel one
-# step narrower), each built by the floorplan stage alone in a folder of its own
-COMPACT_CANDIDATES = a:21.72:12.0 b:24.0:9.84
-COMPACT_REGIONS = $(COMPACT_DIR)/regions
 REGION_TABLE = openroad -python -exit scripts/region_table.py --platform $(FLOW_PLATFORM)
 
-.PHONY: compact-regions compact-regions-placed
-
-compact-regions: $(ECO_FLOW)/eco.stamp $(COMPACT_NETLIST)
-	mkdir -p $(COMPACT_REGIONS)
-	for candidate in $(COMPACT_CANDIDATES); do \
-	  IFS=: read name gap channel <<< "$$candidate"; \
-	  work=$(COMPACT_REGIONS)/$$name; \
-	  $(MAKE) --no-print-directory floorplan $(COMPACT_VARS) FLOW_WORK=$$work FLOW_CONTENT=flow-compact-$$name \
-	    FLOORPLAN_GAP=$$gap FLOORPLAN_CHANNEL=$$channel > $$work.log 2>&1 || { tail -n 20 $$work.log; exit 1; }; \
-	  FLOW_RESULTS=$(CURDIR)/$$work/results/asap7/orrville_hmb/base FLOW_WORK=$(CURDIR)/$$work \
-	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scripts/write_floorplan.tcl >> $$work.log 2>&1 || exit 1; \
-	done
-	$(REGION_TABLE) --reference $(ECO_FLOW)/orrville_hmb_routed.def \
-	  $(foreach candidate,$(COMPACT_CANDIDATES),--candidate $(firstword $(subst :, ,$(candidate)))=$(COMPACT_REGIONS)/$(firstword $(subst :, ,$(candidate)))/orrville_hmb_floorplan.def) \
-	  --out $(COMPACT_REGIONS)/regions.csv | grep -v -E '^\[|^OpenROAD|^Features|license|honored'
+.PHONY: compact-regions-placed
 
 # the same regions on the placed and the routed compact layout, with its own cells
 compact-regions-placed: $(ECO_FLOW)/eco.stamp compact-place
@@ -55,7 +36,7 @@ COMPACT_DEF = $(COMPACT_FLOW)/orrville_hmb_routed.def
 COMPACT_FINAL = $(COMPACT_RESULTS)/6_final.v
 
 .PHONY: compact-checks compact-scan-shift compact-xcheck-netlist compact-clock-report compact-check-vt \
-	compact-bist-macros compact-spare-map compact-spare-map-check
+	compact-spare-map compact-spare-map-check
 
 compact-checks: compact-scan-shift compact-xcheck-netlist compact-clock-report compact-check-vt compact-bist-macros \
 	compact-spare-map-check
@@ -72,11 +53,6 @@ compact-clock-report: compact-finish
 
 compact-check-vt: compact-finish
 	python3 scripts/check_vt.py $(COMPACT_DEF)
-
-# BIST once for each macro on the compact netlist, with the patched bench
-compact-bist-macros: compact-finish $(ECO_SRC)/stamp $(SCAN_DIR)/lvt/stamp
-	$(MAKE) --no-print-directory bist-macros BIST_DIR=$(COMPACT_DIR)/bist-macros BENCH_RTL=$(COMPACT_FINAL) \
-	  BENCH_TB="$(ECO_BENCH_TB)" BENCH_KIT="$(SCAN_KIT) $(SCAN_DIR)/lvt/*.v" POPPY_BENCH="$(ECO_POPPY)"
 
 COMPACT_SPARES = SPARES_STAMP=$(COMPACT_FLOW)/finish.stamp SPARES_DEF=$(COMPACT_DEF) SPARES_MAP_OUT=doc/spares_compact.rst \
 	SPARES_MAP_TITLE="Orrville-HMB spare cell map of the compact derivative" SPARES_MAP_TARGET=compact-spare-map
