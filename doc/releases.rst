@@ -139,10 +139,10 @@ Open at release 1.6
   (F10).  The compact tree was built to 45 ps and reaches 44.7 ps.
 * The 1 us workload run, the port traces and the NO_PREFETCH workload were
   not run on the compact layout.
-* ``make test`` took 25 min 44 s with the compact chain after the base
-  chain, and 26 min 13 s with the two chains side by side while a release
-  run loaded the machine; no trial on an idle machine was made of the second
-  form.
+* ``make test`` (CI) takes 21 min 55 s with the compact chain beside the
+  base chain, in a fresh clone at commit 995a6dc on an idle machine, against
+  25 min 44 s with the chains one after the other, so it stands near but
+  over 20 minutes.
 * The items open at release 1.5 below stand, apart from the compact level's
   release run.
 
