@@ -12,6 +12,11 @@ read_liberty $cells/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 read_liberty $cells/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty $cells/fakeram_256x64.lib
 
+# the wide derivative's rings are 256x128 macros, read only where the rtl wraps one
+if {[file exists rtl/sram_256x128.v]} {
+    read_liberty $cells/fakeram_256x128.lib
+}
+
 # rvt is read only for the buffer that the rtl instantiates. clock gates come only from the rtl's
 # instances, which layout may size
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DHL* DLL*}
