@@ -33,6 +33,8 @@ include mk/compact.mk
 include mk/compact_checks.mk
 include tools/compact.mk
 include mk/wide.mk
+include tools/wide.mk
+include mk/ir.mk
 
 .PHONY: test test-base test-compact function function-eco function-compact selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 

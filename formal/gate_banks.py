@@ -68,12 +68,22 @@ bank("cfg_regs", "cfg_clk", "claim_age_load", "claim_age_q", 32)
 bank("cfg_regs", "cfg_clk", "write_data_load", "{w_data_q, w_strb_q}", 36)
 bank("cfg_regs", "cfg_clk", "read_data_load", "rdata_q", 32)
 
+# the wide derivative's ring bank: one 128-bit macro a bank, the whole line in each port register
+WIDE_RING_FILES = ["rtl/ring_bank.v", "rtl/mbist_collar_wide.v", "formal/sram_256x128_free.v"]
+WIDE_RING_BANKS = [("clk", f"g_line[{e}].line_load", f"f_data[{e}]", 128) for e in range(8)]
+WIDE_RING_BANKS += [("clk", f"g_port[{m}].port_load", f"{{port_addr[{m}], port_wdata[{m}]}}", 136) for m in range(2)]
+WIDE_RING_BANKS += [("clk", "rmw_load", "{rmw_addr, rmw_entry, rmw_ppa}", 42)]
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", help="folder for the jobs")
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL to prove")
+    parser.add_argument("--wide", action="store_true", help="the ring bank of level orrville_hmb_wide")
     args = parser.parse_args()
+    if args.wide:
+        BANKS["ring_bank"] = WIDE_RING_BANKS
+        FILES["ring_bank"] = WIDE_RING_FILES
     os.makedirs(args.out, exist_ok=True)
 
     for unit, banks in BANKS.items():
