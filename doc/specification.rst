@@ -22,7 +22,9 @@ Release 1.3 folds ECO 1 into the RTL and is built and signed off as the level
 Release 1.4 adds spare cells, and release 1.5 adds ``CONFIG.NO_PREFETCH`` as
 a metal-only change, the level ``orrville_hmb_eco2`` (see Spare cells and
 ECO 2).  Release 1.6 lays the function of release 1.5 out again in a smaller
-die, the level ``orrville_hmb_compact`` (see Compact derivative).
+die, the level ``orrville_hmb_compact`` (see Compact derivative), and release
+1.7 puts the rings on ``fakeram_256x128`` macros, the level
+``orrville_hmb_wide`` (see Wide derivative).
 
 The ports, registers and the behaviour seen at them are specified in
 *Orrville-HMB interface*, which this document does not repeat.  Cell counts,
@@ -1550,6 +1552,112 @@ are given in *Orrville-HMB floorplan*, section Compact derivative.
 
 The clock tree is built to 45 ps at every clock pin at SS, 5 ps under the
 constraints' 50 ps limit, which the clock report still applies.
+
+Wide derivative
+---------------
+
+The controller's next chip takes its SRAMs from a memory set whose 8 KB rings
+are built from ``fakeram_256x128`` (16.72 x 84.0 um, a 128-bit word, pins on
+the west edge on M4 with the read data in the lowest 36.6 um and the write
+data from 39.2 to 75.8 um).  Release 1.7 is the function of release 1.5 with
+each ring bank held in one such macro, the level ``orrville_hmb_wide``.  The
+journal keeps its two ``fakeram_256x64``, because a delta is written alone
+and the macros have no write mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.5
+     - wide derivative
+   * - ring macros
+     - 16 ``fakeram_256x64``, two halves a bank
+     - 8 ``fakeram_256x128``, one a bank
+   * - journal macros
+     - 2 ``fakeram_256x64``
+     - 2 ``fakeram_256x64``
+   * - macro area
+     - 12,640.3 um2
+     - 12,640.3 um2
+   * - ``bist_fail``, ``BIST_FAIL``
+     - 18 bits
+     - 10 bits
+   * - ``ID``
+     - 0x484D4201
+     - 0x484D5701
+   * - outline
+     - core 239.436 x 159.570 um, die 249.156 x 166.050 um
+     - the same
+   * - macro power for the IR check
+     - 2.5 mW a macro, 45 mW
+     - 5.0 mW a ``fakeram_256x128``, 2.5 mW a ``fakeram_256x64``, 45 mW
+
+Everything else is release 1.5's: the units, ports (``bist_fail[17:10]``
+removed), clocks (909 and 1,818 ps), modes, port budgets, registers, ordering
+rules, resets, scan rules, spare rules and the limits of the 1.1 GHz grade,
+with the die area held to at most 41,373 um2.  Release 1.2's pin positions are
+kept on every edge and the places of ``bist_fail[17:10]`` stay empty, so that
+the controller's floorplan takes the derivative in place of the block.
+
+Ring bank
+~~~~~~~~~
+
+A line (16 bytes, one fill beat) keeps its place: bank ``n[0]`` at address
+``n[8:1]``.  In the block the line's two 64-bit halves sit in the two macros
+of a bank.  In the derivative the line is one 128-bit word of one macro, with
+its four entries in the same bit positions, so the ring's read data keeps its
+256 bits.
+
+A lookup reads one macro and selects one of the word's four entries.  The
+one-hot select still has 32 candidates across the four rings and the read
+path keeps its stages, so the 4-cycle hit and the 5-cycle bound stand.
+
+A fill writes a whole line into its macro in one cycle.  The fill buffer keeps
+two write pointers, one for each bank.  Each pointer writes its bank's lines
+in buffer order whenever that macro is free of lookups and updates, and a
+line leaves the buffer in order in the cycle in which its write is issued.
+Leaving one cycle later holds the buffer one line fuller, which is enough
+for the tracker's room limit to drop ``m_axi_rready``: the ring fill test
+measured 14.00 bytes a cycle of R acceptance on a stride-1 stream that way,
+against 16.00 with the line leaving as its write is issued.  A single in-order
+pointer would not keep up.  A stride-1 stream that takes a lookup every cycle
+holds each bank for four cycles in turn, so the head line would wait for its
+bank while the next line, for the other bank, could not be written.  One line
+would leave every four cycles (4 bytes a cycle), the buffer would fill, and
+the shared ``m_axi_rready`` would hold every ring's reads to that rate.
+
+A write-through reads the line, merges the new PPA and writes the whole line
+back in the same four cycles as in the block, and holds the whole bank in
+that time (in the block, only the half).
+
+BIST
+~~~~
+
+One run covers the ten macros and reports pass or fail for each, in macro
+index order: ring ``s`` bank ``b`` is macro ``2s + b``, and the journal's
+macros are 8 and 9.  The controller's broadcast pattern is 128 bits wide in
+the ring collars.  The depth is the same, so a run takes as many cycles as
+in the block.  Firmware reads ``ID`` to learn the width of ``BIST_FAIL``
+before it reads the result.  Note that ``bist_fail[8]`` and ``bist_fail[9]``
+report the journal in the derivative and ring 2 in the block, so a controller
+wired for the block must decode the bits by ``ID`` (see *Orrville-HMB BIST*).
+
+Testbench
+~~~~~~~~~
+
+The derivative's testbench is the release 1.5 testbench with a patch of its
+own.  It takes a model of ``fakeram_256x128`` in which a write replaces the
+word, because the stock model ORs it in and fails the write-ones,
+write-zeros, read-zeros case.  It adds the ten BIST bits with a bit stuck at
+1 and at 0 reported on its own macro for each of the ten, the ``ID`` value,
+the prefetch switch set during BIST, with a failing read and under both
+resets together, both AR reads after the bound, and one stride-1 stream
+taking every lookup while its chunks arrive.  In that case R acceptance must
+stay at or above 15.75 bytes a cycle over each burst after its first beats.
+
+Two faults are planted in every run of the level and must fail its
+testbench: a lookup that takes the wrong entry of the four in one word
+position, and one ring macro's fail bit dropped from ``BIST_FAIL``.
 
 Floorplan
 ---------
