@@ -8,7 +8,7 @@ IR_CORES ?= 4
 
 signoff-ir: $(addprefix signoff-ir-,$(IR_LEVELS))
 
-signoff-ir-%:
+$(addprefix signoff-ir-,$(IR_LEVELS)): signoff-ir-%:
 	signoff run signoff/$*_ir.toml -j $(IR_CORES) --only ir --out build/signoff-ir/$* > build/signoff-ir-$*.log 2>&1 \
 	  || { tail -n 20 build/signoff-ir-$*.log; exit 1; }
 	grep -E '^(PASS|FAIL|figures|SIGNOFF)' build/signoff-ir-$*.log
