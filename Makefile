@@ -34,24 +34,46 @@ include mk/compact_checks.mk
 include tools/compact.mk
 include mk/wide.mk
 include tools/wide.mk
+include mk/wide_flow.mk
+include tools/wide_flow.mk
 include mk/ir.mk
 
-.PHONY: test test-base test-compact function function-eco function-compact selftests early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
+.PHONY: test test-function test-selftests test-layout test-compact test-wide function function-eco function-compact early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
 
-# what CI runs on every landing
-# the compact level's chain (synthesis of the patched rtl, placement, early sign-off and checks) runs beside the
-# base level's, once the patched sources both read are in place
-test: eco-sources
-	status=0; \
-	$(MAKE) --no-print-directory test-compact > build/test-compact.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory test-base || status=1; \
-	wait $$compact || { status=1; echo 'the compact level failed its tests'; }; \
-	cat build/test-compact.log; \
+# what CI runs on every landing: five chains side by side, once the patched sources and the simulation
+# models that several of them read are in place. each chain's log ends with its exit code and time
+TEST_CHAINS := function selftests layout compact wide
+
+test: eco-sources wide-sources $(KIT_SEQ_LVT)
+	start=$$(date +%s); \
+	for chain in $(TEST_CHAINS); do \
+	  ( begin=$$(date +%s); $(MAKE) --no-print-directory test-$$chain > build/test-$$chain.log 2>&1; code=$$?; \
+	    echo "test-$$chain: exit $$code after $$(( $$(date +%s) - begin )) s" >> build/test-$$chain.log; exit $$code ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for chain in $(TEST_CHAINS); do cat build/test-$$chain.log; done; \
+	grep -h '^test-[a-z]*: exit' $(addprefix build/test-,$(addsuffix .log,$(TEST_CHAINS))); \
+	echo "make test: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-test-base: function function-eco selftests flow-ci eq early check-floorplan check-spares
+# the block's bench, coverage and mutants, and the ECO level's bench
+test-function: function function-eco
 
-test-compact: function-compact compact-early compact-check-floorplan compact-check-spares
+# own checks and their self-tests that need no layout
+test-selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest bist-macros bist-macros-selftest \
+	formal-drain formal-drain-selftest formal-gates formal-gates-selftest workload-1us-selftest mutant-tests \
+	mutant-tests-selftest
+
+# the block's synthesis and placement, with the checks on them and their self-tests
+test-layout: flow-ci flow-ci-selftest eq eq-selftest early check-floorplan check-floorplan-selftest check-vt-selftest \
+	check-spares check-spares-selftest
+
+# the derivatives' early sign-off runs on their synthesized netlists, since their placements run in make signoff
+test-compact: function-compact compact-early-netlist
+
+test-wide: function-wide wide-early-netlist wide-unit-mbist wide-unit-mbist-selftest wide-unit-cfg wide-unit-cfg-selftest \
+	wide-ring-fill wide-ring-fill-selftest
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
@@ -64,10 +86,9 @@ function-eco: eco-sources
 function-compact: eco-sources
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out build/signoff-function-compact
 
-selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest eq-selftest check-floorplan-selftest \
-	check-vt-selftest flow-ci-selftest bist-macros bist-macros-selftest formal-drain formal-drain-selftest \
-	formal-gates formal-gates-selftest workload-1us-selftest mutant-tests mutant-tests-selftest \
-	check-spares-selftest
+# the wide level's lock, design and bench on its own sources
+function-wide: wide-sources
+	signoff run $(WIDE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function-wide
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early

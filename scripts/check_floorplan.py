@@ -25,8 +25,16 @@ HALO_UM = 1.0
 SCAN_CHAINS = 26
 SCAN_LIMIT = 500
 
-RING_MACRO = re.compile(r"^u_ring([0-3])[./]u_collar_b([01])h([01])[./]u_sram[./]u_macro$")
+# the floorplan script's macro arrangement, which a level's settings may replace: two rows of 256x64 pairs,
+# each pair a bank's two halves, or one row in which each pair is a ring's two banks
+RING_ROWS = 2
+RING_TYPE = "fakeram_256x64"
+JOURNAL_TYPE = "fakeram_256x64"
+MACRO_LEFS = ("fakeram_256x64.lef", "fakeram_256x128.lef")
+
+RING_MACRO = re.compile(r"^u_ring([0-3])[./]u_collar_b([01])(?:h([01]))?[./]u_sram[./]u_macro$")
 JOURNAL_MACRO = re.compile(r"^u_journal[./]u_collar_([01])[./]u_sram[./]u_macro$")
+# by row (0 upper, 1 lower) and column (0 west, 1 east) within a pair
 RING_ORIENT = {(0, 0): "MY", (0, 1): "R0", (1, 0): "R180", (1, 1): "MX"}
 JOURNAL_ORIENT = {0: "MY", 1: "R0"}
 PIN_EDGES = [
@@ -77,7 +85,7 @@ def load(platform, def_path):
     db = odb.dbDatabase.create()
     lef = os.path.join(platform, "lef")
     odb.read_lef(db, os.path.join(lef, "asap7_tech_1x_201209.lef"))
-    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef"):
+    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef") + MACRO_LEFS:
         odb.read_lef(db, os.path.join(lef, name))
     if odb.read_def(db.getTech(), def_path) is None:
         raise RuntimeError(f"cannot read {def_path}")
@@ -138,38 +146,58 @@ def check_outline(report, db, block, netlist, settings):
         report.fail("utilization", f"{100 * utilization:.2f}% at the floorplan, target {100 * target:.0f}%")
 
 
+def ring_label(key, rows):
+    ring, row, column = key
+    return f"ring {ring} bank {row} half {column}" if rows == 2 else f"ring {ring} bank {column}"
+
+
+def pair_label(ring, row, rows):
+    return f"ring {ring} bank {row}" if rows == 2 else f"ring {ring}"
+
+
 def check_macros(report, block, settings):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
-    row = block.getRows()[0].getSite()
+    row_site = block.getRows()[0].getSite()
+    rows = int(settings.get("FLOORPLAN_RING_ROWS", RING_ROWS))
+    ring_type = settings.get("FLOORPLAN_RING_MACRO", RING_TYPE)
+    journal_type = settings.get("FLOORPLAN_JOURNAL_MACRO", JOURNAL_TYPE)
     rings = {}
     journal = {}
     for inst in block.getInsts():
         if not inst.getMaster().isBlock():
             continue
         name = plain(inst.getName())
+        master = inst.getMaster().getName()
         ring = RING_MACRO.match(name)
         page = JOURNAL_MACRO.match(name)
-        if ring:
-            rings[tuple(int(group) for group in ring.groups())] = inst
+        if ring and (ring.group(3) is None) == (rows == 1):
+            key = (int(ring.group(1)), 1, int(ring.group(2))) if rows == 1 else tuple(int(group) for group in ring.groups())
+            rings[key] = inst
+            if master != ring_type:
+                report.fail("macros", f"{name} is a {master}, not a {ring_type}")
         elif page:
             journal[int(page.group(1))] = inst
+            if master != journal_type:
+                report.fail("macros", f"{name} is a {master}, not a {journal_type}")
         else:
             report.fail("macros", f"{name} is not a ring or journal macro")
-    if len(rings) != 16 or len(journal) != 2:
-        report.fail("macros", f"{len(rings)} ring and {len(journal)} journal macros")
+    if len(rings) != 8 * rows or len(journal) != 2:
+        report.fail("macros", f"{len(rings)} ring and {len(journal)} journal macros, not {8 * rows} and 2")
         return
+    rows_used = (0, 1) if rows == 2 else (1,)
 
     for inst in list(rings.values()) + list(journal.values()):
         x, y = inst.getLocation()
         if not inst.isFixed():
             report.fail("macros", f"{plain(inst.getName())} is {inst.getPlacementStatus()}, not fixed")
-        if (x - core.xMin()) % row.getWidth() or (y - core.yMin()) % row.getHeight():
+        if (x - core.xMin()) % row_site.getWidth() or (y - core.yMin()) % row_site.getHeight():
             report.fail("macros", f"{plain(inst.getName())} at ({x / dbu}, {y / dbu}) is off the placement grid")
 
-    for (ring, bank, half), inst in rings.items():
-        if inst.getOrient() != RING_ORIENT[(bank, half)]:
-            report.fail("macros", f"ring {ring} bank {bank} half {half} is {inst.getOrient()}, not {RING_ORIENT[(bank, half)]}")
+    for (ring, row, column), inst in sorted(rings.items()):
+        if inst.getOrient() != RING_ORIENT[(row, column)]:
+            report.fail("macros", f"{ring_label((ring, row, column), rows)} is {inst.getOrient()}, "
+                        f"not {RING_ORIENT[(row, column)]}")
     for half, inst in journal.items():
         if inst.getOrient() != JOURNAL_ORIENT[half]:
             report.fail("macros", f"journal half {half} is {inst.getOrient()}, not {JOURNAL_ORIENT[half]}")
@@ -179,31 +207,33 @@ def check_macros(report, block, settings):
 
     slack = PLACEMENT_SLACK_UM * dbu
     channel_um = float(settings.get("FLOORPLAN_CHANNEL", CHANNEL_UM))
+    top = rows_used[0]
     for ring in range(4):
-        for bank in range(2):
-            left = box(rings[(ring, bank, 0)])
-            right = box(rings[(ring, bank, 1)])
+        for row in rows_used:
+            left = box(rings[(ring, row, 0)])
+            right = box(rings[(ring, row, 1)])
             channel = (right.xMin() - left.xMax()) / dbu
             if abs(channel - channel_um) > PLACEMENT_SLACK_UM or left.yMin() != right.yMin():
-                report.fail("macros", f"ring {ring} bank {bank} channel is {channel:.3f} um, set to {channel_um:.2f} um")
+                report.fail("macros", f"{pair_label(ring, row, rows)} channel is {channel:.3f} um, set to {channel_um:.2f} um")
         if ring < 3:
-            nearest = box(rings[(ring, 0, 1)]).xMax()
-            following = box(rings[(ring + 1, 0, 0)]).xMin()
+            nearest = box(rings[(ring, top, 1)]).xMax()
+            following = box(rings[(ring + 1, top, 0)]).xMin()
             if following < nearest or following - nearest > slack:
                 report.fail("macros", f"ring {ring + 1} does not follow ring {ring}")
     lower = box(rings[(0, 1, 0)])
-    upper = box(rings[(0, 0, 0)])
+    upper = box(rings[(0, top, 0)])
     gap = (upper.yMin() - lower.yMax()) / dbu
-    gap_um = float(settings.get("FLOORPLAN_GAP", GAP_UM))
-    if abs(gap - gap_um) > PLACEMENT_SLACK_UM:
-        report.fail("macros", f"gap between the rows is {gap:.3f} um, set to {gap_um:.2f} um")
+    if rows == 2:
+        gap_um = float(settings.get("FLOORPLAN_GAP", GAP_UM))
+        if abs(gap - gap_um) > PLACEMENT_SLACK_UM:
+            report.fail("macros", f"gap between the rows is {gap:.3f} um, set to {gap_um:.2f} um")
     if any(box(inst).yMin() != lower.yMin() for key, inst in rings.items() if key[1] == 1):
         report.fail("macros", "lower row is not level")
     if any(box(inst).yMin() != upper.yMin() for key, inst in rings.items() if key[1] == 0):
         report.fail("macros", "upper row is not level")
     if lower.yMin() - core.yMin() > slack:
         report.fail("macros", "array is not flush with the south core edge")
-    if core.xMax() - box(rings[(3, 0, 1)]).xMax() > slack:
+    if core.xMax() - box(rings[(3, top, 1)]).xMax() > slack:
         report.fail("macros", "array is not flush with the east core edge")
     west = box(journal[0])
     if west.xMin() - core.xMin() > slack or core.yMax() - west.yMax() > 2.2 * dbu:
@@ -211,10 +241,15 @@ def check_macros(report, block, settings):
     journal_channel = (box(journal[1]).xMin() - west.xMax()) / dbu
     if abs(journal_channel - channel_um) > PLACEMENT_SLACK_UM:
         report.fail("macros", f"journal channel is {journal_channel:.3f} um, set to {channel_um:.2f} um")
-    array_width = (box(rings[(3, 0, 1)]).xMax() - box(rings[(0, 0, 0)]).xMin()) / dbu
+    array_width = (box(rings[(3, top, 1)]).xMax() - box(rings[(0, top, 0)]).xMin()) / dbu
     array_height = (upper.yMax() - lower.yMin()) / dbu
-    report.note("macros", f"array {array_width:.3f} x {array_height:.3f} um, gap {gap:.3f} um, west strip {(box(rings[(0, 0, 0)]).xMin() - core.xMin()) / dbu:.3f} um")
-    return rings, journal
+    west_strip = (box(rings[(0, top, 0)]).xMin() - core.xMin()) / dbu
+    if rows == 2:
+        report.note("macros", f"array {array_width:.3f} x {array_height:.3f} um, gap {gap:.3f} um, west strip {west_strip:.3f} um")
+    else:
+        report.note("macros", f"row {array_width:.3f} x {array_height:.3f} um, band {array_width:.3f} x "
+                    f"{(core.yMax() - upper.yMax()) / dbu:.3f} um, west strip {west_strip:.3f} um")
+    return rings, journal, rows
 
 
 def repeater(inst):
@@ -247,7 +282,7 @@ def collar_loads(inst, prefixes):
     return loads > 0
 
 
-def check_keepouts(report, block, rings, journal):
+def check_keepouts(report, block, rings, journal, rows):
     dbu = block.getDbUnitsPerMicron()
     halo = int(HALO_UM * dbu)
     blockages = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
@@ -260,18 +295,20 @@ def check_keepouts(report, block, rings, journal):
         if not covered:
             report.fail("keep-outs", f"{plain(inst.getName())} has no placement blockage {HALO_UM} um around it")
 
+    # a channel admits the spare groups of its own tag: crRbB_ with two rows, crRs_ and crRn_ with one
     channels = {}
     for ring in range(4):
-        for bank in range(2):
-            left = rings[(ring, bank, 0)].getBBox()
-            right = rings[(ring, bank, 1)].getBBox()
-            prefixes = [re.sub(r"u_sram[./]u_macro$", "", plain(rings[(ring, bank, half)].getName())) for half in (0, 1)]
-            channels[f"ring {ring} bank {bank}"] = ((left.xMax(), left.yMin(), right.xMin(), left.yMax()), prefixes,
-                                                    f"u_ring{ring}", f"spare_cr{ring}b{bank}_")
+        for row in ((0, 1) if rows == 2 else (1,)):
+            left = rings[(ring, row, 0)].getBBox()
+            right = rings[(ring, row, 1)].getBBox()
+            prefixes = [re.sub(r"u_sram[./]u_macro$", "", plain(rings[(ring, row, column)].getName())) for column in (0, 1)]
+            spares = (f"spare_cr{ring}b{row}_",) if rows == 2 else (f"spare_cr{ring}s_", f"spare_cr{ring}n_")
+            channels[pair_label(ring, row, rows)] = ((left.xMax(), left.yMin(), right.xMin(), left.yMax()), prefixes,
+                                                     f"u_ring{ring}", spares)
     left = journal[0].getBBox()
     right = journal[1].getBBox()
     prefixes = [re.sub(r"u_sram[./]u_macro$", "", plain(journal[half].getName())) for half in (0, 1)]
-    channels["journal"] = ((left.xMax(), left.yMin(), right.xMin(), left.yMax()), prefixes, "u_journal", "spare_cj_")
+    channels["journal"] = ((left.xMax(), left.yMin(), right.xMin(), left.yMax()), prefixes, "u_journal", ("spare_cj_",))
 
     regions = [region for region in block.getRegions() if region.getRegionType() == "EXCLUSIVE"]
     for label, (area, prefixes, unit, spares) in channels.items():
@@ -320,7 +357,7 @@ def check_pins(report, block, placed):
     # spans: the north edge over the core, the west edge below the journal pair, the south edge west of the array
     spans = {}
     if placed:
-        rings, journal = placed
+        rings, journal, rows = placed
         spans = {
             "north": (core.xMin(), core.xMax()),
             "west": (core.yMin(), min(inst.getBBox().yMin() for inst in journal.values())),
@@ -357,6 +394,54 @@ def check_pins(report, block, placed):
             if start < low or end > high:
                 report.fail("pins", f"{name} at {(start + end) / 2 / dbu:.3f} um is outside the {edge} edge's span "
                             f"of {low / dbu:.3f} to {high / dbu:.3f} um")
+
+
+def read_pin_table(path):
+    # rows of the generated pin table: name, direction, edge, layer and the position of the pin's centre
+    row = re.compile(r"^   \* - ``([^`]+)``\n     - (\w+)\n     - (\w+)\n     - (M\d+)\n     - ([\d.]+), ([\d.]+)$", re.M)
+    with open(path) as table:
+        found = row.findall(table.read())
+    if not found:
+        raise ValueError(f"no pin rows in {path}")
+    return {name: (edge, layer, float(x), float(y)) for name, direction, edge, layer, x, y in found
+            if name not in ("VDD", "VSS")}
+
+
+def check_pin_places(report, block, table_path, settings):
+    # every pin at the place that the block's pin table gives it, and the places of the pins that the level
+    # lacks left empty
+    dbu = block.getDbUnitsPerMicron()
+    table = read_pin_table(table_path)
+    empty = set(settings.get("FLOORPLAN_EMPTY_PINS", "").split())
+    present = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND") or len(bterm.getBPins()) != 1:
+            continue
+        shape = bterm.getBPins()[0].getBoxes()[0]
+        present[plain(bterm.getName())] = (shape.getTechLayer().getName(), (shape.xMin() + shape.xMax()) / 2 / dbu,
+                                           (shape.yMin() + shape.yMax()) / 2 / dbu)
+    moved = []
+    for name, (layer, x, y) in sorted(present.items()):
+        if name not in table:
+            report.fail("pins", f"{name} is not in the block's pin table")
+        elif name in empty:
+            report.fail("pins", f"{name} is present, and its place was to stay empty")
+        elif table[name][1] != layer or abs(table[name][2] - x) > 0.0015 or abs(table[name][3] - y) > 0.0015:
+            moved.append(name)
+            report.fail("pins", f"{name} is on {layer} at ({x:.3f}, {y:.3f}) um, the block has it on {table[name][1]} "
+                        f"at ({table[name][2]:.3f}, {table[name][3]:.3f}) um")
+    absent = sorted(set(table) - set(present))
+    if set(absent) != empty:
+        report.fail("pins", f"pins of the block absent here: {', '.join(absent) or 'none'}; the settings leave empty "
+                    f"{', '.join(sorted(empty)) or 'none'}")
+    for name in sorted(empty & set(table)):
+        edge, layer, x, y = table[name]
+        taken = [other for other, (other_layer, other_x, other_y) in present.items()
+                 if other_layer == layer and abs(other_x - x) < 0.1 and abs(other_y - y) < 0.1]
+        if taken:
+            report.fail("pins", f"the empty place of {name} at ({x:.3f}, {y:.3f}) um holds {', '.join(taken)}")
+    report.note("pins", f"{len(present) - len(moved)} of {len(present)} pins at the places of the block's pin table, "
+                f"{len(empty)} places left empty")
 
 
 def reserved_tracks(block, layer):
@@ -571,6 +656,8 @@ def run_checks(arguments):
         if placed:
             check_keepouts(report, block, *placed)
         check_pins(report, block, placed)
+        if arguments.pin_table:
+            check_pin_places(report, block, arguments.pin_table, settings)
         check_tracks(report, db, block)
         check_scan(report, block)
     except Exception as error:
@@ -582,7 +669,14 @@ def run_checks(arguments):
     return 0
 
 
-def damage(source, target, kind):
+def channel_register(text):
+    # the first collar register of ring 0 bank 0, or with one macro row, whose collar registers drive ports
+    # from outside the channel, ring 0's first macro address register, which stands in the channel
+    found = re.search(r"\n +- u_ring0\.u_collar_b0h0\.\S+ SDF\S+ \+ PLACED (\( -?\d+ -?\d+ \) \S+)", text)
+    return found or re.search(r"\n +- u_ring0\.port_addr\S+ SDF\S+ \+ PLACED (\( -?\d+ -?\d+ \) \S+)", text)
+
+
+def damage(source, target, kind, arguments_config=None, arguments_pin_table=None):
     with open(source) as layout:
         text = layout.read()
     if kind == "pin":
@@ -594,8 +688,23 @@ def damage(source, target, kind):
         pattern = re.compile(r"(- s_axil_awvalid \+ NET s_axil_awvalid .*?\+ (?:PLACED|FIXED) \( )\d+( \d+)", re.S)
         text, count = pattern.subn(lambda match: f"{match.group(1)}{east - 30000}{match.group(2)}", text, count=1)
     elif kind == "macro":
-        pattern = re.compile(r"(- \S*u_ring2\S*u_collar_b0h1\S*u_macro fakeram_256x64 .*?\( -?\d+ -?\d+ \) )N ")
-        text, count = pattern.subn(r"\1FS ", text, count=1)
+        # ring 2's east macro of its upper pair flipped, or its west macro of a single row
+        flipped = {"N": "FS", "S": "FN", "FN": "S", "FS": "N"}
+        pattern = re.compile(r"(- \S*u_ring2\S*u_collar_b0(?:h1)?[./]u_sram\S*u_macro fakeram_256x\d+ .*?\( -?\d+ -?\d+ \) )"
+                             r"(N|S|FN|FS) ")
+        text, count = pattern.subn(lambda match: f"{match.group(1)}{flipped[match.group(2)]} ", text, count=1)
+    elif kind == "place":
+        # a pin moved one place along its edge, into the empty place of a pin that the level lacks
+        empty = sorted(read_settings(arguments_config).get("FLOORPLAN_EMPTY_PINS", "").split())
+        table = read_pin_table(arguments_pin_table)
+        if not empty:
+            raise RuntimeError("the settings leave no pin place empty")
+        edge, layer, x, y = table[empty[0]]
+        neighbour = max((other for other in table if table[other][0] == edge and table[other][2] < x
+                         and other not in empty), key=lambda other: table[other][2])
+        pattern = re.compile(r"(- " + re.escape(neighbour) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )\d+( \d+)", re.S)
+        dbu = int(re.search(r"\nUNITS DISTANCE MICRONS (\d+)", text).group(1))
+        text, count = pattern.subn(lambda match: f"{match.group(1)}{round(x * dbu)}{match.group(2)}", text, count=1)
     elif kind == "track":
         start = text.index("\nSPECIALNETS")
         head, tail = text[:start], text[start:]
@@ -604,15 +713,16 @@ def damage(source, target, kind):
         text = head + tail
     elif kind == "channel":
         # a lookup gate placed on the first collar register of ring 0 bank 0
-        collar = re.search(r"\n +- u_ring0\.u_collar_b0h0\.\S+ SDF\S+ \+ PLACED (\( -?\d+ -?\d+ \) \S+)", text)
+        collar = channel_register(text)
         pattern = re.compile(r"(\n +- u_lookup\.\S+ (?:NAND|NOR|AND|OR|AO|OA)\S+ \+ PLACED )\( -?\d+ -?\d+ \) \S+")
         count = 0
         if collar:
             text, count = pattern.subn(lambda match: match.group(1) + collar.group(1), text, count=1)
     elif kind == "spare":
-        # a gap spare placed on the first collar register of ring 0 bank 0
-        collar = re.search(r"\n +- u_ring0\.u_collar_b0h0\.\S+ SDF\S+ \+ PLACED (\( -?\d+ -?\d+ \) \S+)", text)
-        pattern = re.compile(r"(\n +- spare_g3_nand2a NAND2\S+ \+ (?:SOURCE \S+ \+ )?FIXED )\( -?\d+ -?\d+ \) \S+")
+        # a gap spare, or a row spare where there is no gap, placed on the first collar register of ring 0 bank 0
+        collar = channel_register(text)
+        spare = "spare_g3_nand2a" if "\n    - spare_g3_nand2a " in text else "spare_r07_nand2a"
+        pattern = re.compile(r"(\n +- " + spare + r" NAND2\S+ \+ (?:SOURCE \S+ \+ )?FIXED )\( -?\d+ -?\d+ \) \S+")
         count = 0
         if collar:
             text, count = pattern.subn(lambda match: match.group(1) + collar.group(1), text, count=1)
@@ -633,14 +743,21 @@ def selftest(arguments):
     os.makedirs(arguments.selftest, exist_ok=True)
     cases = {"pin": "pins", "span": "pins", "macro": "macros", "track": "M7", "chain": "scan", "channel": "keep-outs",
              "spare": "keep-outs"}
+    # with the block's pin table, a pin moved into an empty place must fail on the place it left and the one it took
+    if arguments.pin_table and read_settings(arguments.config).get("FLOORPLAN_EMPTY_PINS"):
+        cases["place"] = "pins"
     failures = 0
     for kind, group in cases.items():
         damaged = os.path.join(arguments.selftest, f"damaged_{kind}.def")
-        damage(arguments.def_file, damaged, kind)
+        damage(arguments.def_file, damaged, kind, arguments.config, arguments.pin_table)
         command = ["openroad", "-python", "-exit", os.path.abspath(__file__), "--platform", arguments.platform,
                    "--config", arguments.config, "--netlist", arguments.netlist, "--def", damaged]
+        if arguments.pin_table:
+            command += ["--pin-table", arguments.pin_table]
         result = subprocess.run(command, capture_output=True, text=True)
         caught = result.returncode != 0 and f"FAIL {group}:" in result.stdout
+        if kind == "place":
+            caught = caught and "the block has it on" in result.stdout and "the empty place of" in result.stdout
         print(f"selftest {kind}: {'caught' if caught else 'NOT CAUGHT'} (exit {result.returncode})")
         for line in result.stdout.splitlines():
             if line.startswith("FAIL"):
@@ -661,6 +778,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--selftest")
+    parser.add_argument("--pin-table", help="the block's pin table, whose places every pin must keep")
     arguments = parser.parse_args()
     if arguments.selftest:
         if run_checks(arguments) != 0:

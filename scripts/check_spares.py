@@ -16,13 +16,17 @@ REACH_UM = 30.0
 # group (an inverter in an outer row soonest, a flop in the middle row last) already breaks the bound
 GROUP_SPREAD_UM = 2.5
 
-# group counts of the block's own floorplan, which a level's settings may replace. the nine channel groups
-# follow the macro pairs, which every level keeps
+# group counts of the block's own floorplan, which a level's settings may replace. the channel groups follow
+# the macro pairs: one in each of the block's nine channels, and with a single row of ring macros as many as
+# the level sets in each of the four ring channels, one in the journal's
 ROW_GROUPS = 26
 GAP_GROUPS = 9
 CORNER_GROUPS = 6
-CHANNEL_GROUPS = {f"channel_r{ring}_b{bank}": f"cr{ring}b{bank}" for ring in range(4) for bank in range(2)}
-CHANNEL_GROUPS["channel_journal"] = "cj"
+RING_ROWS = 2
+RING_CHANNEL_GROUPS = 1
+# a ring channel's groups of a single row stand at a quarter and three quarters of its height, within this
+# share of the height
+CHANNEL_PLACE_TOLERANCE = 0.05
 SCAN_CHAINS = 26
 SCAN_LIMIT = 500
 LIBRARY = "_ASAP7_75t_L"
@@ -75,19 +79,36 @@ def plain(name):
 class Level:
     def __init__(self, path):
         settings = read_settings(path) if path else {}
+        self.ring_rows = self.count(settings, "FLOORPLAN_RING_ROWS", RING_ROWS)
+        if self.ring_rows not in (1, 2):
+            raise ValueError(f"FLOORPLAN_RING_ROWS is {self.ring_rows}, not 1 or 2")
         self.rows = self.count(settings, "SPARE_ROW_GROUPS", ROW_GROUPS)
-        self.gaps = self.count(settings, "SPARE_GAP_GROUPS", GAP_GROUPS)
+        # a gap exists only between two macro rows
+        self.gaps = self.count(settings, "SPARE_GAP_GROUPS", GAP_GROUPS, self.ring_rows == 1)
         self.corners = self.count(settings, "SPARE_CORNER_GROUPS", CORNER_GROUPS)
+        ring_groups = self.count(settings, "SPARE_RING_CHANNEL_GROUPS", RING_CHANNEL_GROUPS)
         if self.corners > self.rows:
             raise ValueError(f"{self.corners} corner groups among {self.rows} row groups")
+        if ring_groups not in (1, 2) or (ring_groups == 2 and self.ring_rows == 2):
+            raise ValueError(f"{ring_groups} groups in a ring channel of {self.ring_rows} macro rows")
+
+        # channel fences and the tags of their groups, south to north
+        if self.ring_rows == 2:
+            self.channel_groups = {f"channel_r{ring}_b{bank}": [f"cr{ring}b{bank}"] for ring in range(4) for bank in range(2)}
+        else:
+            suffixes = [""] if ring_groups == 1 else ["s", "n"]
+            self.channel_groups = {f"channel_r{ring}": [f"cr{ring}{suffix}" for suffix in suffixes] for ring in range(4)}
+        self.channel_groups["channel_journal"] = ["cj"]
+        self.channel_of = {tag: channel for channel, tags in self.channel_groups.items() for tag in tags}
+
         self.kind_of = {f"r{index:02d}": "row" for index in range(self.rows)}
         self.kind_of.update({f"g{index}": "gap" for index in range(self.gaps)})
-        self.kind_of.update({tag: "channel" for tag in CHANNEL_GROUPS.values()})
+        self.kind_of.update({tag: "channel" for tag in self.channel_of})
 
     @staticmethod
-    def count(settings, name, default):
+    def count(settings, name, default, zero=False):
         value = settings.get(name, str(default))
-        if not value.isdigit() or int(value) == 0:
+        if not value.isdigit() or (int(value) == 0 and not zero):
             raise ValueError(f"{name} is {value}, not a count of groups")
         return int(value)
 
@@ -96,7 +117,8 @@ def load(platform, def_path):
     db = odb.dbDatabase.create()
     lef = os.path.join(platform, "lef")
     odb.read_lef(db, os.path.join(lef, "asap7_tech_1x_201209.lef"))
-    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef"):
+    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef",
+                 "fakeram_256x128.lef"):
         odb.read_lef(db, os.path.join(lef, name))
     if odb.read_def(db.getTech(), def_path) is None:
         raise RuntimeError(f"cannot read {def_path}")
@@ -117,7 +139,7 @@ def inside(point, box):
 
 
 class Floorplan:
-    def __init__(self, block):
+    def __init__(self, block, level):
         self.dbu = block.getDbUnitsPerMicron()
         self.row_height = block.getRows()[0].getSite().getHeight()
         rings = []
@@ -127,24 +149,32 @@ class Floorplan:
                 box = inst.getBBox()
                 (journal if "u_journal" in inst.getName() else rings).append(
                     (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-        if len(rings) != 16 or len(journal) != 2:
-            raise RuntimeError(f"found {len(rings)} ring and {len(journal)} journal macros, not 16 and 2")
+        if len(rings) != 8 * level.ring_rows or len(journal) != 2:
+            raise RuntimeError(f"found {len(rings)} ring and {len(journal)} journal macros, not {8 * level.ring_rows} and 2")
         self.array = (min(box[0] for box in rings), min(box[1] for box in rings),
                       max(box[2] for box in rings), max(box[3] for box in rings))
         self.journal = (min(box[0] for box in journal), min(box[1] for box in journal),
                         max(box[2] for box in journal), max(box[3] for box in journal))
+        # the corner of the configuration slave and the BIST controller reaches up to the top of the gap, or
+        # of a single macro row
         lower_top = min(box[3] for box in rings)
         self.upper_bottom = max(box[1] for box in rings)
-        self.gap = (self.array[0], lower_top, self.array[2], self.upper_bottom)
-        self.gap_y = (lower_top + self.upper_bottom) / 2
+        if level.ring_rows == 2:
+            self.gap = (self.array[0], lower_top, self.array[2], self.upper_bottom)
+            self.gap_y = (lower_top + self.upper_bottom) / 2
+            self.corner_top = self.upper_bottom
+        else:
+            self.gap = None
+            self.gap_y = None
+            self.corner_top = self.array[3]
 
         # channels are the exclusive fences of the floorplan
         self.channels = {}
         for region in block.getRegions():
-            if region.getName() in CHANNEL_GROUPS and region.getRegionType() == "EXCLUSIVE":
+            if region.getName() in level.channel_groups and region.getRegionType() == "EXCLUSIVE":
                 box = region.getBoundaries()[0]
                 self.channels[region.getName()] = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        missing = sorted(set(CHANNEL_GROUPS) - set(self.channels))
+        missing = sorted(set(level.channel_groups) - set(self.channels))
         if missing:
             raise RuntimeError(f"no exclusive fence for {', '.join(missing)}")
 
@@ -155,7 +185,7 @@ class Floorplan:
         for name, box in self.channels.items():
             if inside(point, box):
                 return name
-        if inside(point, self.gap):
+        if self.gap and inside(point, self.gap):
             return "gap"
         return "rows"
 
@@ -247,10 +277,11 @@ def collect(report, block, level):
 
 
 def classify(floorplan, groups):
-    # row groups west of the array and below its upper row stand beside the configuration slave
+    # row groups west of the array and below its upper row, or the top of a single row, stand beside the
+    # configuration slave
     for group in groups.values():
         x, y = group.centre
-        if group.kind == "row" and x < floorplan.array[0] and y < floorplan.upper_bottom:
+        if group.kind == "row" and x < floorplan.array[0] and y < floorplan.corner_top:
             group.corner = True
             group.clocks = CORNER_CLOCKS
 
@@ -288,7 +319,7 @@ def physical(master):
 
 def check_mix(report, block, floorplan, groups, level):
     um = floorplan.um
-    for kind, expected in (("row", level.rows), ("gap", level.gaps), ("channel", len(CHANNEL_GROUPS))):
+    for kind, expected in (("row", level.rows), ("gap", level.gaps), ("channel", len(level.channel_of))):
         found = sum(group.kind == kind for group in groups.values())
         if found != expected:
             report.fail("mix", f"{found} {kind} groups, not {expected}")
@@ -327,16 +358,23 @@ def check_mix(report, block, floorplan, groups, level):
                 report.fail("mix", f"{tag} centre ({um(x):.2f}, {um(y):.2f}) is off the gap's centre line "
                             f"at {um(floorplan.gap_y):.2f} um")
         elif group.kind == "channel":
-            channel = next(name for name, other in CHANNEL_GROUPS.items() if other == tag)
+            channel = level.channel_of[tag]
             box = floorplan.channels[channel]
             if not (box[0] <= group.box[0] and group.box[2] <= box[2] and box[1] <= group.box[1] and group.box[3] <= box[3]):
                 report.fail("mix", f"{tag} reaches out of {channel}")
+            tags = level.channel_groups[channel]
+            if len(tags) > 1:
+                share = (2 * tags.index(tag) + 1) / (2 * len(tags))
+                wanted = box[1] + share * (box[3] - box[1])
+                if abs(y - wanted) > CHANNEL_PLACE_TOLERANCE * (box[3] - box[1]):
+                    report.fail("mix", f"{tag} centre at {um(y):.2f} um is not at {share:.2f} of the height of "
+                                f"{channel} ({um(wanted):.2f} um)")
     if corners != level.corners:
         report.fail("mix", f"{corners} row groups in the south-west corner, not {level.corners}")
 
     gap_x = [group.centre[0] for group in groups.values() if group.kind == "gap"]
     for channel, box in sorted(floorplan.channels.items()):
-        if channel != "channel_journal" and not any(box[0] <= x <= box[2] for x in gap_x):
+        if level.gaps and channel != "channel_journal" and not any(box[0] <= x <= box[2] for x in gap_x):
             report.fail("mix", f"no gap group at the mouth of {channel}")
 
     # counts and area
@@ -645,7 +683,9 @@ def check_reach(report, block, floorplan, groups):
     overall = max(worst.values())
     report.note("reach", f"{sum(counts.values())} logic cells, largest distance {um(overall[0]):.1f} um "
                 f"at {overall[1]} (nearest {overall[2]})")
-    for label, areas in (("rows", ["rows"]), ("gap", ["gap"]), ("channels", channels)):
+    for label, areas in (("rows", ["rows"]), ("gap", ["gap"] if floorplan.gap else []), ("channels", channels)):
+        if not areas:
+            continue
         present = [worst[area] for area in areas if area in worst]
         if not present:
             report.fail("reach", f"no logic cell in the {label}")
@@ -656,7 +696,7 @@ def check_reach(report, block, floorplan, groups):
     for area in channels:
         distance, name, tag = worst[area]
         report.note("reach", f"{area}: {counts[area]} cells, largest {um(distance):.1f} um at {name} (nearest {tag})")
-    for area in ["rows", "gap"] + channels:
+    for area in ["rows"] + (["gap"] if floorplan.gap else []) + channels:
         if area in over:
             distance, name, tag = worst[area]
             report.fail("reach", f"{area}: {over[area]} logic cells are over {REACH_UM:.1f} um from every group, "
@@ -688,7 +728,7 @@ def run_checks(arguments):
     try:
         level = Level(arguments.config)
         db, block = load(arguments.platform, arguments.def_file)
-        floorplan = Floorplan(block)
+        floorplan = Floorplan(block, level)
         groups = collect(report, block, level)
         classify(floorplan, groups)
         if arguments.taken:

@@ -8,15 +8,20 @@ import odb
 
 HALO_UM = 1.08
 REGIONS = ("west strip", "north strip", "gap", "pair channels", "journal corner", "array rows")
+# a single row of ring macros has one band over it where two rows have the gap and the north strip, so the
+# cells of both count into the band
+ROW_REGIONS = ("west strip", "band", "pair channels", "journal corner", "array rows")
+MERGED = {"band": ("north strip", "gap")}
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-CHANNEL = re.compile(r"^channel_(r[0-3]_b[01]|journal)$")
+CHANNEL = re.compile(r"^channel_(r[0-3]_b[01]|r[0-3]|journal)$")
 
 
 def load(platform, def_path):
     db = odb.dbDatabase.create()
     lef = os.path.join(platform, "lef")
     odb.read_lef(db, os.path.join(lef, "asap7_tech_1x_201209.lef"))
-    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef"):
+    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef",
+                 "fakeram_256x128.lef"):
         odb.read_lef(db, os.path.join(lef, name))
     if odb.read_def(db.getTech(), def_path) is None:
         raise RuntimeError(f"cannot read {def_path}")
@@ -43,8 +48,10 @@ class Floorplan:
                 box = inst.getBBox()
                 boxes = journal if "u_journal" in inst.getName() else rings
                 boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-        if len(rings) != 16 or len(journal) != 2:
+        if len(rings) not in (8, 16) or len(journal) != 2:
             raise RuntimeError(f"{len(rings)} ring and {len(journal)} journal macros")
+        single = len(rings) == 8
+        self.regions = ROW_REGIONS if single else REGIONS
         array_lx = min(box[0] for box in rings)
         array_uy = max(box[3] for box in rings)
         lower_uy = min(box[3] for box in rings)
@@ -57,13 +64,13 @@ class Floorplan:
             if region is not None and CHANNEL.match(group.getName()):
                 box = region.getBoundaries()[0]
                 channels.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-        if len(channels) != 9:
-            raise RuntimeError(f"{len(channels)} channel fences, not 9")
+        if len(channels) != (5 if single else 9):
+            raise RuntimeError(f"{len(channels)} channel fences, not {5 if single else 9}")
 
         self.figures = {
             "array width": (self.core[2] - array_lx) / dbu,
             "array height": (array_uy - self.core[1]) / dbu,
-            "gap": (upper_ly - lower_uy) / dbu,
+            "gap": 0.0 if single else (upper_ly - lower_uy) / dbu,
             "west strip width": (array_lx - self.core[0]) / dbu,
             "journal above array": (journal_ly - array_uy) / dbu,
             "journal under north edge": (self.core[3] - max(box[3] for box in journal)) / dbu,
@@ -76,6 +83,9 @@ class Floorplan:
                       ("west strip", lambda x, y: x < array_lx - halo),
                       ("north strip", lambda x, y: y >= array_uy + halo),
                       ("array rows", lambda x, y: x >= array_lx - halo)]
+        if single:
+            self.rules = [(("band" if name == "north strip" else name), rule) for name, rule in self.rules
+                          if name != "gap"]
         self.keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in rings + journal]
 
         xs = numpy.arange(self.core[0] + self.step_x // 2, self.core[2], self.step_x)
@@ -84,8 +94,8 @@ class Floorplan:
         free = ~self.inside_any(self.grid_x, self.grid_y, self.keepouts)
         labels = self.label(self.grid_x, self.grid_y)
         sample = self.step_x * self.step_y / dbu / dbu
-        self.area = {name: float((labels == index).sum()) * sample for index, name in enumerate(REGIONS)}
-        self.free = {name: float(((labels == index) & free).sum()) * sample for index, name in enumerate(REGIONS)}
+        self.area = {name: float((labels == index).sum()) * sample for index, name in enumerate(self.regions)}
+        self.free = {name: float(((labels == index) & free).sum()) * sample for index, name in enumerate(self.regions)}
 
     @staticmethod
     def inside_any(x, y, boxes):
@@ -97,12 +107,12 @@ class Floorplan:
     def label(self, x, y):
         labels = numpy.full(numpy.shape(x), -1)
         for name, rule in self.rules:
-            labels = numpy.where((labels < 0) & rule(x, y), REGIONS.index(name), labels)
+            labels = numpy.where((labels < 0) & rule(x, y), self.regions.index(name), labels)
         return labels
 
     def cell_area(self):
         dbu = self.dbu
-        areas = dict.fromkeys(REGIONS, 0.0)
+        areas = dict.fromkeys(self.regions, 0.0)
         unplaced = 0
         for inst in self.block.getInsts():
             master = inst.getMaster()
@@ -117,12 +127,12 @@ class Floorplan:
             index = int(self.label(x, y)[0])
             if index < 0:
                 raise RuntimeError(f"{inst.getName()} lies in no region")
-            areas[REGIONS[index]] += master.getWidth() * master.getHeight() / dbu / dbu
+            areas[self.regions[index]] += master.getWidth() * master.getHeight() / dbu / dbu
         return areas, unplaced
 
 
 def overflow(floorplan, report):
-    counts = {name: {"Horizontal": 0, "Vertical": 0, "tracks": 0} for name in REGIONS + ("outside",)}
+    counts = {name: {"Horizontal": 0, "Vertical": 0, "tracks": 0} for name in floorplan.regions + ("outside",)}
     marker = re.compile(r"violation type: (Horizontal|Vertical) congestion\n(?:.*\n)*?\s*comment: .*congestion:(\d+)\n"
                         r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
     with open(report) as text:
@@ -135,7 +145,7 @@ def overflow(floorplan, report):
         x = numpy.array([round((float(lx) + float(ux)) / 2 * dbu)])
         y = numpy.array([round((float(ly) + float(uy)) / 2 * dbu)])
         index = int(floorplan.label(x, y)[0])
-        name = REGIONS[index] if index >= 0 else "outside"
+        name = floorplan.regions[index] if index >= 0 else "outside"
         counts[name][direction] += 1
         counts[name]["tracks"] = max(counts[name]["tracks"], int(over))
     return counts
@@ -170,12 +180,24 @@ def main():
                                   + [f"{name}_{column}" for name, _, own in candidates
                                      for column in ["area_um2", "free_um2", "density_pct"]
                                      + (["own_cells_um2", "own_density_pct"] if own else [])])]
-    for region in REGIONS:
-        row = [region, f"{reference.area[region]:.1f}", f"{reference.free[region]:.1f}", f"{cells[region]:.1f}",
-               f"{100 * cells[region] / reference.free[region]:.1f}"]
+    # the table's regions are the candidates', and the reference's cells are summed into them
+    kinds = {floorplan.regions for _, floorplan, _ in candidates}
+    if len(kinds) > 1:
+        raise RuntimeError("the candidates do not share one set of regions")
+    regions = kinds.pop() if kinds else reference.regions
+
+    def summed(values, region):
+        return sum(values[part] for part in (MERGED.get(region, ()) if region not in values else (region,)))
+
+    for region in regions:
+        reference_area = summed(reference.area, region)
+        reference_free = summed(reference.free, region)
+        reference_cells = summed(cells, region)
+        row = [region, f"{reference_area:.1f}", f"{reference_free:.1f}", f"{reference_cells:.1f}",
+               f"{100 * reference_cells / reference_free:.1f}"]
         for name, floorplan, own in candidates:
             free = floorplan.free[region]
-            row += [f"{floorplan.area[region]:.1f}", f"{free:.1f}", f"{100 * cells[region] / free:.1f}" if free else "n/a"]
+            row += [f"{floorplan.area[region]:.1f}", f"{free:.1f}", f"{100 * reference_cells / free:.1f}" if free else "n/a"]
             if own:
                 row += [f"{own[region]:.1f}", f"{100 * own[region] / free:.1f}" if free else "n/a"]
         lines.append(",".join(row))

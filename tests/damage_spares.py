@@ -5,7 +5,10 @@ import sys
 
 import odb
 
-CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts", "check_spares.py")
+SCRIPTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts")
+CHECK = os.path.join(SCRIPTS, "check_spares.py")
+sys.path.insert(0, SCRIPTS)
+from flow_settings import read_settings
 ROW_GROUP = "r07"
 OTHER_GROUP = "r08"
 CORNER_GROUP = "r00"
@@ -16,6 +19,16 @@ REACH_ROLE = "aoi22"
 
 # a little over the check's 2.5 um bound, so the easternmost cell of a group lands beyond it
 SPREAD_MOVE_UM = 3.0
+
+# with a single row of ring macros, ring 1's channel and its south group stand in for the channel cases, and
+# two more cases move that group out of its channel and to the channel's middle, where the address and enable
+# cells at the channel's south end are out of reach
+WIDE_CHANNEL_GROUP = "cr1s"
+WIDE_CHANNEL = "channel_r1"
+WIDE_CASES = {
+    "channel_group_out": [f"FAIL mix: {WIDE_CHANNEL_GROUP} reaches out of {WIDE_CHANNEL}"],
+    "channel_group_middle": [f"FAIL mix: {WIDE_CHANNEL_GROUP} centre at ", f"FAIL reach: {WIDE_CHANNEL}: "],
+}
 
 # each case and the failure lines that the check must print for it
 CASES = {
@@ -41,7 +54,8 @@ def load(platform, def_path):
     db = odb.dbDatabase.create()
     lef = os.path.join(platform, "lef")
     odb.read_lef(db, os.path.join(lef, "asap7_tech_1x_201209.lef"))
-    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef"):
+    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef",
+                 "fakeram_256x128.lef"):
         odb.read_lef(db, os.path.join(lef, name))
     if odb.read_def(db.getTech(), def_path) is None:
         raise RuntimeError(f"cannot read {def_path}")
@@ -263,8 +277,42 @@ def damage_taken(block, taken, case):
     raise ValueError(case)
 
 
+def move_group(block, group, dy):
+    cells = [inst for inst in block.getInsts() if inst.getName().startswith(f"spare_{group}_")]
+    if not cells:
+        raise RuntimeError(f"no cells of {group} to move")
+    for inst in cells:
+        x, y = inst.getLocation()
+        status = inst.getPlacementStatus()
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x, y + dy)
+        inst.setPlacementStatus(status)
+
+
+def channel_box(block, name):
+    region = block.findRegion(name)
+    if region is None:
+        raise RuntimeError(f"no fence {name}")
+    box = region.getBoundaries()[0]
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def group_centre_y(block, group):
+    boxes = [inst.getBBox() for inst in block.getInsts() if inst.getName().startswith(f"spare_{group}_")]
+    return (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) // 2
+
+
 def damage(block, case):
-    if case == "gate_removed":
+    if case == "channel_group_out":
+        # whole rows north, past the top of the channel
+        lx, ly, ux, uy = channel_box(block, WIDE_CHANNEL)
+        row = block.getRows()[0].getSite().getHeight()
+        move_group(block, WIDE_CHANNEL_GROUP, -(-(uy - ly) // row) * row)
+    elif case == "channel_group_middle":
+        lx, ly, ux, uy = channel_box(block, WIDE_CHANNEL)
+        row = block.getRows()[0].getSite().getHeight()
+        move_group(block, WIDE_CHANNEL_GROUP, ((ly + uy) // 2 - group_centre_y(block, WIDE_CHANNEL_GROUP)) // row * row)
+    elif case == "gate_removed":
         odb.dbInst_destroy(find(block, f"spare_{ROW_GROUP}_nor2b"))
     elif case == "input_moved":
         iterm = find(block, f"spare_{ROW_GROUP}_nand2a").findITerm("A")
@@ -293,7 +341,7 @@ def damage(block, case):
         clock.disconnect()
         clock.connect(gated_net(block))
     elif case == "channel_removed":
-        remove_group(block, CHANNEL_GROUP)
+        remove_group(block, WIDE_CHANNEL_GROUP if block.findRegion(WIDE_CHANNEL) else CHANNEL_GROUP)
     elif case == "group_spread":
         cells = [inst for inst in block.getInsts() if inst.getName().startswith(f"spare_{ROW_GROUP}_")]
         if not cells:
@@ -330,11 +378,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--taken", help="list of taken spares, which selects the cases of a layout with spares in use")
-    parser.add_argument("--case", action="append", choices=sorted(CASES) + sorted(TAKEN_CASES))
+    parser.add_argument("--case", action="append", choices=sorted(CASES) + sorted(WIDE_CASES) + sorted(TAKEN_CASES))
     parser.add_argument("--config", help="the level's flow settings, passed on to the check")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     taken = read_taken(arguments.taken) if arguments.taken else None
+    settings = read_settings(arguments.config) if arguments.config else {}
+    cases = dict(CASES)
+    if settings.get("FLOORPLAN_RING_ROWS") == "1":
+        cases.update(WIDE_CASES)
+        cases["channel_removed"] = [f"FAIL mix: {WIDE_CHANNEL_GROUP} ", f"FAIL reach: {WIDE_CHANNEL}: "]
 
     # the undamaged layout must pass first
     status, failures = check(arguments.platform, arguments.def_file, os.path.join(arguments.out, "undamaged.log"),
@@ -345,7 +398,7 @@ def main():
     print("selftest undamaged: passes")
 
     missed = 0
-    for case in arguments.case or list(TAKEN_CASES if taken else CASES):
+    for case in arguments.case or list(TAKEN_CASES if taken else cases):
         db, block = load(arguments.platform, arguments.def_file)
         taken_path = None
         if case in TAKEN_CASES:
@@ -357,7 +410,7 @@ def main():
                 out.writelines(f"{name}    {use}\n" for name, use in listed)
         else:
             damage(block, case)
-            expected, forbidden = CASES[case], []
+            expected, forbidden = cases[case], []
         damaged = os.path.join(arguments.out, f"{case}.def")
         odb.write_def(block, damaged)
         odb.dbDatabase.destroy(db)

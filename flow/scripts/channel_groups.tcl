@@ -83,6 +83,10 @@ foreach group [$block getGroups] {
     set prefixes [list u_ring$ring.u_collar_b${bank}h0. u_ring$ring.u_collar_b${bank}h1.]
     set unit u_ring$ring
     set spares spare_cr${ring}b${bank}_
+  } elseif {[regexp {^channel_r([0-3])$} $name -> ring]} {
+    set prefixes [list u_ring$ring.u_collar_b0. u_ring$ring.u_collar_b1.]
+    set unit u_ring$ring
+    set spares spare_cr$ring
   } elseif {$name eq "channel_journal"} {
     set prefixes {u_journal.u_collar_0. u_journal.u_collar_1.}
     set unit u_journal

@@ -65,6 +65,21 @@ foreach inst [$block getInsts] {
       }
     }
   }
+
+  # a gate at the south end of a channel a whole ring macro high would take the tree's leaf wire all the way
+  # from the band, so a held buffer at the channel's north end feeds it
+  if {$group ne "NULL" && [info exists ::env(FLOORPLAN_RING_ROWS)] && $::env(FLOORPLAN_RING_ROWS) == 1} {
+    set fence [lindex [[$group getRegion] getBoundaries] 0]
+    set feed_y [expr {[$fence yMax] - round(2.0 * $dbu)}]
+    if {$feed_y - $pin_y > round(30.0 * $dbu)} {
+      set feed [insert_buffer -buffer_cell $::env(MACRO_CLOCK_CELL) -load_pins [get_pins "[$gate getName]/CLK"] \
+        -location [list [expr {double($pin_x + $side * round(4.0 * $dbu)) / $dbu}] [expr {double($feed_y) / $dbu}]] \
+        -buffer_name macro_gate_feed -net_name macro_gate_feed]
+      set_dont_touch $feed
+      set_dont_touch [get_nets -of_objects [get_pins -of_objects $feed -filter "direction == output"]]
+      $group addInst [$block findInst [get_full_name $feed]]
+    }
+  }
   incr gates
 }
 utl::report "macro clock gates, each with a held buffer at its macro: $gates"

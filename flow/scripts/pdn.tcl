@@ -64,6 +64,10 @@ add_pdn_connect -grid core_m6 -layers {M5 M6}
 
 # macros
 # the M5 straps cross the macros' M4 supply pins
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x64 \
+set macro_cells [lsort -unique [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getMaster] getName
+}]]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}

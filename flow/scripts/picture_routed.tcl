@@ -3,6 +3,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(FLOW_WORK)/orrville_hmb_routed.def
 
 # routed layout with the upper supply mesh left out, so the signal routing and macros show

@@ -3,6 +3,7 @@ foreach file [lsort [glob $::env(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_{L,R}VT_S
   read_liberty $file
 }
 read_liberty $::env(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+read_liberty $::env(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 read_db $::env(FLOW_RESULTS)/3_place.odb
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_PLATFORM)/setRC.tcl

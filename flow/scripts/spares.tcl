@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
     lappend ring_boxes [$inst getBBox]
   }
 }
-if {[llength $ring_boxes] != 16 || [llength $journal_boxes] != 2} {
+set ring_rows [expr {[info exists ::env(FLOORPLAN_RING_ROWS)] ? $::env(FLOORPLAN_RING_ROWS) : 2}]
+if {[llength $ring_boxes] != 8 * $ring_rows || [llength $journal_boxes] != 2} {
   utl::error FLW 61 "found [llength $ring_boxes] ring and [llength $journal_boxes] journal macros"
 }
 set array_lx [tcl::mathfunc::min {*}[lmap box $ring_boxes {$box xMin}]]
@@ -71,19 +72,21 @@ set upper_ly [tcl::mathfunc::max {*}[lmap box $ring_boxes {$box yMin}]]
 set gap_y [expr {($lower_uy + $upper_ly) / 2}]
 
 # the channels are the fences that the floorplan made, each with its group
+# a single row's ring channels are a whole ring macro high, and get as many groups as the level sets
 set channels {}
 foreach group [$block getGroups] {
   set region [$group getRegion]
-  if {$region eq "NULL" || ![regexp {^channel_(r[0-3])_(b[01])$|^channel_(journal)$} [$group getName] -> ring bank journal]} {
+  if {$region eq "NULL" || ![regexp {^channel_(r[0-3])(?:_(b[01]))?$|^channel_(journal)$} [$group getName] -> ring bank journal]} {
     continue
   }
   set box [lindex [$region getBoundaries] 0]
   set tag [expr {$journal ne "" ? "cj" : "c$ring$bank"}]
   lappend channels [list $tag $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[llength $channels] != 9} {
-  utl::error FLW 62 "found [llength $channels] pair channels, not 9"
+if {[llength $channels] != 4 * $ring_rows + 1} {
+  utl::error FLW 62 "found [llength $channels] pair channels, not [expr {4 * $ring_rows + 1}]"
 }
+set ring_channel_groups [expr {[info exists ::env(SPARE_RING_CHANNEL_GROUPS)] ? $::env(SPARE_RING_CHANNEL_GROUPS) : 1}]
 
 # places, as group centres
 # rows: a grid of about 25 um over the west strip below the journal pair and over the north strip, each
@@ -126,15 +129,24 @@ foreach mouth [concat $mouths $core_ux] {
   set previous $mouth
 }
 set index 0
-foreach x $gap_x {
-  lappend places [list g$index gap $x $gap_y]
-  incr index
+if {$ring_rows == 2} {
+  foreach x $gap_x {
+    lappend places [list g$index gap $x $gap_y]
+    incr index
+  }
 }
 
-# channels: one small group in the middle of each
+# channels: one small group in the middle of each, or in a ring channel of a single row a group at a quarter
+# and at three quarters of its height, since the address and enable cells by the pins at its south end would
+# be over 30 um from a group in the middle
 foreach channel $channels {
   lassign $channel tag group lx ly ux uy
-  lappend places [list $tag channel [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}] $group $lx $ux]
+  set count [expr {$tag eq "cj" ? 1 : $ring_channel_groups}]
+  set suffixes [dict get {1 {{}} 2 {s n}} $count]
+  for {set index 0} {$index < $count} {incr index} {
+    set y [expr {$ly + (2 * $index + 1) * ($uy - $ly) / (2 * $count)}]
+    lappend places [list $tag[lindex $suffixes $index] channel [expr {($lx + $ux) / 2}] $y $group $lx $ux]
+  }
 }
 
 # obstacles: fixed cells and hard blockages, by row
@@ -222,9 +234,10 @@ proc nearest_scan_enable {x y} {
 }
 
 # groups in the south-west corner, beside the configuration slave and the BIST controller, hold one flop on
-# each clock: row groups west of the array and below the top of the gap
-proc in_corner {kind x y array_lx upper_ly} {
-  expr {$kind eq "row" && $x < $array_lx && $y < $upper_ly}
+# each clock: row groups west of the array and below the top of the gap, or of a single macro row
+set corner_top [expr {$ring_rows == 2 ? $upper_ly : $array_uy}]
+proc in_corner {kind x y array_lx corner_top} {
+  expr {$kind eq "row" && $x < $array_lx && $y < $corner_top}
 }
 
 set cells 0
@@ -241,7 +254,7 @@ foreach place $places {
     set lines 3
   } else {
     set mix $row_mix
-    set clocks [expr {[in_corner $kind $cx $cy $array_lx $upper_ly] ? $corner_clocks_of : $clocks_of}]
+    set clocks [expr {[in_corner $kind $cx $cy $array_lx $corner_top] ? $corner_clocks_of : $clocks_of}]
     set lx $core_lx
     set ux $core_ux
     set lines 3
