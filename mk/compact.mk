@@ -8,7 +8,7 @@ COMPACT_VARS = FLOW_WORK=$(COMPACT_FLOW) FLOW_CONFIG=flow/config_compact.mk FLOW
 	FLOW_NETLIST=$(COMPACT_NETLIST)
 COMPACT = $(MAKE) --no-print-directory $(COMPACT_VARS)
 
-.PHONY: compact-floorplan compact-place compact-grt compact-finish compact-early compact-check-floorplan
+.PHONY: compact-floorplan compact-place compact-grt compact-finish compact-early compact-early-netlist compact-check-floorplan
 
 compact-floorplan compact-place compact-grt compact-finish: compact-%: $(COMPACT_NETLIST)
 	$(COMPACT) $*
@@ -90,3 +90,7 @@ compact-pictures: compact-finish
 	cp $(COMPACT_FLOW)/orrville_hmb_layout_small.png doc/compact_layout.png
 	cp $(COMPACT_FLOW)/orrville_hmb_density_small.png doc/compact_density.png
 	cp $(COMPACT_FLOW)/orrville_hmb_spares.png doc/compact_spares.png
+
+# the same early run on the synthesized netlist, for CI, where the compact layout is not built
+compact-early-netlist: $(COMPACT_NETLIST)
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --early $(COMPACT_NETLIST) --out build/signoff-early-compact-netlist

@@ -58,3 +58,9 @@ wide-formal-gates-selftest: $(WIDE_SRC)/stamp
 	grep -m 1 'Assert failed in ring_bank' $(WIDE_GATES_DIR)-selftest/jobs/ring_bank.log
 	for unit in $(filter-out ring_bank,$(GATE_UNITS)); do grep -q 'DONE (PASS, rc=0)' $(WIDE_GATES_DIR)-selftest/jobs/$$unit.log \
 	  || { echo "$$unit failed on the copy"; exit 1; }; done
+
+# the early sign-off run on the synthesized netlist, for CI, where the derivative's layout is not built
+.PHONY: wide-early-netlist
+
+wide-early-netlist: $(WIDE_DIR)/synth/orrville_hmb.v
+	signoff run $(WIDE_CONFIG) -j $(SIGNOFF_CORES) --early $(WIDE_DIR)/synth/orrville_hmb.v --out build/signoff-early-wide-netlist
