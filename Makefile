@@ -34,6 +34,7 @@ include mk/compact_checks.mk
 include tools/compact.mk
 include mk/wide.mk
 include tools/wide.mk
+include tools/wide_bench.mk
 include mk/wide_flow.mk
 include tools/wide_flow.mk
 include mk/ir.mk
@@ -72,7 +73,7 @@ test-layout: flow-ci flow-ci-selftest eq eq-selftest early check-floorplan check
 # the derivatives' early sign-off runs on their synthesized netlists, since their placements run in make signoff
 test-compact: function-compact compact-early-netlist
 
-test-wide: function-wide wide-early-netlist wide-unit-mbist wide-unit-mbist-selftest wide-unit-cfg wide-unit-cfg-selftest \
+test-wide: function-wide wide-early-netlist wide-bist-macros wide-stride-fill-selftest wide-unit-mbist wide-unit-mbist-selftest wide-unit-cfg wide-unit-cfg-selftest \
 	wide-ring-fill wide-ring-fill-selftest
 
 function:

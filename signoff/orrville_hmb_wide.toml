@@ -1,0 +1,63 @@
+include = "signoff/orrville_hmb_wide.limits.toml"
+design = "design_wide.json"
+
+# cfg_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "cfg_clk"]]
+
+[vars]
+synth = "build/wide/synth/orrville_hmb.v"
+layout = "build/wide/flow/orrville_hmb_routed.def"
+gds = "build/wide/flow/results/asap7/orrville_hmb/base/6_final.gds"
+
+[files]
+synth = "$synth"
+def = "$layout"
+gds = "$gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["wide/tb/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_awlen", "m_axi_wlast", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every delta write is one beat on AWID 0, and the configuration slave answers OKAY or SLVERR, never EXOKAY or DECERR"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "SLVERR and DECERR both have bit 1 set, so bit 0 decides nothing; registers are 32-bit words, so address bits 1:0 are ignored"
+
+# the two faults of the derivative, planted in its RTL, which its bench must catch
+[[fault]]
+patch = "tests/faults/wide_entry_position.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wide_bist_fail_dropped.patch"
+fails = "bench"
