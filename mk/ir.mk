@@ -1,7 +1,7 @@
 # static IR drop with the planned macro power at full activity added to every macro, on each level's routed
 # layout, by a configuration of its own that runs the IR check alone. the level's own run keeps the workload's
 # power for its goal
-IR_LEVELS := orrville_hmb_1100mhz orrville_hmb_eco2 orrville_hmb_compact
+IR_LEVELS := orrville_hmb_1100mhz orrville_hmb_eco2 orrville_hmb_compact orrville_hmb_wide
 IR_CORES ?= 4
 
 .PHONY: signoff-ir $(addprefix signoff-ir-,$(IR_LEVELS))
