@@ -8,6 +8,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/orrville_hmb/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/orrville_hmb/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/orrville_hmb/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+# the level's macros as type:count, from its settings
+FLOW_MACROS ?= $(shell python3 scripts/flow_settings.py --macros $(FLOW_CONFIG))
 FLOW_SOURCES := $(sort flow/config.mk $(FLOW_CONFIG)) $(wildcard flow/constraints/*.sdc) $(filter-out \
 	$(addprefix flow/scripts/,handoff_% picture% report_placement.tcl write_views.tcl write_floorplan.tcl ci_% eco2_%), $(wildcard flow/scripts/*.tcl))
 
@@ -20,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # fresh sessions on a saved stage: laypnr for its own databases, openroad for DEF and pictures
 FLOW_SDC ?= $(CURDIR)/flow/constraints/flow.sdc
 FLOW_RUN = FLOW_RESULTS=$(CURDIR)/$(FLOW_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_WORK=$(CURDIR)/$(FLOW_WORK) \
-	$(LAYPNR) -threads $(FLOW_THREADS) -exit
+	FLOW_MACROS="$(FLOW_MACROS)" $(LAYPNR) -threads $(FLOW_THREADS) -exit
 FLOW_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_WORK=$(CURDIR)/$(FLOW_WORK) \
 	openroad -threads $(FLOW_THREADS) -exit
 FLOW_CHECK = openroad -python -exit scripts/check_floorplan.py --platform $(FLOW_PLATFORM) \
@@ -80,7 +82,7 @@ $(FLOW_WORK)/finish.stamp: $(FLOW_WORK)/route.stamp
 # the report runs in laypnr, because openroad takes an ICG cell whose SE is held at 1 to pass no rising edge, so
 # in shift it would leave every register behind a gate unclocked
 # CLOCK_NETS names leaf nets to measure on their own. CLOCK_LAYOUT and CLOCK_PARASITICS point at another routed
-# layout, and CLOCK_STAMP= then leaves the flow out
+# layout, and CLOCK_STAMP= then leaves the flow out. FLOW_MACROS names the macro views that the report reads
 CLOCK_DIR = build/backend/clock
 CLOCK_RUNS = func:slow func:typical func:fast mbist:slow mbist:typical mbist:fast shift:slow shift:typical shift:fast
 CLOCK_JOBS ?= 4
@@ -89,7 +91,7 @@ CLOCK_LAYOUT ?= $(FLOW_WORK)/orrville_hmb_routed.def
 CLOCK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
 CLOCK_NETS ?=
 clock_report = FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_DEF=$(1) CLOCK_SPEF=$(CLOCK_PARASITICS) \
-	CLOCK_NETS="$(CLOCK_NETS)" $(LAYPNR) -threads 2 -exit scripts/clock_report.tcl
+	CLOCK_NETS="$(CLOCK_NETS)" CLOCK_MACROS="$(FLOW_MACROS)" $(LAYPNR) -threads 2 -exit scripts/clock_report.tcl
 
 clock-report: $(CLOCK_STAMP)
 	rm -rf $(CLOCK_DIR)

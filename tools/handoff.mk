@@ -11,10 +11,11 @@ HANDOFF_MODELS = $(addprefix $(HANDOFF_DIR)/orrville_hmb,.lef .v $(HANDOFF_LIBS)
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/orrville_hmb.gds $(HANDOFF_MODELS)
 
-# views are written by laypnr from its own final database, one session each, so make -j4 runs four at a time
-HANDOFF_RUN = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+# views are written by laypnr from its own final database, one session each, so make -j4 runs four at a time.
+# the level's macros (FLOW_MACROS) give the macro views to read and the count of each type that the netlist holds
+HANDOFF_RUN = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_MACROS="$(FLOW_MACROS)" \
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(LAYPNR) -threads 1 -exit
-HANDOFF_CHECK = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_WORK=$(HANDOFF_WORK) \
+HANDOFF_CHECK = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_MACROS="$(FLOW_MACROS)" \
 	openroad -no_splash -threads 1 -exit scripts/check_handoff.tcl
 
 .PHONY: handoff handoff-check handoff-check-selftest
@@ -122,7 +123,7 @@ handoff-check-selftest: $(HANDOFF_CASE_LOGS)
 # both sessions run in laypnr, because openroad leaves the registers behind a gate unclocked in shift. laypnr
 # warns (STA-9716) of every model pin without a timing group, which are the tied and unused ports, and the script
 # still fails where such a port is timed in the netlist
-HANDOFF_TIMING = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_TIMING_ALLOW=STA-9716 \
+HANDOFF_TIMING = FLOW_PLATFORM=$(FLOW_PLATFORM) HANDOFF_TIMING_ALLOW=STA-9716 HANDOFF_MACROS="$(FLOW_MACROS)" \
 	$(LAYPNR) -no_splash -no_init -exit -threads 2 scripts/check_handoff_timing.tcl
 handoff_timing_run = HANDOFF_TIMING_WORK=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(3) \
 	HANDOFF_MODEL_LIBRARY=$(basename $(notdir $(3))) HANDOFF_NETLIST=$(or $(6),$(HANDOFF_DIR)/orrville_hmb.v) \

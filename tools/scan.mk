@@ -1,6 +1,7 @@
 SCAN_DIR ?= build/backend/scan
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_CHAINS_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
+SCAN_MODELS ?= tb/fakeram_256x64.v
 SCAN_KIT := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 POPPY_SCAN := poppy sim --threads 1 --timescale 1ns/1ps -nospecify
 
@@ -21,7 +22,7 @@ $(SCAN_DIR)/lvt/stamp: $(SCAN_KIT)
 SCAN_RUN = netlist=$$1; log=$$2; dir=$$(dirname $$log); \
   awk 'NR > 1 {printf "%x\n", $$3}' $(SCAN_CHAINS_REPORT) > $$dir/lengths.hex; \
   test $$(wc -l < $$dir/lengths.hex) -eq 26 || { echo "$(SCAN_CHAINS_REPORT) does not list 26 chains"; exit 1; }; \
-  { echo tb/scan_shift_tb.sv; echo $$netlist; echo tb/fakeram_256x64.v; \
+  { echo tb/scan_shift_tb.sv; echo $$netlist; printf '%s\n' $(SCAN_MODELS); \
     printf -- '-v %s\n' $(SCAN_KIT) $(SCAN_DIR)/lvt/*.v; } > $$dir/files.f; \
   $(POPPY_SCAN) -f $$dir/files.f --top scan_shift_tb +lengths=$$dir/lengths.hex > $$log 2>&1
 
