@@ -37,6 +37,7 @@ include tools/wide.mk
 include tools/wide_bench.mk
 include mk/wide_flow.mk
 include tools/wide_flow.mk
+include mk/wide_checks.mk
 include mk/ir.mk
 
 .PHONY: test test-function test-selftests test-layout test-compact test-wide function function-eco function-compact early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
@@ -94,24 +95,38 @@ function-wide: wide-sources
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
 
-# the three levels at the release bars: the block of release 1.4, ECO 2 on its routed database, and the compact
-# derivative. the project's own scripts and the hand-off views of every level run beside the sign-off runs
+# the four levels at the release bars: the block of release 1.4, ECO 2 on its routed database, the compact
+# derivative and the wide derivative. the layouts are built side by side, each at the thread count at which it
+# repeats exactly (the block and the compact level at 4, the ECO stage and the wide level at 8), then the whole
+# sign-off runs follow one at a time, with the IR runs at full macro activity and the project's scripts and
+# hand-off views of every level beside them
 SIGNOFF_BARS ?= --release
+SIGNOFF_LEVELS := orrville_hmb_1100mhz:$(CONFIG) orrville_hmb_eco2:$(ECO_CONFIG) orrville_hmb_compact:$(COMPACT_CONFIG) \
+	orrville_hmb_wide:$(WIDE_CONFIG)
 
-signoff: finish
-	$(MAKE) --no-print-directory eco-flow eco-synth
-	$(MAKE) --no-print-directory compact-finish
+signoff:
+	$(MAKE) --no-print-directory eco-sources wide-sources eco-synth wide-synth
 	status=0; \
+	( $(MAKE) --no-print-directory finish FLOW_THREADS=4 && $(MAKE) --no-print-directory eco-flow FLOW_THREADS=8 ) \
+	  > build/signoff-build-block.log 2>&1 & block=$$!; \
+	$(MAKE) --no-print-directory compact-finish FLOW_THREADS=4 > build/signoff-build-compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory wide-finish FLOW_THREADS=8 > build/signoff-build-wide.log 2>&1 & wide=$$!; \
+	for pid in $$block $$compact $$wide; do wait $$pid || status=1; done; \
+	for level in block compact wide; do echo "== $$level"; tail -n 4 build/signoff-build-$$level.log; done; \
+	test $$status -eq 0 || exit 1; \
 	$(MAKE) --no-print-directory -k signoff-scripts > build/signoff-scripts.log 2>&1 & scripts=$$!; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_1100mhz || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_eco2 || status=1; \
-	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/orrville_hmb_compact || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-ir IR_CORES=2 > build/signoff-ir.log 2>&1 & ir=$$!; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run $${level#*:} -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out build/signoff/$${level%%:*} || status=1; \
+	done; \
+	wait $$ir || { status=1; echo 'an IR run at full macro activity failed'; }; \
+	cat build/signoff-ir.log; \
 	wait $$scripts || { status=1; echo 'the project scripts failed'; }; \
 	cat build/signoff-scripts.log; \
 	exit $$status
 
-# own scripts on the layout of release 1.4, on the ECO layout and on the compact layout, then the hand-off views
-# of the three levels and their checks
+# own scripts on the layout of release 1.4, on the ECO layout, on the compact layout and on the wide layout, then
+# the hand-off views of the four levels and their checks
 signoff-scripts: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-floorplan-routed \
@@ -122,11 +137,15 @@ signoff-scripts: finish
 	$(MAKE) --no-print-directory -k compact-checks compact-check-floorplan compact-check-floorplan-routed \
 	  compact-check-floorplan-selftest compact-check-spares compact-check-spares-routed compact-check-spares-selftest \
 	  CLOCK_JOBS=2 || status=1; \
+	$(MAKE) --no-print-directory -k wide-checks wide-checks-selftest wide-check-floorplan wide-check-floorplan-routed \
+	  wide-check-floorplan-selftest wide-check-spares wide-check-spares-routed wide-check-spares-selftest \
+	  wide-bist-macros wide-bist-macros-selftest wide-formal-gates wide-formal-gates-selftest CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \
 	$(MAKE) --no-print-directory -k eco-handoff-checks || status=1; \
 	$(MAKE) --no-print-directory -k compact-handoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k wide-handoff-checks || status=1; \
 	exit $$status
 
 # failing setup endpoints of a routed layout by class, at SS in func and mbist
@@ -139,6 +158,7 @@ timing-classes: $(CLASSES_LAYOUT)
 	mkdir -p $(CLASSES_DIR)
 	for mode in func mbist; do \
 	  FLOW_PLATFORM=$(FLOW_PLATFORM) CLASSES_DEF=$(CLASSES_LAYOUT) CLASSES_SPEF=$(CLASSES_PARASITICS) CLASSES_MODE=$$mode \
+	    CLASSES_MACROS="$(FLOW_MACROS)" \
 	    CLASSES_CORNER=slow CLASSES_SLACK=$(CLASSES_SLACK) CLASSES_OUT=$(CLASSES_DIR)/$${mode}_slow.txt \
 	    openroad -threads 4 -exit scripts/timing_classes.tcl > $(CLASSES_DIR)/$${mode}_slow.log 2>&1 \
 	    || { tail -n 5 $(CLASSES_DIR)/$${mode}_slow.log; exit 1; }; \

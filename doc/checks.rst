@@ -261,13 +261,47 @@ bench and its own settings (flow/config_compact.mk).
      - none, the command's own
      - ``make test``
 
+The wide level has its own checks on its layout, with its own figures where
+they differ from the block's.  Its bench sources are those of build/wide/src,
+with the project's model of ``fakeram_256x128``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it checks
+     - self-test
+     - run by
+   * - ``make wide-checks``
+     - scan shift through every chain, the four-state reset check on the
+       wide netlist with its 128 clock gates (10 macros, 118 banks), the
+       clock report at SS, TT and FF in every mode, the SLVT share, and
+       doc/spares_wide.rst against the map of the routed layout
+     - the reset check's log with one gate's line taken out must fail the
+       gate count, a broken chain must fail the scan shift, and the clock
+       report must fail on a swapped buffer and an unclocked register
+       (``wide-checks-selftest``)
+     - by hand
+   * - ``make wide-handoff-checks``
+     - the hand-off checks on the wide views, with eight
+       ``fakeram_256x128`` and two ``fakeram_256x64`` in the netlist, and
+       doc/pins_wide.rst against the abstract
+     - the base cases, a netlist with one ring macro taken out, and
+       abstracts with a pin moved into the empty place of
+       ``bist_fail[10]`` and with ``bist_fail[9]`` taken out
+     - by hand
+
 The hand-off views of each level are checked by ``make handoff-check``,
 ``make handoff-timing``, ``make handoff-layout`` and ``make
 pin-table-check``, each with a self-test on damaged views, in ``make
 signoff`` for every level.  At the compact level the pin table is
 doc/pins_compact.rst, and its check also holds the order of the pins on each
 edge and layer to the abstract of release 1.4, whose order is release 1.2's.
-A copy of the abstract with two north pins swapped must fail it.  The timing check holds the ``func`` and
+A copy of the abstract with two north pins swapped must fail it.  At the
+wide level the pin table is doc/pins_wide.rst.  It keeps the order of the
+block's abstract with the places of ``bist_fail[17:10]`` empty, and it gives
+the macro that each ``bist_fail`` bit reports at the wide level and at the
+block, keyed to the value of ``ID``.  The timing check holds the ``func`` and
 ``shift`` models to the netlist and SPEF on every port path at SS and FF,
 pessimistic by at most 5% of the period and optimistic by at most 5 ps.
 
@@ -374,6 +408,11 @@ Make targets
        compact-spare-map``, ``make compact-pictures``
      - the compact layout, its own checks, views, pin table, spare map and
        pictures
+   * - ``make wide-checks``, ``make wide-handoff``, ``make
+       wide-pin-table``, ``make wide-spare-map``
+     - the wide level's own checks, views, pin table and spare map
+       (``WIDE_FLOW`` with an empty ``WIDE_LAYOUT`` points them at another
+       routed copy of the level without running the flow)
    * - ``make eco-flow``, ``make eco-checks``, ``make check-spares-eco``,
        ``make eco-masks``, ``make eco-handoff``
      - the ECO stage on the routed layout of release 1.4, and the ECO

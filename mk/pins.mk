@@ -20,8 +20,9 @@ pin-table-check: $(PIN_TABLE_LEF) scripts/pin_table.py
 	  || { head -n 20 $(PIN_TABLE_DIR)/check.diff; echo '$(PIN_TABLE_DOC) differs from the abstract'; exit 1; }
 
 # each case damages a copy of the abstract, and the table must fail on it with the message given
-# with a reference order, two neighbouring north pins swapped by name must fail too
-PIN_TABLE_CASES = off_edge no_port no_macro $(if $(findstring --order-of,$(PIN_TABLE_FLAGS)),swapped)
+# with a reference order, two neighbouring north pins swapped by name must fail too. a level adds cases of its
+# own in PIN_TABLE_LEVEL_CASES
+PIN_TABLE_CASES = off_edge no_port no_macro $(if $(findstring --order-of,$(PIN_TABLE_FLAGS)),swapped) $(PIN_TABLE_LEVEL_CASES)
 PIN_TABLE_CASE_LOGS = $(foreach case,$(PIN_TABLE_CASES),$(PIN_TABLE_DIR)/selftest/$(case).log)
 
 $(PIN_TABLE_DIR)/selftest/off_edge.log: EDIT = /^  PIN lkup_req_valid$$/,/^  END lkup_req_valid$$/s/RECT .*/RECT  120 80 120.024 80.24 ;/

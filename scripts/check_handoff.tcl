@@ -135,15 +135,26 @@ proc clock_tree_paths {file} {
   return $paths
 }
 
+# the level's macros, given as type:count
+set macro_counts {}
+foreach entry $::env(HANDOFF_MACROS) {
+  lassign [split $entry :] type count
+  dict set macro_counts $type $count
+}
+
 # kit and netlist
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach type [dict keys $macro_counts] {
+  read_lef $platform/lef/$type.lef
+}
 foreach file [kit_libraries $platform SS] {
   read_liberty $file
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach type [dict keys $macro_counts] {
+  read_liberty $platform/lib/NLDM/$type.lib
+}
 if {[quiet_run netlist [list read_verilog $views/orrville_hmb.v]]
     || [quiet_run netlist {link_design orrville_hmb}]} {
   finish
@@ -173,15 +184,21 @@ dict for {master count} $masters {
     incr scan_flops $count
   }
 }
-set macros [expr {[dict exists $masters fakeram_256x64] ? [dict get $masters fakeram_256x64] : 0}]
+set macros 0
+dict for {type count} $macro_counts {
+  incr macros [expr {[dict exists $masters $type] ? [dict get $masters $type] : 0}]
+}
 set scan_ins [llength [get_ports -quiet scan_in*]]
 set scan_outs [llength [get_ports -quiet scan_out*]]
 puts "netlist: [llength [$block getInsts]] cells, $scan_flops scan flops, $macros macros, $scan_ins scan inputs, $scan_outs scan outputs"
 if {$scan_flops == 0 || $scan_ins == 0 || $scan_ins != $scan_outs} {
   fail "netlist: scan is missing or its ports do not pair"
 }
-if {$macros != 18} {
-  fail "netlist: $macros macros, not 18"
+dict for {type count} $macro_counts {
+  set found [expr {[dict exists $masters $type] ? [dict get $masters $type] : 0}]
+  if {$found != $count} {
+    fail "netlist: $found $type macros, not $count"
+  }
 }
 
 # abstract

@@ -90,10 +90,12 @@ if {[info exists ::env(HANDOFF_TIMING_SESSION)] && $::env(HANDOFF_TIMING_SESSION
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-  read_lef $platform/lef/fakeram_256x64.lef
   source flow/scripts/handoff_liberty.tcl
+  foreach type [macro_types $::env(HANDOFF_MACROS)] {
+    read_lef $platform/lef/$type.lef
+  }
   read_kit_liberty $platform $corner
-  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_macro_liberty $platform $::env(HANDOFF_MACROS)
   read_verilog $netlist
   link_design $top
   read_spef $spef

@@ -3,15 +3,22 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set kit_corner [dict get {slow SS fast FF typical TT} $corner]
 
+# the level's macro types, each given as type:count
+set macro_types [lmap entry $::env(CLOCK_MACROS) {lindex [split $entry :] 0}]
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach type $macro_types {
+  read_lef $platform/lef/$type.lef
+}
 source $platform/liberty_suppressions.tcl
 
 source flow/scripts/handoff_liberty.tcl
 read_kit_liberty $platform $kit_corner
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach type $macro_types {
+  read_liberty $platform/lib/NLDM/$type.lib
+}
 read_def $::env(CLOCK_DEF)
 read_spef $::env(CLOCK_SPEF)
 
@@ -186,7 +193,7 @@ puts "clock gates $gate_count, registers behind them [dict size $behind_gate]"
 set macro_times {}
 set macro_pins 0
 set macro_unclocked {}
-foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
+foreach inst [concat {*}[lmap name $macro_names {get_cells -hierarchical -filter "ref_name == $name"}]] {
   set pin [get_pins -of_objects $inst -filter "name == clk"]
   incr macro_pins
   set edges [rising_edges $pin]
@@ -243,8 +250,11 @@ foreach clock $clocks {
 
 # slew at every pin of both clock networks, by kind of pin
 proc pin_kind {pin} {
-  switch -glob -- [get_property [$pin instance] ref_name] {
-    fakeram_* { return macro }
+  set cell [get_property [$pin instance] ref_name]
+  if {$cell in $::macro_names} {
+    return macro
+  }
+  switch -glob -- $cell {
     ICG* { return gate }
     BUF* - INV* - CKINV* - HB* { return buffer }
     DFF* - SDF* - ASYNC* - DHL* - DLL* { return register }

@@ -1,10 +1,16 @@
+import argparse
 import os
 import re
+from collections import Counter
 
 ASSIGNMENT = re.compile(r"(?:override\s+)?(?:export\s+)?([A-Za-z0-9_]+)\s*([:?+]?)=\s*(.*)$")
 INCLUDE = re.compile(r"-?include\s+(.+)$")
 REFERENCE = re.compile(r"\$\(([^()$]*)\)")
 DIRECTIVES = ("ifeq", "ifneq", "ifdef", "ifndef", "else", "endif", "define", "endef")
+# the floorplan script's macros where a level's settings name none: two rows of 256x64 ring pairs
+RING_ROWS = 2
+RING_MACRO = "fakeram_256x64"
+JOURNAL_MACRO = "fakeram_256x64"
 
 
 def expand(text, variables):
@@ -70,3 +76,20 @@ def read_settings(path, settings=None, top=None):
         else:
             raise ValueError(f"{path}:{number}: cannot read '{text}'")
     return settings
+
+
+def level_macros(settings):
+    # eight ring macros a row and the journal's two, by type
+    rows = int(settings.get("FLOORPLAN_RING_ROWS", RING_ROWS))
+    counts = Counter()
+    counts[settings.get("FLOORPLAN_RING_MACRO", RING_MACRO)] += 8 * rows
+    counts[settings.get("FLOORPLAN_JOURNAL_MACRO", JOURNAL_MACRO)] += 2
+    return counts
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("config")
+    parser.add_argument("--macros", action="store_true", required=True, help="print the macros as type:count")
+    arguments = parser.parse_args()
+    print(" ".join(f"{name}:{count}" for name, count in sorted(level_macros(read_settings(arguments.config)).items())))

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from collections import Counter, defaultdict
+
+from flow_settings import read_settings
 
 EDGE_TOLERANCE = 0.005
 EDGE_ORDER = ["north", "west", "south", "east", "mesh"]
@@ -11,6 +14,15 @@ PIN_STATEMENTS_IGNORED = {"SHAPE", "TAPERRULE", "MUSTJOIN", "PROPERTY", "NETEXPR
 MACRO_STATEMENTS_IGNORED = {"CLASS", "FOREIGN", "SYMMETRY", "SITE", "PROPERTY", "EEQ", "LEQ"}
 LIBRARY_STATEMENTS_IGNORED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE",
                               "MANUFACTURINGGRID", "CLEARANCEMEASURE", "USEMINSPACING"}
+# the macro that each bist_fail bit reports, by the value of the ID register: the block's 18 macros, and the
+# wide derivative's eight ring macros and two journal macros
+JOURNAL = ["journal, slots 0 to 7", "journal, slots 8 to 15"]
+BIST_MACROS = {
+    0x484D4201: [f"ring {s}, bank {b}, half {h}" for s in range(4) for b in range(2) for h in range(2)] + JOURNAL,
+    0x484D5701: [f"ring {s}, bank {b}" for s in range(4) for b in range(2)] + JOURNAL,
+}
+BIST_PIN = re.compile(r"^bist_fail\[(\d+)\]$")
+ID_VALUE = re.compile(r"\bID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;")
 
 
 class LefError(Exception):
@@ -231,8 +243,9 @@ def place_pins(macro):
         for shape in shapes:
             x, y = centre(shape)
             along = x if edge in ("north", "south") else y
+            span = (shape[1], shape[3]) if edge in ("north", "south") else (shape[2], shape[4])
             rows.append({"pin": pin.name, "direction": pin.direction, "edge": edge, "layer": shape[0],
-                         "position": f"{x:.3f}, {y:.3f}", "along": along, "supply": supply})
+                         "position": f"{x:.3f}, {y:.3f}", "along": along, "span": span, "supply": supply})
     return rows
 
 
@@ -271,9 +284,26 @@ def edge_order(rows):
     return order
 
 
-def compare_order(rows, reference_rows):
+def check_empty(rows, reference_rows, empty):
+    # each pin that the level leaves out is absent, and no pin of the level stands in its place
+    names = {row["pin"] for row in rows}
+    for name in sorted(empty, key=natural):
+        if name in names:
+            raise LefError(f"pin {name} is present, and the level leaves its place empty")
+        places = [row for row in reference_rows if row["pin"] == name]
+        if not places:
+            raise LefError(f"the reference has no pin {name} whose place is left empty")
+        for place in places:
+            for row in rows:
+                if (row["edge"], row["layer"]) == (place["edge"], place["layer"]) and not row["supply"] \
+                        and row["span"][0] < place["span"][1] and place["span"][0] < row["span"][1]:
+                    raise LefError(f"pin {row['pin']} stands in the place of {name} ({place['position']}), "
+                                   "which the level leaves empty")
+
+
+def compare_order(rows, reference_rows, empty=()):
     order = edge_order(rows)
-    reference = edge_order(reference_rows)
+    reference = edge_order([row for row in reference_rows if row["pin"] not in empty])
     for key in sorted(set(order) | set(reference)):
         edge, layer = key
         names, expected = order.get(key, []), reference.get(key, [])
@@ -284,7 +314,57 @@ def compare_order(rows, reference_rows):
             raise LefError(f"the {edge} edge ({layer}) has {len(names)} pins, the reference {len(expected)}")
 
 
-def document(macro, rows, source, title, target):
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def read_id(path):
+    with open(path) as source:
+        match = ID_VALUE.search(source.read())
+    if match is None:
+        raise LefError(f"{path} sets no ID_VALUE")
+    value = int(match.group(1).replace("_", ""), 16)
+    if value not in BIST_MACROS:
+        raise LefError(f"ID 0x{value:08X} of {path} has no known BIST map")
+    return value
+
+
+def check_bist_width(rows, value, what):
+    bits = {int(BIST_PIN.match(row["pin"]).group(1)) for row in rows if BIST_PIN.match(row["pin"])}
+    macros = len(BIST_MACROS[value])
+    if bits != set(range(macros)):
+        raise LefError(f"{what} has {len(bits)} bist_fail pins, and ID 0x{value:08X} has {macros} macros")
+
+
+def bist_section(value, reference, empty):
+    columns = [value] + ([reference] if reference is not None and reference != value else [])
+    text = ["BIST fail bits", "--------------", ""]
+    text += [
+        f"Bit ``i`` of ``bist_fail`` reports macro ``i`` of this level, whose ``ID`` register reads 0x{value:08X}.",
+        "The same pin reports another macro at a level with another ``ID``, so a controller must decode",
+        "the bits by the value that it reads.",
+    ]
+    if len(columns) > 1:
+        text.append(f"The last column gives what the same pin reports at the level of the reference abstract"
+                    f" (``ID`` 0x{reference:08X}).")
+    text.append("")
+    bits = max(len(BIST_MACROS[column]) for column in columns)
+    table = []
+    for bit in range(bits):
+        row = [f"``bist_fail[{bit}]``"]
+        for column in columns:
+            if bit < len(BIST_MACROS[column]):
+                row.append(BIST_MACROS[column][bit])
+            elif f"bist_fail[{bit}]" in empty:
+                row.append("no pin, its place is left empty")
+            else:
+                row.append("no pin")
+        table.append(row)
+    text += list_table(["pin"] + [f"ID 0x{column:08X}" for column in columns], table)
+    return text
+
+
+def document(macro, rows, source, title, target, bist=None):
     width, height = macro.size
     signal = [row for row in rows if not row["supply"]]
     mesh = [row for row in rows if row["edge"] == "mesh"]
@@ -334,6 +414,9 @@ def document(macro, rows, source, title, target):
             straps[row["layer"]] += row.get("straps", 1)
         layers = " and ".join(f"{count} strap{'s' if count > 1 else ''} on {layer}" for layer, count in sorted(straps.items()))
         text.append(f"The power mesh adds {names}, with {layers} in all.")
+    if bist:
+        text.append("")
+        text += bist
     return "\n".join(text) + "\n"
 
 
@@ -344,16 +427,39 @@ def main():
     parser.add_argument("--title", default="Orrville-HMB pins")
     parser.add_argument("--target", default="pin-table", help="make target named in the document")
     parser.add_argument("--order-of", metavar="LEF", help="abstract whose pin order on each edge and layer must be kept")
+    parser.add_argument("--empty-pins-of", metavar="SETTINGS",
+                        help="level settings whose FLOORPLAN_EMPTY_PINS the reference has and this level leaves empty")
+    parser.add_argument("--id-of", metavar="RTL", help="register file whose ID value keys the bist_fail table")
+    parser.add_argument("--reference-id-of", metavar="RTL", help="register file of the reference abstract's level")
     arguments = parser.parse_args()
     try:
         macro = parse(arguments.lef)
         rows = place_pins(macro)
+        if arguments.id_of:
+            value = read_id(arguments.id_of)
+            check_bist_width(rows, value, "the abstract")
+        empty = set()
+        if arguments.empty_pins_of:
+            empty = set(read_settings(arguments.empty_pins_of).get("FLOORPLAN_EMPTY_PINS", "").split())
+            if not empty or not arguments.order_of:
+                raise LefError("empty pin places need FLOORPLAN_EMPTY_PINS in the settings and a reference abstract")
         if arguments.order_of:
-            compare_order(rows, place_pins(parse(arguments.order_of)))
-    except (LefError, OSError) as error:
+            reference_rows = place_pins(parse(arguments.order_of))
+            check_empty(rows, reference_rows, empty)
+            compare_order(rows, reference_rows, empty)
+        bist = None
+        if arguments.id_of:
+            reference = None
+            if arguments.reference_id_of:
+                if not arguments.order_of:
+                    raise LefError("a reference ID needs the reference abstract")
+                reference = read_id(arguments.reference_id_of)
+                check_bist_width(reference_rows, reference, "the reference abstract")
+            bist = bist_section(value, reference, empty)
+    except (LefError, OSError, ValueError) as error:
         print(f"pin_table: {arguments.lef}: {error}", file=sys.stderr)
         return 1
-    sys.stdout.write(document(macro, rows, arguments.source or arguments.lef, arguments.title, arguments.target))
+    sys.stdout.write(document(macro, rows, arguments.source or arguments.lef, arguments.title, arguments.target, bist))
     return 0
 
 

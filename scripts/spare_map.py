@@ -20,7 +20,8 @@ def load(platform, def_path):
     db = odb.dbDatabase.create()
     lef = os.path.join(platform, "lef")
     odb.read_lef(db, os.path.join(lef, "asap7_tech_1x_201209.lef"))
-    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef"):
+    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef",
+                 "fakeram_256x128.lef"):
         odb.read_lef(db, os.path.join(lef, name))
     if odb.read_def(db.getTech(), def_path) is None:
         raise RuntimeError(f"cannot read {def_path}")

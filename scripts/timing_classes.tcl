@@ -3,17 +3,23 @@ set mode $::env(CLASSES_MODE)
 set corner $::env(CLASSES_CORNER)
 set kit_corner [dict get {slow SS fast FF typical TT} $corner]
 set threshold [expr {[info exists ::env(CLASSES_SLACK)] ? $::env(CLASSES_SLACK) : 0}]
+# the level's macro types, each given as type:count
+set ::macro_types [lmap entry $::env(CLASSES_MACROS) {lindex [split $entry :] 0}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+foreach type $::macro_types {
+  read_lef $platform/lef/$type.lef
+}
 source $platform/liberty_suppressions.tcl
 foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${kit_corner}_nldm_2*.lib*]] {
   read_liberty $file
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach type $::macro_types {
+  read_liberty $platform/lib/NLDM/$type.lib
+}
 read_def $::env(CLASSES_DEF)
 read_spef $::env(CLASSES_SPEF)
 set ::clock_tree_built 1
@@ -31,7 +37,7 @@ proc path_class {start_pin end_pin start_clock end_clock} {
     return "port paths"
   }
   set start_cell [get_property [get_cells -of_objects [get_pins $start_name]] ref_name]
-  if {$start_cell eq "fakeram_256x64"} {
+  if {$start_cell in $::macro_types} {
     if {[string match u_ring* $start_name]} {
       return "ring read"
     }
@@ -41,7 +47,7 @@ proc path_class {start_pin end_pin start_clock end_clock} {
   if {[string match ICG* $end_cell]} {
     return "clock-gate enables"
   }
-  if {$end_cell eq "fakeram_256x64"} {
+  if {$end_cell in $::macro_types} {
     return "into macros"
   }
   return "register to register"
@@ -55,7 +61,7 @@ proc point_group {name} {
     return [regsub {\[[0-9]+\]$} $name ""]
   }
   set cell [get_property [get_cells -of_objects [get_pins $name]] ref_name]
-  set kind [expr {[string match ICG* $cell] ? "gate" : ($cell eq "fakeram_256x64" ? "macro" : "register")}]
+  set kind [expr {[string match ICG* $cell] ? "gate" : ($cell in $::macro_types ? "macro" : "register")}]
   return "[lindex [split $name .] 0] $kind"
 }
 

@@ -2,7 +2,9 @@ source $::env(FLOW_PLATFORM)/liberty_suppressions.tcl
 foreach file [lsort [glob $::env(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_{L,R}VT_SS_nldm_2*.lib*]] {
   read_liberty $file
 }
-read_liberty $::env(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+foreach entry $::env(FLOW_MACROS) {
+  read_liberty $::env(FLOW_PLATFORM)/lib/NLDM/[lindex [split $entry :] 0].lib
+}
 read_db $::env(FLOW_RESULTS)/$::env(FLOW_STAGE).odb
 
 set block [ord::get_db_block]

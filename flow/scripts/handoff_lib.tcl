@@ -6,7 +6,7 @@ set file $::env(HANDOFF_DIR)/$name.lib
 
 source [file dirname [info script]]/handoff_liberty.tcl
 read_kit_liberty $platform $corner
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_macro_liberty $platform $::env(HANDOFF_MACROS)
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
@@ -20,13 +20,14 @@ report_checks -path_delay min -group_path_count 1 -format end
 write_timing_model -library_name $name $file
 
 # ports whose data arcs pass through a macro
+set macro_types [macro_types $::env(HANDOFF_MACROS)]
 set through {}
 foreach port [all_inputs] {
   if {[get_name $port] in {clk cfg_clk}} {
     continue
   }
   foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled] {
-    if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
+    if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] in $macro_types} {
       lappend through [get_name $port]
       break
     }
@@ -34,7 +35,7 @@ foreach port [all_inputs] {
 }
 foreach port [all_outputs] {
   foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
-    if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
+    if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] in $macro_types} {
       lappend through [get_name $port]
       break
     }
@@ -51,7 +52,8 @@ if {[llength $through]} {
 } else {
   set ports "no arc of this model passes through a macro"
 }
-set note "  /* mode $mode, corner $corner. paths through fakeram_256x64 rest on its typical-only view with\
+set views [expr {[llength $macro_types] > 1 ? "their typical-only views" : "its typical-only view"}]
+set note "  /* mode $mode, corner $corner. paths through [join $macro_types { and }] rest on $views with\
   a 10% derate, and $ports. */"
 set text [regsub {(library \([^)]*\) \{\n)} $text "\\1$note\n"]
 set channel [open $file w]

@@ -11,3 +11,14 @@ proc read_kit_liberty {platform corner} {
     read_liberty $file
   }
 }
+
+# a level's macros are given as type:count
+proc macro_types {macros} {
+  lsort -unique [lmap entry $macros {lindex [split $entry :] 0}]
+}
+
+proc read_macro_liberty {platform macros} {
+  foreach type [macro_types $macros] {
+    read_liberty $platform/lib/NLDM/$type.lib
+  }
+}

@@ -4,7 +4,7 @@ set mode $::env(HANDOFF_MODE)
 # slow corner, as the port budgets are set there
 source [file dirname [info script]]/handoff_liberty.tcl
 read_kit_liberty $platform SS
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_macro_liberty $platform $::env(HANDOFF_MACROS)
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 

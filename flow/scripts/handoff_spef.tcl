@@ -2,18 +2,9 @@ set platform $::env(FLOW_PLATFORM)
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set name orrville_hmb_[string tolower $corner]
 
-# one corner's libraries, one file a cell group and threshold
-set libraries {}
-foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_${corner}_nldm_2*.lib*]] {
-  regexp {asap7sc7p5t_([A-Z]+_[LR]VT)_} [file tail $file] -> group
-  if {![dict exists $libraries $group]} {
-    dict set libraries $group $file
-  }
-}
-foreach file [dict values $libraries] {
-  read_liberty $file
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source [file dirname [info script]]/handoff_liberty.tcl
+read_kit_liberty $platform $corner
+read_macro_liberty $platform $::env(HANDOFF_MACROS)
 read_db $::env(HANDOFF_DB)
 
 # parasitics
