@@ -79,3 +79,20 @@ orrville_hmb_eco2,setup_slack_ns,0.038363
 orrville_hmb_eco2,synth_cells,59431
 orrville_hmb_eco2,timed_endpoints,88626
 orrville_hmb_eco2,wire_length_um,671204
+orrville_hmb_wide,bench_bist_cycles,5123
+orrville_hmb_wide,bench_hit_latency_max_cycles,4
+orrville_hmb_wide,bench_hit_lookups_per_cycle,1
+orrville_hmb_wide,bench_prefetch_bytes_per_cycle,15.999
+orrville_hmb_wide,bench_stride_fill_bytes_per_cycle,16
+orrville_hmb_wide,cell_area_um2,10177.3
+orrville_hmb_wide,core_area_um2,38206.8
+orrville_hmb_wide,die_area_um2,41372.4
+orrville_hmb_wide,excepted_endpoints,0
+orrville_hmb_wide,exceptions,4
+orrville_hmb_wide,hold_slack_ns,0.013206
+orrville_hmb_wide,period_ns,0.909
+orrville_hmb_wide,power_mw,19.004
+orrville_hmb_wide,setup_slack_ns,0.026783
+orrville_hmb_wide,synth_cells,58496
+orrville_hmb_wide,timed_endpoints,87458
+orrville_hmb_wide,wire_length_um,648902
