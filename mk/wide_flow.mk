@@ -21,6 +21,15 @@ wide-floorplan wide-place wide-grt wide-finish: wide-%: $(WIDE_NETLIST)
 wide-picture: wide-place
 	$(WIDE) picture
 
+# the wide level's pictures in doc/, from the same scripts as the base level's
+.PHONY: wide-pictures
+
+wide-pictures: wide-finish
+	$(WIDE) picture
+	cp $(WIDE_FLOW)/orrville_hmb_layout_small.png doc/wide_layout.png
+	cp $(WIDE_FLOW)/orrville_hmb_density_small.png doc/wide_density.png
+	cp $(WIDE_FLOW)/orrville_hmb_spares.png doc/wide_spares.png
+
 wide-early: wide-place
 	signoff run $(WIDE_CONFIG) -j $(SIGNOFF_CORES) --early $(WIDE_FLOW)/orrville_hmb_placed.def \
 	  --out build/signoff-early-wide
