@@ -557,3 +557,70 @@ a refused command, a core or configuration reset during a run, or
 ``scan_en`` during a run in the block.  Their outcomes above are read from
 the RTL, and a BIST_START during a run was also seen refused in a directed
 simulation that is not part of the testbench (``STATUS`` 0x2E).
+
+Wide derivative
+---------------
+
+The level ``orrville_hmb_wide`` holds each ring bank in one
+``fakeram_256x128`` and keeps the journal's two ``fakeram_256x64``, ten
+macros in all.  The ring macros sit in ``mbist_collar_wide``, which is
+``mbist_collar`` with 128-bit data and compare.  The controller drives the
+same March C- sequence, with its background pattern repeated to 128 bits for
+the ring collars and its low 64 bits to the journal's, so a run takes the
+same 5,123 cycles.  ``BIST_FAIL`` and ``bist_fail`` are 10 bits wide and
+``bist_fail[17:10]`` do not exist.  ``ID`` reads 0x484D5701 in the
+derivative and 0x484D4201 in the block, and firmware and the controller's
+wiring must decode the fail bits by it, because bits 8 and 9 name different
+macros in the two.
+
+Bit ``i`` reports macro ``i``.  Ring macros have index ``2*s + b`` for ring
+``s`` and bank ``b``, and the macro holds whole lines (entries 0 to 3 in bits
+[31:0] to [127:96]).  The journal places slot ``k`` in macro ``8 + k/8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - instance in the derivative
+     - holds
+     - same bit in the block
+   * - 0
+     - ``u_ring0.u_collar_b0.u_sram.u_macro``
+     - ring 0, bank 0
+     - ring 0, bank 0, half 0
+   * - 1
+     - ``u_ring0.u_collar_b1.u_sram.u_macro``
+     - ring 0, bank 1
+     - ring 0, bank 0, half 1
+   * - 2
+     - ``u_ring1.u_collar_b0.u_sram.u_macro``
+     - ring 1, bank 0
+     - ring 0, bank 1, half 0
+   * - 3
+     - ``u_ring1.u_collar_b1.u_sram.u_macro``
+     - ring 1, bank 1
+     - ring 0, bank 1, half 1
+   * - 4
+     - ``u_ring2.u_collar_b0.u_sram.u_macro``
+     - ring 2, bank 0
+     - ring 1, bank 0, half 0
+   * - 5
+     - ``u_ring2.u_collar_b1.u_sram.u_macro``
+     - ring 2, bank 1
+     - ring 1, bank 0, half 1
+   * - 6
+     - ``u_ring3.u_collar_b0.u_sram.u_macro``
+     - ring 3, bank 0
+     - ring 1, bank 1, half 0
+   * - 7
+     - ``u_ring3.u_collar_b1.u_sram.u_macro``
+     - ring 3, bank 1
+     - ring 1, bank 1, half 1
+   * - 8
+     - ``u_journal.u_collar_0.u_sram.u_macro``
+     - journal slots 0 to 7
+     - ring 2, bank 0, half 0
+   * - 9
+     - ``u_journal.u_collar_1.u_sram.u_macro``
+     - journal slots 8 to 15
+     - ring 2, bank 0, half 1

@@ -33,12 +33,20 @@ Main builds three levels, each with the top module ``orrville_hmb``.
      - signoff/orrville_hmb_compact.toml
      - signoff/orrville_hmb_compact.limits.toml
      - the patched bench, as at the ECO level
+   * - ``orrville_hmb_wide``
+     - 1.7
+     - signoff/orrville_hmb_wide.toml
+     - signoff/orrville_hmb_wide.limits.toml
+     - the patched bench with wide/bench.patch after it
 
 The limits of the earlier levels stay in signoff/ as copies.  Only SIGNOFF
-PASS is signed off.  ``make signoff`` runs the command at the release bars
-(``--release``) on the three levels, the base level first and the compact level
-last, with the project's own scripts and the hand-off views of every level
-beside the runs.
+PASS is signed off.  ``make signoff`` builds the four layouts side by side
+and then runs the command at the release bars (``--release``) on the four
+levels one after another, the base level first and the wide level last, with
+the IR check at full macro activity (``make signoff-ir``: each level's
+configuration with 2.5 mW added to every ``fakeram_256x64`` and 5.0 mW to
+every ``fakeram_256x128``, the IR check alone), the project's own scripts and
+the hand-off views of every level beside the runs.
 
 Timing, the bench on the RTL and on the netlists, coverage, mutants,
 equivalence, clocks, power, static IR drop, DRC and LVS are the command's.
@@ -386,18 +394,21 @@ Make targets
    * - command
      - what it does
    * - ``make test``
-     - what CI runs, the compact level's chain beside the base level's
-       (``test-compact`` and ``test-base``): the sign-off's lock, design, bench, coverage and mutant
-       checks, the ECO level's lock, design and patched bench, the
-       self-tests of the project's checks (the reset check with its gate
-       probes, the 1 us workload run and the ring fill test among them),
-       BIST once for each macro, the formal cover of a draining chunk, the
-       gate proofs, the spare check's self-test, the flow through placement
-       at 909 ps with its CI checks, equivalence of the placed netlist
-       (spare cells included) with the RTL, the early sign-off on the placed
-       layout, the floorplan check and the spare check, and at the compact
-       level the lock and design checks, the placement, the early sign-off,
-       the floorplan check and the spare check
+     - what CI runs, five chains side by side, each timed in its log:
+       ``test-function`` (the sign-off's lock, design, bench, coverage and
+       mutant checks, the ECO level's lock, design and patched bench),
+       ``test-selftests`` (the self-tests of the project's checks, the reset
+       check with its gate probes, the 1 us workload run and the ring fill
+       test among them, BIST once for each macro, the formal cover of a
+       draining chunk and the gate proofs), ``test-layout`` (the flow
+       through placement at 909 ps with its CI checks, equivalence of the
+       placed netlist with the RTL, the early sign-off on the placed layout,
+       the floorplan and spare checks and their self-tests),
+       ``test-compact`` (the compact level's lock and design checks and the
+       early sign-off on its synthesized netlist) and ``test-wide`` (the wide
+       level's lock, design and bench checks, the early sign-off on its
+       synthesized netlist, BIST once for each of its ten macros, the
+       stride-1 case's self-test and its unit checks)
    * - ``make signoff``
      - the flow to GDS, the ECO stage, the compact layout, the whole sign-off
        run of the three levels at the release bars, the project's own scripts

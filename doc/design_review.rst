@@ -21,7 +21,12 @@ groups hold enough gates.  Findings R44 to R48 come from the review of
 the release 1.6 plan (a compact derivative at 62% starting utilization),
 which also recomputed the outline, the west strip, the pin tracks, the phase
 of the M5 straps and reserved M7 tracks, the spare grid's reach and the
-static IR drop, and found them holding.  Each was
+static IR drop, and found them holding.  Findings R49 to R52 come from the
+review of the release 1.7 plan (a derivative on 256x128 ring macros), which
+also recomputed the macro area, the starting utilization, the band's area,
+the pin tracks at the south edge, the ring read wire, the read candidates,
+the BIST index and the macro power for the IR check, and found them holding.
+Each was
 fixed in the plan, and the fix is part of *Orrville-HMB specification*.
 
 The last column gives the result of the covering test or run.  The bench
@@ -30,8 +35,10 @@ sign-off's bench check at the commit named in tb/README.rst (Coverage and
 mutants).  The rows R23 to R25 give the release run of release 1.2 (run
 010).  The rows R26 to R32 give run 011 and the release run of release 1.3,
 the rows R33 to R38 the release run of release 1.4 (run 013), and the rows
-R39 to R43 the release run of release 1.5 (run 014), and the rows R44 to R48
-the layout runs and the release run of release 1.6 (run 015).
+R39 to R43 the release run of release 1.5 (run 014), the rows R44 to R48
+the layout runs and the release run of release 1.6 (run 015), and the rows
+R49 to R52 the layout runs and sign-off runs of the wide derivative (run
+016).
 
 .. list-table::
    :header-rows: 1
@@ -715,6 +722,87 @@ the layout runs and the release run of release 1.6 (run 015).
        order of release 1.2 on every edge and layer
      - run 015: 180 south pins at x 4.956 to 52.908 um, 0.240 or 0.288 um
        apart; order equal to release 1.2's on every edge
+
+   * - R49
+     - Merging the fill buffer's two half pointers into one in-order pointer
+       cuts the read channel to a quarter.  A stride-1 stream taking a lookup
+       every cycle holds each bank for four cycles in turn, one line leaves
+       every four cycles, and the shared ``m_axi_rready`` holds every ring to
+       4 bytes a cycle.  The workload runs its stride-1 phase only after every
+       window has filled, so it would not show it.
+     - serious
+     - Two write pointers, one for each bank, each writing its bank's lines
+       in buffer order when the macro is free, and a line leaving the buffer
+       in order in the cycle in which its write is issued (a cycle later was
+       found too late, see the last column).
+     - the derivative's bench case ``+test=streams+stride_fill`` (one stride-1
+       stream taking every lookup while its chunks arrive, at least 15.75
+       bytes a cycle of R acceptance from beat 8 of each burst), ``make
+       wide-stride-fill-selftest`` on a copy with one in-order pointer,
+       ``make wide-ring-fill`` and its self-test
+     - run 016: 16.00 bytes a cycle on every burst with a lookup at every
+       edge; the single-pointer copy fails at 3.83, and a line leaving a cycle
+       after its write gave 14.00 (ring fill test) and 13.63 (bench case)
+
+   * - R50
+     - One spare group in the middle of an 84 um ring channel breaks the
+       30 um reach, because the address, enable select and macro clock gate
+       cells stand by their pins at the channel's south end.
+     - serious
+     - Two groups in each ring channel at a quarter and three quarters of its
+       height, plus the journal's channel, nine channel groups.  The spare
+       script and check take four ring channels with two groups each.
+     - the spare check on the derivative's placed and routed layout (``make
+       wide-check-spares``, ``wide-check-spares-routed``) and its self-test
+       with a group moved to the channel's middle
+     - run 016: two groups in each ring channel at 24.24 and 66.24 um, a
+       quarter and three quarters of the channel; every channel cell within
+       25.6 um of a group that it may use, every logic cell within 27.7 um,
+       placed and routed; the self-test's group moved to the channel's middle
+       fails the check
+
+   * - R51
+     - Shortening the derivatives' CI chain alone does not bring CI under 20
+       minutes, because the block's chain is the longer and the wide level
+       adds a synthesis and a bench.
+     - minor
+     - ``make test`` runs five chains side by side (the block's function,
+       the own self-tests, the block's layout, the compact level and the wide
+       level), each timed in its log.  The derivatives' early sign-off runs
+       on their synthesized netlists, and the block keeps its placement and
+       floorplan check.
+     - CI time of ``make test`` in a fresh clone
+     - run 016: ``.ci/run`` in a fresh clone at 17e5cf0 with an empty
+       home passes in 619 s; chains 483 s (function), 280 s (self-tests),
+       617 s (layout), 144 s (compact) and 415 s (wide), with the wide
+       level's own checks running beside them on the same machine
+
+   * - R52
+     - With release 1.2's pin places kept and ``bist_fail[17:10]`` absent,
+       ``bist_fail[8]`` and ``bist_fail[9]`` report the journal where the
+       block's report ring 2.
+     - minor
+     - The derivative's pin table and integration notes give each bit's
+       meaning keyed to ``ID`` (0x484D5701 in the derivative, 0x484D4201 in
+       the block).
+     - none, the derivative's pin table and integration notes
+     - stated in *Orrville-HMB BIST* (Wide derivative), *Orrville-HMB
+       integration* (Release 1.7) and *Orrville-HMB pins of the wide
+       derivative*
+
+   * - F12
+     - Since run 007 the static IR drop has been taken at the workload's
+       activity, with the macros near 0.5 mW each, so no released figure
+       supported 3% at 2.5 mW a macro at full activity.
+     - serious
+     - Each level's routed layout gets the IR check alone with that power
+       added to each macro (2.5 mW a ``fakeram_256x64``, 5.0 mW a
+       ``fakeram_256x128``), in a configuration of its own that includes the
+       level's and has its own output folder.  ``make signoff`` runs them.
+     - ``make signoff-ir``
+     - run 016: 0.586% (``orrville_hmb_1100mhz``), 0.586%
+       (``orrville_hmb_eco2``), 0.554% (``orrville_hmb_compact``), 0.609%
+       (``orrville_hmb_wide``), 64.0 to 67.7 mW in all
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

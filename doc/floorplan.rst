@@ -548,6 +548,198 @@ The tree is built with a 45 ps sink slew target.  At SS the slowest clock pin
 sees 44.7 ps, at the input of a tree buffer and at the output of a clock gate
 of ring 1.
 
+Wide derivative
+---------------
+
+Release 1.7 holds each ring bank in one ``fakeram_256x128`` (16.72 x 84.00
+um, pins on its west edge on M4, the read data in the lowest 36.6 um, the
+write data from 39.2 to 75.8 um and the address and controls above), the
+level ``orrville_hmb_wide``.  Eight ring macros and the journal's two
+``fakeram_256x64`` take the same 12,640.3 um2 as the block's eighteen.  Its
+settings are ``flow/config_wide.mk``, which takes the base settings and adds
+the 256x128 views, one ring row, the macro types, the mouth keep-outs, the
+empty pin places, a setup repair on the legal placement, the clock tree's
+45 ps slew target and the spare counts.  The floorplan, spare and clock tree
+scripts find the macros by type and take these figures from the level's
+settings, and the base and compact layouts rebuild byte for byte with them.
+Every figure in this section comes from the layout that ``make wide-finish``
+builds (run 016) unless another run is named.
+
+Core, die and macros
+~~~~~~~~~~~~~~~~~~~~
+
+The outline and margins are the block's (core 239.436 x 159.570 um, die
+249.156 x 166.050 um), so that the controller's floorplan takes the
+derivative in place of the block.  Its own synthesized cells (8,075.6 um2 with
+the scan flops swapped in) and the macros fill 54.22% of the core at the
+floorplan, against 54% for the block's frozen netlist.
+
+The four rings are four mirrored pairs in one row, ring ``s`` in column ``s``
+from the west and bank 0 the west macro of its pair.  The two macros of a pair
+face each other across an 11.954 um pin channel and pairs stand back to back.
+The row is 84.00 um high and 181.744 um wide, flush with the south and east
+core edges, and placed in R180 (bank 0) and MX (bank 1), like the block's lower
+row, so that the M4 pins land on tracks at the south core edge and every
+macro's read data faces north.  The journal pair keeps the block's place and
+orientations in the north-west corner, 2.01 um under the north core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``u_ring0.u_collar_b0.u_sram.u_macro``
+     - 62.532
+     - 3.240
+     - R180 (S)
+   * - ``u_ring0.u_collar_b1.u_sram.u_macro``
+     - 91.206
+     - 3.240
+     - MX (FS)
+   * - ``u_ring1.u_collar_b0.u_sram.u_macro``
+     - 108.000
+     - 3.240
+     - R180 (S)
+   * - ``u_ring1.u_collar_b1.u_sram.u_macro``
+     - 136.674
+     - 3.240
+     - MX (FS)
+   * - ``u_ring2.u_collar_b0.u_sram.u_macro``
+     - 153.468
+     - 3.240
+     - R180 (S)
+   * - ``u_ring2.u_collar_b1.u_sram.u_macro``
+     - 182.088
+     - 3.240
+     - MX (FS)
+   * - ``u_ring3.u_collar_b0.u_sram.u_macro``
+     - 198.882
+     - 3.240
+     - R180 (S)
+   * - ``u_ring3.u_collar_b1.u_sram.u_macro``
+     - 227.556
+     - 3.240
+     - MX (FS)
+   * - ``u_journal.u_collar_0.u_sram.u_macro``
+     - 4.860
+     - 118.800
+     - MY (FN)
+   * - ``u_journal.u_collar_1.u_sram.u_macro``
+     - 33.534
+     - 118.800
+     - R0 (N)
+
+The band over the row, 181.744 x 75.57 um, takes the place of the block's gap
+and north strip.  The fill buffers, read selection and response register
+sit along its south edge over the macros' read pins, and the tracker, AXI4
+interface and write-back along its north edge under their pins.  The west
+strip (57.69 um) is the block's.  The farthest read-data pin now lies 36.6 um
+below the band, where the block's lay 18.2 um from its gap.
+
+Region table
+~~~~~~~~~~~~
+
+``make wide-regions`` builds the floorplan and counts, region by region, the
+cell area that the routed layout of release 1.5 places there, the gap's cells
+counted into the band.  The placed and routed columns count the derivative's
+own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free area
+     - release 1.5 cells
+     - density
+     - placed (own cells)
+   * - west strip
+     - 6,934.0 um2
+     - 3,248.0 um2
+     - 46.8%
+     - 44.9%
+   * - band
+     - 13,625.5 um2
+     - 6,690.3 um2 (gap 2,348.3, north strip 4,342.0)
+     - 49.1%
+     - 42.2%
+   * - pair channels
+     - 3,690.0 um2
+     - 552.7 um2
+     - 15.0%
+     - 11.4%
+   * - journal corner
+     - 58.8 um2
+     - 21.9 um2
+     - 37.2%
+     - 27.8%
+
+No region comes near 70%, so no unit is moved.  The journal corner holds the
+journal macros, their keep-outs and slivers of rows only.
+
+Channel mouths and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ring channel is a whole macro high, so its address, enable select and
+macro clock gate cells stand by their pins 36 to 41 um from the band.  The
+first floorplan showed two faults (run 016).  Timing repair left buffers on
+the long collar nets over the macros, and legalization moved them to the ends
+of 240 um wires, which gave -117.2 ps at placement on the BIST status outputs.
+With a setup repair on the legal placement that closed, but every vertical
+overflow of global routing (395 edges) lay within 10 um of the four channel
+mouths at the row's top edge.  The flow therefore keeps band cells off a
+20 x 8.64 um soft keep-out over each mouth, keeps the collar registers that
+drive a port outside the channel fences, and holds one buffer at each
+channel's north end that feeds the ring macro's clock gate.  The channel rule
+for the ten collars is otherwise the block's.
+
+Pins
+~~~~
+
+Every present pin stands at its place in the block's pin table, on the same
+edge and layer, and the places of ``bist_fail[17:10]`` stay empty, so 781 of
+the block's 789 places are used.  The floorplan check compares each pin with
+*Orrville-HMB pins* and fails on a pin out of its place or in an empty one.
+``bist_fail[8]`` and ``bist_fail[9]`` report the journal in the derivative
+and ring 2 in the block (*Orrville-HMB BIST*, Wide derivative), and the
+derivative's table is *Orrville-HMB pins of the wide derivative*.
+
+Power grid, spare cells and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid, M7 reservation and keep-outs are the block's, and the macro grid
+takes both macro types by query.  The spare script places two groups in
+each ring channel, at a quarter and three quarters of its height, one in the
+journal's channel and the rest on the grid of about 25 um over the west strip
+and the band.  The routed layout holds 43 groups (34 in rows, 8 of them
+with a ``cfg_clk`` flop in the south-west corner, which reaches up to the
+row's top, and 9 in channels) with 727 cells and 77 flops.  Every logic cell
+lies within 27.7 um of a full group and every channel cell within 25.6 um of
+a group that it may use.  A single group in the middle of an 84 um
+channel would leave the cells at the channel's south end about 41 um away.
+The 26 chains are stitched as in the block.  The 25 ``clk`` chains hold 460
+or 461 flops and chain 25 holds the 224 ``cfg_clk`` flops, spare flops
+included.
+
+Placement, global route and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At placement, with ideal clocks at SS, the worst setup slack is -28.5 ps
+on four scan and BIST outputs (``scan_out[19]`` the worst), which the setup
+repair on the legal placement brings to 0.  The placed layout fills the west
+strip to 44.9%, the band to 42.2% and the pair channels to 11.4%.
+
+Global routing, at the base layer adjustment, ends with 203 overflowing
+edges, at most 4 horizontal and 4 vertical tracks over, against 268 (6 and
+5) for the block.  Counted by region in the congestion report, the pair
+channels hold 99 vertical markers and the band 28, and the detailed route
+ends with no violation.
+
+The tree is built with a 45 ps sink slew target.  At SS the slowest clock
+pin sees 40.4 ps, at the clock pin of ring 3's bank 0 macro gate, and the
+``clk`` registers see 273.1 ps of insertion with 24.8 ps of spread.
+
 Checks
 ------
 

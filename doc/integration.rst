@@ -306,6 +306,65 @@ named as in the block, are listed in *Orrville-HMB spare cell map of the
 compact derivative* (doc/spares_compact.rst), and doc/compact_spares.png shows
 them over the floorplan.
 
+Release 1.7 (wide derivative)
+-----------------------------
+
+Release 1.7 is the function of release 1.5 with each ring bank in one
+``fakeram_256x128``, for a chip that takes its SRAMs from that memory set.
+It has the block's outline, margins and pin places, so the chip floorplan
+takes it in place of the block.  The top module, clocks, port budgets,
+registers, scan and the 1.1 GHz grade are those of release 1.5.  Three
+things differ at the boundary:
+
+- ``bist_fail`` is 10 bits wide.  The places of ``bist_fail[17:10]`` are
+  empty, and a controller wired for the block must leave those nets
+  unconnected or tie them off on its side.
+- ``bist_fail[8]`` and ``bist_fail[9]`` report the journal macros, where
+  the block's report ring 2, and bits 0 to 7 report one ring bank each (macro
+  ``2s + b``).  The wiring of the BIST result and firmware must decode the
+  bits by ``ID``, which reads 0x484D5701 in the derivative and 0x484D4201 in
+  the block (*Orrville-HMB BIST*, Wide derivative).
+- ``BIST_FAIL`` reads 10 bits, and bits 31:10 read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.5
+     - release 1.7
+   * - die
+     - 249.156 x 166.050 um, 41,372 um2
+     - the same
+   * - pins
+     - 789 (456 north, 153 west, 180 south)
+     - 781, the block's places less ``bist_fail[17:10]`` on the south edge
+   * - macros
+     - 18 ``fakeram_256x64``
+     - 8 ``fakeram_256x128``, 2 ``fakeram_256x64``
+   * - supply pins (M9 straps, 21.504 um pitch)
+     - 11 VDD, 11 VSS
+     - 11 VDD, 11 VSS
+   * - reserved M7 tracks for the top level
+     - 1,289
+     - 1,297 of 3,893, counted by the hand-off check of run 016 (the
+       block's routed layout has the same M7 tracks, and its 1,289 of 3,869
+       were counted by an earlier check and are not reconciled here)
+   * - spare groups
+     - 44 (746 cells, 79 flops)
+     - 43 (727 cells, 77 flops), two in each ring channel
+   * - workload power at TT
+     - 22.49 mW
+     - 19.00 mW
+
+Routing over the block follows the block's rules: every third M7 track from
+the die origin is left to the top level and free in the abstract, no other
+M7 track over the block may be used, and M8 and M9 carry the block's power
+mesh.  The pins are listed in *Orrville-HMB pins of the wide derivative*
+(doc/pins_wide.rst, generated from its abstract by ``make wide-pin-table``),
+and the spare groups in *Orrville-HMB spare cell map of the wide derivative*
+(doc/spares_wide.rst), named as in the block with ``cr<s>s`` and ``cr<s>n``
+for the two groups of ring channel ``s``.
+
 Hand-off views
 --------------
 

@@ -95,6 +95,47 @@ froze its RTL at commit d87ae5c, the B register, once placed timing at SS
 with scan, gates, OCV and uncertainty met 909 ps (run 011).  Release 1.4
 keeps that RTL, and release 1.5 changes it only by ECO 2 (eco/rtl.patch).
 
+Release 1.7, in progress
+------------------------
+
+Release 1.7 adds the level ``orrville_hmb_wide``, the function of release
+1.5 with each ring bank in one ``fakeram_256x128``.  Its RTL, bench, flow and
+own checks are on main, and run 016 gives its layout's whole sign-off
+(SIGNOFF PASS with ``--record``, whose rows are in runs/signoff.csv), the
+project's scripts on that layout and the IR drop at full macro activity on
+all four levels.  ``make signoff`` with the four levels, the release run,
+has not been run, so release 1.7 has no release commit yet.
+
+* The release run is to come.  The layouts of releases 1.4 to 1.6 were
+  rebuilt with the changed flow scripts and gave their released routed DEFs
+  (52f9da24, 3e446543, e0108f42), but were not signed off again.
+* The sign-off's bench takes at most 12 runs, so its BIST runs stick every
+  ring macro at once and one journal macro.  Each of the ten macros at both
+  stuck values is run by ``make wide-bist-macros`` (20 of 20 on their own
+  bit), which is part of ``make test`` and ``make signoff``.
+* Mutants 12 (the wide collar's ``~scan_en`` term, which no bench drives)
+  and 109 (a write-through term in a clock gate enable, whose register keeps
+  its own load condition) survive the sign-off's draw on the derivative, and
+  the sign-off could not try any survivor for equivalence.
+* A line leaves the fill buffer in the cycle in which its write is issued.
+  The bench and the ring fill test pass with it, and no proof covers that a
+  lookup reads the line only after the write lands.
+* A stride that keeps ``lpn[2]`` fixed holds one bank in every cycle, so
+  that bank's fill lines wait until lookups stall, as release 1.5 does on
+  ``lpn[2:1]``.  No test covers it.
+* The wide layout's DRC was read in 85 of 425 windows, by one draw.
+* The reset check's bench declares ``bist_fail`` 18 bits wide, so on the
+  derivative bits 17:10 are checked only as zero extension, and the BIST
+  bit meanings of the derivative's pin table are typed into the pin table
+  script from the specification's index rule.
+* ``make unit-cfg`` of the block fails on the present RTL (2,296 AXI4-Lite
+  protocol errors), because its bench predates the slave errors of release
+  1.2.  It is part of neither ``make test`` nor ``make signoff``, and the
+  derivative's copy (``make wide-unit-cfg``) models the responses and
+  passes.
+* The 1 us workload, the port traces and the NO_PREFETCH workload were not
+  run on the wide layout.
+
 Release 1.6
 -----------
 

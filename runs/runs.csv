@@ -16,3 +16,9 @@ run,commit or description,stage reached,WNS setup ps,TNS setup ps,worst hold ps,
 013,"commit 4e22f02: release 1.4 run, 44 spare groups (746 cells, 79 flops) placed after global placement, scan_en free in shift, --release",GDS and whole sign-off,38.8,0.0,9.5,none reported,0,10539.2,61.1
 014,"commit ebde22e: release 1.5 run, ECO 2 (CONFIG.NO_PREFETCH) on the routed layout of 1.4 with ten spares, 20 nets rerouted with every other net held, both levels --release",ECO stage and whole sign-off of both levels,38.4,0.0,9.2,none reported,0,10539.2,61.1
 015,"commit 52808cc: release 1.6 run, compact derivative of 1.5 (core 223.452 x 149.040 um, pair channels 9.79 um, clock tree built to 45 ps, 40 spare groups), the three levels --release; layout equal to the --record run at 6f65de3",GDS and whole sign-off of three levels,46.3,0.0,10.9,"210 edges, 4 and 4 tracks over",0,10667.1,70.4
+016-1,"wide derivative, first floorplan as planned (one ring row of 256x128 pairs under a 181.7 x 75.6 um band), netlist e9866a9b",placement,-117.2,,,,,,
+016-2,"as 016-1 with setup repair on the legal placement",global route,0.0,,,"395 edges, 4 and 4 tracks over, all vertical overflow at the channel mouths",,,
+016-3,"as 016-2 with soft keep-outs of 20 x 8.64 um over the four channel mouths",global route,-120.7,,,"161 edges, 4 and 4 tracks over",,,
+016-4,"as 016-3 with the collar registers that drive a port kept out of the channel fences",global route,0.0,,,"204 edges, 4 and 4 tracks over",,,
+016-5,"as 016-4 with a held buffer feeding each ring macro clock gate at its channel's north end",detailed route,44.5,0.0,7.9,"230 edges, 4 and 4 tracks over",0,,
+016,"commit 17e5cf0: wide derivative on main (netlist c6632944 with the 256x128 derate), settings of 016-5, whole sign-off --release (all but record) and --record SIGNOFF PASS",GDS and whole sign-off of the wide level,26.8,0.0,13.2,"203 edges, 4 and 4 tracks over",0,10177.3,60.1
