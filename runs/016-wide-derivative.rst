@@ -136,7 +136,9 @@ Sign-off
 
 ``signoff run signoff/orrville_hmb_wide.toml --release`` on that layout ran
 every check and failed only ``record``, since runs/signoff.csv had no row for
-the level.  The whole ``--record`` run that followed wrote the rows.
+the level.  The whole ``--record`` run that followed, at commit d50cbc8 (the
+later commits up to 17e5cf0 change only scripts and targets that the
+sign-off does not read), wrote the rows.
 
 .. code-block:: text
 
