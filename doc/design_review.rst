@@ -775,7 +775,8 @@ R49 to R52 the layout runs and sign-off runs of the wide derivative (run
      - run 016: ``.ci/run`` in a fresh clone at 17e5cf0 with an empty
        home passes in 619 s; chains 483 s (function), 280 s (self-tests),
        617 s (layout), 144 s (compact) and 415 s (wide), with the wide
-       level's own checks running beside them on the same machine
+       level's own checks running beside them on the same machine; again at
+       1b47f10 in 573 s (445, 260, 571, 139 and 372 s)
 
    * - R52
      - With release 1.2's pin places kept and ``bist_fail[17:10]`` absent,

@@ -263,6 +263,35 @@ with 2.5 mW added to every ``fakeram_256x64`` and 5.0 mW to every
 
 Every level stays within 3% at full activity.
 
+CI time
+-------
+
+``make test`` runs five chains side by side (R51).  ``.ci/run`` in a fresh
+clone with an empty home passed at 17e5cf0 in 619 s and at 1b47f10 in 573 s,
+both times with other runs of this record on the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - 17e5cf0
+     - 1b47f10
+   * - ``test-function``
+     - 483 s
+     - 445 s
+   * - ``test-selftests``
+     - 280 s
+     - 260 s
+   * - ``test-layout``
+     - 617 s
+     - 571 s
+   * - ``test-compact``
+     - 144 s
+     - 139 s
+   * - ``test-wide``
+     - 415 s
+     - 372 s
+
 Not run
 -------
 
