@@ -38,6 +38,8 @@ include tools/wide_bench.mk
 include mk/wide_flow.mk
 include tools/wide_flow.mk
 include mk/wide_checks.mk
+include mk/wide_mutants.mk
+include tools/wide_mutants.mk
 include mk/ir.mk
 
 .PHONY: test test-function test-selftests test-layout test-compact test-wide function function-eco function-compact early signoff signoff-scripts timing-classes doc-pictures check-vt check-vt-selftest clean
@@ -75,7 +77,7 @@ test-layout: flow-ci flow-ci-selftest eq eq-selftest early check-floorplan check
 test-compact: function-compact compact-early-netlist
 
 test-wide: function-wide wide-early-netlist wide-bist-macros wide-stride-fill-selftest wide-unit-mbist wide-unit-mbist-selftest wide-unit-cfg wide-unit-cfg-selftest \
-	wide-ring-fill wide-ring-fill-selftest
+	wide-ring-fill wide-ring-fill-selftest wide-unit-collar wide-unit-collar-selftest
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
@@ -139,7 +141,8 @@ signoff-scripts: finish
 	  CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -k wide-checks wide-checks-selftest wide-check-floorplan wide-check-floorplan-routed \
 	  wide-check-floorplan-selftest wide-check-spares wide-check-spares-routed wide-check-spares-selftest \
-	  wide-bist-macros wide-bist-macros-selftest wide-formal-gates wide-formal-gates-selftest CLOCK_JOBS=2 || status=1; \
+	  wide-bist-macros wide-bist-macros-selftest wide-formal-gates wide-formal-gates-selftest wide-formal-mutant \
+	  wide-formal-mutant-selftest CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory -k handoff-check handoff-check-selftest handoff-timing handoff-timing-selftest \
 	  handoff-layout handoff-layout-selftest pin-table-check pin-table-selftest || status=1; \

@@ -289,7 +289,7 @@ with the project's model of ``fakeram_256x128``.
        gate count, a broken chain must fail the scan shift, and the clock
        report must fail on a swapped buffer and an unclocked register
        (``wide-checks-selftest``)
-     - by hand
+     - ``make signoff``
    * - ``make wide-handoff-checks``
      - the hand-off checks on the wide views, with eight
        ``fakeram_256x128`` and two ``fakeram_256x64`` in the netlist, and
@@ -297,7 +297,24 @@ with the project's model of ``fakeram_256x128``.
      - the base cases, a netlist with one ring macro taken out, and
        abstracts with a pin moved into the empty place of
        ``bist_fail[10]`` and with ``bist_fail[9]`` taken out
-     - by hand
+     - ``make signoff``
+   * - ``make wide-unit-collar``
+     - the wide collar with ``scan_en`` high and requests on both ports:
+       no chip enable at any macro clock edge of the shift, and the words
+       written before it read back unchanged (kills the derivative's
+       mutant 12, which the sign-off's bench never drives)
+     - a copy with ``~scan_en`` replaced by 1 must fail
+       (``wide-unit-collar-selftest``)
+     - ``make test``
+   * - ``make wide-formal-mutant``
+     - the derivative's mutant 109 (``rmw_take`` stuck at 1 in the enable of
+       the write-through gate) changes no output, register or macro pin of
+       ``ring_bank``, by induction with the mutated copy beside the RTL,
+       each clock gate a latch and an AND and each macro cut out (about 17
+       minutes)
+     - a copy with ``rmw_take`` stuck at 0 in the same enable must fail
+       (``wide-formal-mutant-selftest``)
+     - ``make signoff``
 
 The hand-off views of each level are checked by ``make handoff-check``,
 ``make handoff-timing``, ``make handoff-layout`` and ``make

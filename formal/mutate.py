@@ -6,6 +6,7 @@ AGE_LOAD = "wire age_load = rst || (hit_valid && (hit_stream == STREAM)) || (cla
 BASE_LOAD = "wire base_load = rst || (claim_pending && victim_hot[s]) || (hit_valid && (hit_stream == STREAM))"
 SCAN_OFFSET_RESET = "scan_offset[i] <= 5'd0;"
 PREFETCH_RESET = "pf_chunk_q <= 25'd0;"
+RMW_LOAD = "wire rmw_load = rst || rmw_take;"
 
 # each mutation is a list of (text, replacement), and every text must occur exactly once
 MUTATIONS = {
@@ -29,9 +30,18 @@ MUTATIONS = {
     "pf_chunk_reset": [
         (PREFETCH_RESET, "pf_chunk_q <= 25'd8;"),
     ],
+    # release 1.7 mutant 109: rmw_take stuck at 1 in the enable of the write-through gate of ring_bank
+    "mutant_109": [
+        (RMW_LOAD, "wire rmw_load = rst || 1'b1;"),
+    ],
+    # the same term stuck at 0, so the write-through registers miss every request
+    "rmw_take_stuck_0": [
+        (RMW_LOAD, "wire rmw_load = rst || 1'b0;"),
+    ],
 }
 
-RENAME = ("module stream_table (", "module stream_table_mutant (")
+# module of each mutation, stream_table where not listed
+MODULES = {"mutant_109": "ring_bank", "rmw_take_stuck_0": "ring_bank"}
 
 
 def main():
@@ -44,7 +54,9 @@ def main():
     with open(args.source) as source:
         text = source.read()
 
-    for old, new in [RENAME] + MUTATIONS[args.mutation]:
+    module = MODULES.get(args.mutation, "stream_table")
+    rename = (f"module {module} (", f"module {module}_mutant (")
+    for old, new in [rename] + MUTATIONS[args.mutation]:
         count = text.count(old)
         if count != 1:
             sys.exit(f"{args.source}: '{old}' occurs {count} times, expected exactly once")
