@@ -116,7 +116,11 @@ has not been run, so release 1.7 has no release commit yet.
 * Mutants 12 (the wide collar's ``~scan_en`` term, which no bench drives)
   and 109 (a write-through term in a clock gate enable, whose register keeps
   its own load condition) survive the sign-off's draw on the derivative, and
-  the sign-off could not try any survivor for equivalence.
+  the sign-off could not try any survivor for equivalence.  The project's
+  collar bench (``make wide-unit-collar``) fails on mutant 12, and ``make
+  wide-formal-mutant`` proves by induction that mutant 109 changes no
+  output, register or macro pin of the wide ring bank (run 016).  The gate's
+  extra activity under mutant 109 changes power only, and no test counts it.
 * A line leaves the fill buffer in the cycle in which its write is issued.
   The bench and the ring fill test pass with it, and no proof covers that a
   lookup reads the line only after the write lands.

@@ -159,7 +159,11 @@ checks, and the pin table with ``bist_fail[17:10]`` absent.  Mutants 12 (the
 collar's ``~scan_en`` term, which the bench never drives high) and 109 (the
 write-through term in a clock gate enable, whose register keeps its own
 load condition) survive in the derivative beside the block's known
-survivors, and the sign-off could not try them for equivalence.
+survivors, and the sign-off could not try them for equivalence.  ``make
+wide-unit-collar`` fails on mutant 12 (chip enable at 24 of 24 macro clock
+edges of the shift) and passes on the RTL, and ``make wide-formal-mutant``
+proves mutant 109 equal to the RTL at every output, register and macro pin
+of ``ring_bank`` by k-induction (``DONE (PASS, rc=0)``, about 17 minutes).
 
 Against the block, the layout compares as follows (run 015's block layout
 of release 1.4 and 1.5, which share their cells).
@@ -268,7 +272,9 @@ CI time
 
 ``make test`` runs five chains side by side (R51).  ``.ci/run`` in a fresh
 clone with an empty home passed at 17e5cf0 in 619 s and at 1b47f10 in 573 s,
-both times with other runs of this record on the same machine.
+both times with other runs of this record on the same machine, and at
+b4d61df (the collar bench added to the wide chain) in 625 s, with the
+longest chain the block's layout at 623 s and the wide chain at 418 s.
 
 .. list-table::
    :header-rows: 1
