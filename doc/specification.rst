@@ -1626,6 +1626,20 @@ bank while the next line, for the other bank, could not be written.  One line
 would leave every four cycles (4 bytes a cycle), the buffer would fill, and
 the shared ``m_axi_rready`` would hold every ring's reads to that rate.
 
+A stream whose lookups keep ``lpn[2]`` fixed, for example the four entries of
+every even line, holds one bank in every cycle of a run of hits.  The stream
+table follows it like any other, since it works in chunks, and reads its
+chunks ahead.  The other bank's lines are written as they arrive, but the held
+bank's lines wait, the buffer fills behind the first of them and the shared
+``m_axi_rready`` falls for every ring.  They are written once the lookups
+reach the chunk still in flight and wait at stage M, which frees the bank.
+The stream then goes on in turns of one chunk of hits and the rest of the next
+chunk's beats, and no line of a rising stream waits for ever.  No rate is set
+for such a stream.  The held bank phase of the ring fill test (``make
+wide-ring-fill``) drives 64 such lookups a chunk over 16 chunks, checks every
+answer, every burst and every line's write at the macro port, and must end
+within 3,480 cycles, a bound taken from its hits, beats and read latencies.
+
 A write-through reads the line, merges the new PPA and writes the whole line
 back in the same four cycles as in the block, and holds the whole bank in
 that time (in the block, only the half).
