@@ -116,7 +116,9 @@ wide-unit-cfg-selftest: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
 	grep -m 1 'BIST_FAIL of macro 9: read 044 gave 00000000, expected 00000200' $(WIDE_CFG_SELFTEST_DIR)/seed_1.log
 	grep 'checks passed' $(WIDE_CFG_SELFTEST_DIR)/seed_1.log
 
-# the ring fill test on the derivative's rtl, with a stride-1 stream whose bursts must keep the read channel's rate
+# the ring fill test on the derivative's rtl, with a stride-1 stream whose bursts must keep the read channel's rate,
+# then a stream whose lookups all read one bank of its ring, which must end within its bound with every lookup
+# answered with its entry and every fill line written
 WIDE_RING_FILL_DIR := $(WIDE_DIR)/ring-fill
 WIDE_RING_FILL_TB := $(addprefix $(WIDE_SRC)/tb/,hmb_bench_pkg.sv hmb_host.sv hmb_model.sv) tests/wide_ring_fill_tb.sv
 
@@ -134,7 +136,7 @@ wide-ring-fill: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
 	rm -rf $(WIDE_RING_FILL_DIR)/rtl-run
 	mkdir -p $(WIDE_RING_FILL_DIR)/rtl-run
 	$(call wide_ring_fill_run,$(WIDE_RING_FILL_DIR)/rtl-run,$(sort $(wildcard $(WIDE_SRC)/rtl/*.v)))
-	grep -e '^stride 1:' -e '^ring_fill ended' $(WIDE_RING_FILL_DIR)/rtl-run/ring_fill.log
+	grep -e '^stride 1:' -e '^held bank:' -e '^ring_fill ended' $(WIDE_RING_FILL_DIR)/rtl-run/ring_fill.log
 	test "$$(cat $(WIDE_RING_FILL_DIR)/rtl-run/ring_fill.status)" = 0 || { tail -n 20 $(WIDE_RING_FILL_DIR)/rtl-run/ring_fill.log; exit 1; }
 	! grep -q 'BENCH FAIL' $(WIDE_RING_FILL_DIR)/rtl-run/ring_fill.log
 	test "$$(grep -v '^- ' $(WIDE_RING_FILL_DIR)/rtl-run/ring_fill.log | tail -n 1)" = 'BENCH PASS'
@@ -147,6 +149,13 @@ WIDE_FILL_UNHELD_EDIT := -e 's/^module ring_bank (/module ring_bank_fill_unheld 
   -e 's/busy\[i\] = (rd_valid \&\& (rd_bank == i\[0\])) || (up_valid/busy[i] = (up_valid/'
 WIDE_LATE_POP_EDIT := 's/(f_written\[pop_index\] || writing\[pop_index\])/f_written[pop_index]/'
 
+# a third copy whose fill pointers stop waiting for a bank that lookups have read in 32 cycles in a row: the
+# write is issued and the line leaves the buffer, but the read keeps the macro port, so the line is lost. only
+# the held bank phase reads one bank for so long, and it must fail on its fill line check with every phase
+# before it passing
+WIDE_HELD_DROP_EDIT := -e 's/^    reg \[1:0\] busy;$$/    reg [1:0] busy;\n    reg [5:0] read_run [0:1];\n\n    always @(posedge clk) begin\n        read_run[0] <= (rd_valid \&\& !rd_bank) ? read_run[0] + !read_run[0][5] : 0;\n        read_run[1] <= (rd_valid \&\& rd_bank) ? read_run[1] + !read_run[1][5] : 0;\n    end/' \
+  -e 's/busy\[i\] = (rd_valid \&\& (rd_bank == i\[0\])) || (up_valid/busy[i] = (rd_valid \&\& (rd_bank == i[0]) \&\& !read_run[i][5]) || (up_valid/'
+
 # $(1) copy folder; each copy must reach the test's end line and fail there
 define wide_ring_copy_run
 	$(call wide_ring_fill_run,$(1),$(1)/rtl/*.v)
@@ -156,8 +165,8 @@ define wide_ring_copy_run
 endef
 
 wide-ring-fill-selftest: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
-	rm -rf $(WIDE_RING_FILL_DIR)/fill_unheld $(WIDE_RING_FILL_DIR)/late_pop
-	mkdir -p $(WIDE_RING_FILL_DIR)/fill_unheld/rtl $(WIDE_RING_FILL_DIR)/late_pop/rtl
+	rm -rf $(WIDE_RING_FILL_DIR)/fill_unheld $(WIDE_RING_FILL_DIR)/late_pop $(WIDE_RING_FILL_DIR)/held_drop
+	mkdir -p $(WIDE_RING_FILL_DIR)/fill_unheld/rtl $(WIDE_RING_FILL_DIR)/late_pop/rtl $(WIDE_RING_FILL_DIR)/held_drop/rtl
 	cp $(WIDE_SRC)/rtl/*.v $(WIDE_RING_FILL_DIR)/fill_unheld/rtl/
 	sed $(WIDE_FILL_UNHELD_EDIT) $(WIDE_SRC)/rtl/ring_bank.v > $(WIDE_RING_FILL_DIR)/fill_unheld/rtl/ring_bank_fill_unheld.v
 	test $$(diff $(WIDE_SRC)/rtl/ring_bank.v $(WIDE_RING_FILL_DIR)/fill_unheld/rtl/ring_bank_fill_unheld.v | grep -c '^>') -eq 2 \
@@ -175,3 +184,11 @@ wide-ring-fill-selftest: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
 	grep '^stride 1:' $(WIDE_RING_FILL_DIR)/late_pop/ring_fill.log
 	grep -m 3 'BENCH FAIL at cycle [0-9]*: stride 1: burst at [0-9a-f]* accepted at [0-9.]* bytes a cycle' $(WIDE_RING_FILL_DIR)/late_pop/ring_fill.log
 	! grep -q 'answered [0-9a-f]*, expected' $(WIDE_RING_FILL_DIR)/late_pop/ring_fill.log
+	cp $(WIDE_SRC)/rtl/*.v $(WIDE_RING_FILL_DIR)/held_drop/rtl/
+	sed -i $(WIDE_HELD_DROP_EDIT) $(WIDE_RING_FILL_DIR)/held_drop/rtl/ring_bank.v
+	test $$(diff $(WIDE_SRC)/rtl/ring_bank.v $(WIDE_RING_FILL_DIR)/held_drop/rtl/ring_bank.v | grep -c '^>') -eq 7 \
+	  || { echo 'the held_drop copy of ring_bank does not differ in seven lines'; exit 1; }
+	$(call wide_ring_copy_run,$(WIDE_RING_FILL_DIR)/held_drop)
+	awk '/^held bank: from cycle/ { held = 1 } /^BENCH FAIL at/ && !held { print; early = 1 } END { exit early }' \
+	  $(WIDE_RING_FILL_DIR)/held_drop/ring_fill.log || { echo 'the held_drop copy failed before the held bank phase'; exit 1; }
+	grep -m 1 'BENCH FAIL at cycle [0-9]*: held bank: [0-9]* fill lines lost' $(WIDE_RING_FILL_DIR)/held_drop/ring_fill.log
