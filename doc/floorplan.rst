@@ -268,8 +268,8 @@ without the reserved tracks, because both routers and the block's abstract
 honour an obstruction, while the detailed router can still route off the track
 pattern. The obstructions are added after the grid is built, and the same
 step fails if any supply shape on M7 covers a reserved track. The built layout
-reserves 1,289 of 3,869 tracks and has 2,676 supply shapes on M7, none on a
-reserved track.
+reserves 1,297 of 3,893 tracks and has 2,670 supply shapes on M7, none on a
+reserved track (floorplan stage of run 017).
 
 Scan
 ----

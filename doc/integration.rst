@@ -289,7 +289,7 @@ its own, so it takes a place of its own in the chip floorplan.
      - 11 VDD, 11 VSS
      - 10 VDD, 11 VSS
    * - reserved M7 tracks for the top level
-     - 1,289
+     - 1,297
      - 1,214
    * - spare groups
      - 44 (746 cells, 79 flops)
@@ -345,10 +345,8 @@ things differ at the boundary:
      - 11 VDD, 11 VSS
      - 11 VDD, 11 VSS
    * - reserved M7 tracks for the top level
-     - 1,289
-     - 1,297 of 3,893, counted by the hand-off check of run 016 (the
-       block's routed layout has the same M7 tracks, and its 1,289 of 3,869
-       were counted by an earlier check and are not reconciled here)
+     - 1,297
+     - 1,297 of 3,893, as in the block
    * - spare groups
      - 44 (746 cells, 79 flops)
      - 43 (727 cells, 77 flops), two in each ring channel
