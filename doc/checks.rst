@@ -425,12 +425,15 @@ Make targets
        early sign-off on its synthesized netlist) and ``test-wide`` (the wide
        level's lock, design and bench checks, the early sign-off on its
        synthesized netlist, BIST once for each of its ten macros, the
-       stride-1 case's self-test and its unit checks)
+       stride-1 case's self-test, its unit checks and the ring fill test with
+       its stride-1 and held bank phases)
    * - ``make signoff``
-     - the flow to GDS, the ECO stage, the compact layout, the whole sign-off
-       run of the three levels at the release bars, the project's own scripts
-       on the three layouts and the hand-off views of every level with their
-       checks
+     - the flow to GDS, the ECO stage, the compact and wide layouts built
+       side by side at fixed thread counts, the whole sign-off run of the four
+       levels at the release bars one after another, and beside them the IR
+       check at full macro activity on the four layouts, the project's own
+       scripts on the four layouts and the hand-off views of every level with
+       their checks
    * - ``make compact-finish``, ``make compact-checks``, ``make
        compact-handoff``, ``make compact-pin-table``, ``make
        compact-spare-map``, ``make compact-pictures``
