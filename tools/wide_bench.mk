@@ -151,3 +151,28 @@ wide-stride-fill-selftest: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
 	awk '$$1 == "FIGURE" && $$2 == "stride_fill_bytes_per_cycle" { seen = 1; low = ($$3 < 15.75) } END { exit !(seen && low) }' \
 	  $(WIDE_FILL_SELFTEST_DIR)/stride_fill.log
 	! grep 'BENCH FAIL' $(WIDE_FILL_SELFTEST_DIR)/stride_fill.log | grep -v -e 'stride_fill: read on ARID' -e '^BENCH FAIL [0-9]* checks failed'
+
+# the workload runs of the block on the derivative's rtl: at 1 us of host latency, judged as the block's, and with
+# CONFIG.NO_PREFETCH set, whose three figures must be given
+.PHONY: wide-workload-1us wide-workload-no-prefetch
+
+wide-workload-1us: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
+	rm -rf $(WIDE_BENCH_DIR)/workload-1us
+	mkdir -p $(WIDE_BENCH_DIR)/workload-1us
+	$(call wide_bench_files,$(WIDE_BENCH_DIR)/workload-1us,$(WIDE_SRC)/tb/workload_latency.sv $(WIDE_SRC)/rtl/*.v)
+	$(POPPY_WIDE_BENCH) -f $(WIDE_BENCH_DIR)/workload-1us/files.f --top orrville_hmb_tb +test=workload \
+	  +host_latency=$(WORKLOAD_LATENCY) +period_ns=1 > $(WIDE_BENCH_DIR)/workload-1us/workload.log 2>&1; \
+	python3 scripts/workload_rate.py $(WIDE_BENCH_DIR)/workload-1us/workload.log --latency $(WORKLOAD_LATENCY) \
+	  --status $$? --min-rate $(WORKLOAD_MIN_RATE)
+
+wide-workload-no-prefetch: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
+	rm -rf $(WIDE_BENCH_DIR)/no-prefetch
+	mkdir -p $(WIDE_BENCH_DIR)/no-prefetch
+	$(call wide_bench_files,$(WIDE_BENCH_DIR)/no-prefetch,$(WIDE_SRC)/rtl/*.v)
+	$(POPPY_WIDE_BENCH) -f $(WIDE_BENCH_DIR)/no-prefetch/files.f --top orrville_hmb_tb +test=workload +no_prefetch \
+	  +period_ns=1 > $(WIDE_BENCH_DIR)/no-prefetch/workload.log 2>&1 \
+	  || { tail -n 20 $(WIDE_BENCH_DIR)/no-prefetch/workload.log; exit 1; }
+	! grep -q 'BENCH FAIL' $(WIDE_BENCH_DIR)/no-prefetch/workload.log
+	test "$$(grep -v '^- ' $(WIDE_BENCH_DIR)/no-prefetch/workload.log | tail -n 1)" = 'BENCH PASS'
+	grep '^FIGURE no_prefetch_' $(WIDE_BENCH_DIR)/no-prefetch/workload.log
+	test $$(grep -c '^FIGURE no_prefetch_' $(WIDE_BENCH_DIR)/no-prefetch/workload.log) -eq 3
