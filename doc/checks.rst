@@ -306,6 +306,25 @@ with the project's model of ``fakeram_256x128``.
      - a copy with ``~scan_en`` replaced by 1 must fail
        (``wide-unit-collar-selftest``)
      - ``make test``
+   * - ``make wide-ring-fill``
+     - the ring fill test on the wide RTL: a stride-1 stream taking every
+       lookup must keep R acceptance at 15.75 bytes a cycle or more over each
+       burst after its first four beats, and a stream whose lookups all keep
+       ``lpn[2]`` fixed must end within 3,480 cycles with every answer
+       right, every burst complete and every fill line written at the macro
+       port
+     - copies whose fills ignore the lookups, whose lines leave a cycle after
+       their write, and whose fill pointers stop waiting for a bank read 32
+       cycles in a row must fail, the last in the held bank phase alone
+       (``wide-ring-fill-selftest``)
+     - ``make test``
+   * - ``make wide-workload-1us``, ``make wide-workload-no-prefetch``
+     - the workload run on the wide RTL at 1,100 cycles of host latency,
+       judged at 14.32 bytes a cycle by the block's script, and with
+       ``CONFIG.NO_PREFETCH`` set, which must pass and give its three figures
+     - the judging script's self-test runs on the block's RTL
+       (``workload-1us-selftest``); the NO_PREFETCH run has none
+     - ``make test``
    * - ``make wide-formal-mutant``
      - the derivative's mutant 109 (``rmw_take`` stuck at 1 in the enable of
        the write-through gate) changes no output, register or macro pin of
