@@ -77,7 +77,8 @@ test-layout: flow-ci flow-ci-selftest eq eq-selftest early check-floorplan check
 test-compact: function-compact compact-early-netlist
 
 test-wide: function-wide wide-early-netlist wide-bist-macros wide-stride-fill-selftest wide-unit-mbist wide-unit-mbist-selftest wide-unit-cfg wide-unit-cfg-selftest \
-	wide-ring-fill wide-ring-fill-selftest wide-unit-collar wide-unit-collar-selftest wide-workload-1us wide-workload-no-prefetch
+	wide-ring-fill wide-ring-fill-selftest wide-unit-collar wide-unit-collar-selftest wide-workload-1us wide-workload-no-prefetch \
+	wide-formal-pop wide-formal-pop-selftest
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function

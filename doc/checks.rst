@@ -325,6 +325,17 @@ with the project's model of ``fakeram_256x128``.
      - the judging script's self-test runs on the block's RTL
        (``workload-1us-selftest``); the NO_PREFETCH run has none
      - ``make test``
+   * - ``make wide-formal-pop``
+     - on the wide ring bank alone, by induction: a fill line leaves the
+       buffer only in or after the cycle that issues its write, the write is
+       on its bank's port and macro pins at the next edge, and a chunk's done
+       event comes after the writes of all its lines are issued (about a
+       minute); the block's two cycles of margin after the done event were
+       read from the RTL, not proved
+     - copies whose lines leave when their pointer offers them and whose
+       fill writes are issued beside a lookup read must fail on the assertion
+       named (``wide-formal-pop-selftest``)
+     - ``make test``
    * - ``make wide-formal-mutant``
      - the derivative's mutant 109 (``rmw_take`` stuck at 1 in the enable of
        the write-through gate) changes no output, register or macro pin of

@@ -9,7 +9,9 @@ module sram_256x128 (
   output [127:0] rdata
 );
 
-  (* anyseq *) reg [127:0] data;
+  // left undriven, so that the proof takes it as a free input in every cycle. as an
+  // undriven reg the reader would drive it with x, which optimization may fold
+  (* anyseq *) wire [127:0] data;
 
   assign rdata = data;
 
