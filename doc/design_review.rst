@@ -38,7 +38,7 @@ the rows R33 to R38 the release run of release 1.4 (run 013), and the rows
 R39 to R43 the release run of release 1.5 (run 014), the rows R44 to R48
 the layout runs and the release run of release 1.6 (run 015), and the rows
 R49 to R52 the layout runs and sign-off runs of the wide derivative (run
-016).
+016) and the release run of release 1.7 (run 017).
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +742,8 @@ R49 to R52 the layout runs and sign-off runs of the wide derivative (run
        ``make wide-ring-fill`` and its self-test
      - run 016: 16.00 bytes a cycle on every burst with a lookup at every
        edge; the single-pointer copy fails at 3.83, and a line leaving a cycle
-       after its write gave 14.00 (ring fill test) and 13.63 (bench case)
+       after its write gave 14.00 (ring fill test) and 13.63 (bench case);
+       release run 017: the bench passes at 15.999 bytes a cycle
 
    * - R50
      - One spare group in the middle of an 84 um ring channel breaks the
@@ -759,7 +760,7 @@ R49 to R52 the layout runs and sign-off runs of the wide derivative (run
        quarter and three quarters of the channel; every channel cell within
        25.6 um of a group that it may use, every logic cell within 27.7 um,
        placed and routed; the self-test's group moved to the channel's middle
-       fails the check
+       fails the check; the same in release run 017
 
    * - R51
      - Shortening the derivatives' CI chain alone does not bring CI under 20
@@ -776,7 +777,10 @@ R49 to R52 the layout runs and sign-off runs of the wide derivative (run
        home passes in 619 s; chains 483 s (function), 280 s (self-tests),
        617 s (layout), 144 s (compact) and 415 s (wide), with the wide
        level's own checks running beside them on the same machine; again at
-       1b47f10 in 573 s (445, 260, 571, 139 and 372 s)
+       1b47f10 in 573 s (445, 260, 571, 139 and 372 s); run 017: at
+       d14f742, with the wide chain's new ring fill phase, workloads and
+       pop proof, in 642 s (496, 267, 641, 140 and 501 s) beside the release
+       run's wide sign-off
 
    * - R52
      - With release 1.2's pin places kept and ``bist_fail[17:10]`` absent,
@@ -789,7 +793,8 @@ R49 to R52 the layout runs and sign-off runs of the wide derivative (run
      - none, the derivative's pin table and integration notes
      - stated in *Orrville-HMB BIST* (Wide derivative), *Orrville-HMB
        integration* (Release 1.7) and *Orrville-HMB pins of the wide
-       derivative*
+       derivative*, whose table release run 017 checked against the
+       abstract
 
    * - F12
      - Since run 007 the static IR drop has been taken at the workload's
@@ -801,9 +806,9 @@ R49 to R52 the layout runs and sign-off runs of the wide derivative (run
        ``fakeram_256x128``), in a configuration of its own that includes the
        level's and has its own output folder.  ``make signoff`` runs them.
      - ``make signoff-ir``
-     - run 016: 0.586% (``orrville_hmb_1100mhz``), 0.586%
-       (``orrville_hmb_eco2``), 0.554% (``orrville_hmb_compact``), 0.609%
-       (``orrville_hmb_wide``), 64.0 to 67.7 mW in all
+     - run 016 and release run 017: 0.586% (``orrville_hmb_1100mhz``),
+       0.586% (``orrville_hmb_eco2``), 0.554% (``orrville_hmb_compact``),
+       0.609% (``orrville_hmb_wide``), 64.0 to 67.7 mW in all
 
    * - C1
      - A lookup that missed waited at stage M for a read of page P, which

@@ -369,15 +369,19 @@ Hand-off views
 ``make handoff`` writes the views below into build/handoff/ from the final
 layout, and ``make signoff`` builds them after the sign-off run and checks
 them.  ``make eco-handoff`` writes those of release 1.5 into
-build/handoff-eco2/ from the ECO layout, and ``make compact-handoff`` those of
-release 1.6 into build/handoff-compact/ from the compact layout.  The views
-of release 1.6 come from its release run (run 015), those of release 1.5 from
-run 014, of release 1.4 from run 013, of release 1.3 from run 012, of release
-1.2 from run 010, of release 1.1 from run 009 and of release 1.0 from run
-008.  The pins, their order and the outline are the same in the first six,
-and the views of the two grades differ in their timing only.  Release 1.6
-keeps the pin order in its own outline.  The netlists from release 1.4 on
-hold the spare cells.
+build/handoff-eco2/ from the ECO layout, ``make compact-handoff`` those of
+release 1.6 into build/handoff-compact/ from the compact layout, and ``make
+wide-handoff`` those of release 1.7 into build/handoff-wide/ from the wide
+layout.  The views of releases 1.4 to 1.7 come from the release run of release
+1.7 (run 017), which rebuilt the layouts of releases 1.4 to 1.6 byte for byte.
+Earlier, those of release 1.6 came from its release run (run 015), those of
+release 1.5 from run 014, of release 1.4 from run 013, of release 1.3 from run
+012, of release 1.2 from run 010, of release 1.1 from run 009 and of release
+1.0 from run 008.  The pins, their order and the outline are the same in the
+first six, and the views of the two grades differ in their timing only.
+Release 1.6 keeps the pin order in its own outline, and release 1.7 keeps the
+pin places with those of ``bist_fail[17:10]`` empty and its ten macros in the
+GDS.  The netlists from release 1.4 on hold the spare cells.
 
 .. list-table::
    :header-rows: 1

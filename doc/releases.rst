@@ -95,50 +95,86 @@ froze its RTL at commit d87ae5c, the B register, once placed timing at SS
 with scan, gates, OCV and uncertainty met 909 ps (run 011).  Release 1.4
 keeps that RTL, and release 1.5 changes it only by ECO 2 (eco/rtl.patch).
 
-Release 1.7, in progress
-------------------------
+Release 1.7
+-----------
 
-Release 1.7 adds the level ``orrville_hmb_wide``, the function of release
-1.5 with each ring bank in one ``fakeram_256x128``.  Its RTL, bench, flow and
-own checks are on main, and run 016 gives its layout's whole sign-off
-(SIGNOFF PASS with ``--record``, whose rows are in runs/signoff.csv), the
-project's scripts on that layout and the IR drop at full macro activity on
-all four levels.  ``make signoff`` with the four levels, the release run,
-has not been run, so release 1.7 has no release commit yet.
+Release 1.7 is signed off at commit bb8ff3c.  Its release run (run 017) is
+``make signoff`` at that commit from an empty build folder.  It rebuilt the
+layouts of releases 1.4 to 1.6 byte for byte (routed DEF sha1 52f9da24,
+3e446543 and e0108f42) and the wide layout of run 016 (73151ed8), whose
+whole ``--record`` run at d50cbc8 gave the level's rows of runs/signoff.csv,
+and ran the command at the release bars on the four levels.
+``orrville_hmb_1100mhz`` ended SIGNOFF PASS with 30 checks passed,
+``orrville_hmb_eco2`` with 31, ``orrville_hmb_compact`` with 30 and
+``orrville_hmb_wide`` with 30, the wide level with its own bench and its two
+faults, each of which failed the bench.  The IR check at full macro activity
+(2.5 mW a ``fakeram_256x64``, 5.0 mW a ``fakeram_256x128``) read 0.586%,
+0.586%, 0.554% and 0.609% on the four layouts.  signoff/pending and
+tb/pending do not exist.
 
-* The release run is to come.  The layouts of releases 1.4 to 1.6 were
-  rebuilt with the changed flow scripts and gave their released routed DEFs
-  (52f9da24, 3e446543, e0108f42), but were not signed off again.
+The project's own scripts and the hand-off checks passed on the four
+layouts beside the runs.  The views of release 1.7 are in build/handoff-wide/
+(*Orrville-HMB integration notes*, Hand-off views), its pin table is
+doc/pins_wide.rst and its spare map doc/spares_wide.rst, and
+doc/wide_layout.png, doc/wide_density.png and doc/wide_spares.png are
+pictures of the same routed layout (DEF 73151ed8).  The floorplan, its
+region table and the figures as built are in *Orrville-HMB floorplan*, Wide
+derivative.
+
+What was run for release 1.7 is the whole sign-off at the release bars on the
+four levels, the IR check at full macro activity on each, and the project's
+own scripts listed in *Orrville-HMB checks* on each layout.  Later commits
+add the held bank phase of the ring fill test, the proof of the same-cycle
+pop, free macro read data in the gate proofs, the 1 us and NO_PREFETCH
+workloads on the wide RTL and four more DRC draws on the wide layout (run
+017, Checks added after the release commit), and change documents.  What was
+not run: DRC on the windows that no draw read, the port traces on the wide
+layout, macro timing beyond a typical-only view, LVS with device extraction,
+ATPG, and timing models of ``mbist``.
+
+Open at release 1.7
+-------------------
+
 * The sign-off's bench takes at most 12 runs, so its BIST runs stick every
   ring macro at once and one journal macro.  Each of the ten macros at both
   stuck values is run by ``make wide-bist-macros`` (20 of 20 on their own
   bit), which is part of ``make test`` and ``make signoff``.
-* Mutants 12 (the wide collar's ``~scan_en`` term, which no bench drives)
-  and 109 (a write-through term in a clock gate enable, whose register keeps
-  its own load condition) survive the sign-off's draw on the derivative, and
-  the sign-off could not try any survivor for equivalence.  The project's
-  collar bench (``make wide-unit-collar``) fails on mutant 12, and ``make
-  wide-formal-mutant`` proves by induction that mutant 109 changes no
-  output, register or macro pin of the wide ring bank (run 016).  The gate's
-  extra activity under mutant 109 changes power only, and no test counts it.
-* A line leaves the fill buffer in the cycle in which its write is issued.
-  The bench and the ring fill test pass with it, and no proof covers that a
-  lookup reads the line only after the write lands.
-* A stride that keeps ``lpn[2]`` fixed holds one bank in every cycle, so
-  that bank's fill lines wait until lookups stall, as release 1.5 does on
-  ``lpn[2:1]``.  No test covers it.
-* The wide layout's DRC was read in 85 of 425 windows, by one draw.
+* Mutants 12 (the wide collar's ``~scan_en`` term, which no bench of the
+  sign-off drives) and 109 (a write-through term in a clock gate enable)
+  survive the sign-off's draw on the derivative, and the sign-off could not
+  try any survivor for equivalence.  ``make wide-unit-collar`` fails on
+  mutant 12, and ``make wide-formal-mutant`` proves that mutant 109 changes
+  no output, register or macro pin of the wide ring bank.  The gate's extra
+  activity under mutant 109 changes power only, and no test counts it.
+* The same-cycle pop is proved on the ring bank alone (``make
+  wide-formal-pop``).  The two cycles that the stream table and the lookup
+  pipeline add after a chunk's done event were read from the RTL, not
+  proved, and the tracker's room rule is assumed in that proof.
+* A stream whose lookups keep ``lpn[2]`` fixed holds one bank while its
+  lookups hit, and the shared ``m_axi_rready`` then falls for every ring
+  (5.09 bytes a cycle at the lowest in the held bank phase).  Lookups that
+  keep hitting resident lines of one bank without moving on were not tried,
+  and no rate is specified for either case.
+* The gate proofs of every release up to the release run of 1.7 read the
+  macro models' read word as x, which optimization may fold, and not as a
+  free word.  Run again with a free word after the release commit, every
+  bank holds.
+* The wide layout's DRC was read in 210 of 425 windows by five draws.
 * The reset check's bench declares ``bist_fail`` 18 bits wide, so on the
   derivative bits 17:10 are checked only as zero extension, and the BIST
   bit meanings of the derivative's pin table are typed into the pin table
   script from the specification's index rule.
 * ``make unit-cfg`` of the block fails on the present RTL (2,296 AXI4-Lite
-  protocol errors), because its bench predates the slave errors of release
-  1.2.  It is part of neither ``make test`` nor ``make signoff``, and the
-  derivative's copy (``make wide-unit-cfg``) models the responses and
+  protocol errors), because its locked bench predates the slave errors of
+  release 1.2.  It is part of neither ``make test`` nor ``make signoff``,
+  and the derivative's copy (``make wide-unit-cfg``) models the responses and
   passes.
-* The 1 us workload, the port traces and the NO_PREFETCH workload were not
-  run on the wide layout.
+* The port traces were not run on the wide layout.  The 1 us and
+  NO_PREFETCH workloads ran on its RTL after the release commit, not in the
+  release run.
+* The items open at releases 1.5 and 1.6 stand for their levels, apart from
+  the CI time of ``make test``, which now runs five chains side by side
+  (642 s in a fresh clone at d14f742, run 017).
 
 Release 1.6
 -----------

@@ -191,7 +191,7 @@ of release 1.4 and 1.5, which share their cells).
      - 44.9% / 42.2% / 11.4%, placed
    * - setup ``func`` and ``mbist``, SS / FF
      - +38.4 / +215.3 ps
-     - +26.8 / +205.1 ps
+     - +26.8 / +208.5 ps
    * - hold, SS / FF
      - +17.1 / +9.2 ps
      - +34.3 / +13.2 ps

@@ -22,3 +22,4 @@ run,commit or description,stage reached,WNS setup ps,TNS setup ps,worst hold ps,
 016-4,"as 016-3 with the collar registers that drive a port kept out of the channel fences",global route,0.0,,,"204 edges, 4 and 4 tracks over",,,
 016-5,"as 016-4 with a held buffer feeding each ring macro clock gate at its channel's north end",detailed route,44.5,0.0,7.9,"230 edges, 4 and 4 tracks over",0,,
 016,"commit d50cbc8: wide derivative on main (netlist c6632944 with the 256x128 derate), settings of 016-5, whole sign-off --release (all but record) and --record SIGNOFF PASS",GDS and whole sign-off of the wide level,26.8,0.0,13.2,"203 edges, 4 and 4 tracks over",0,10177.3,60.1
+017,"commit bb8ff3c: release 1.7 run, make signoff from an empty build folder, four levels --release (routed DEF 52f9da24, 3e446543, e0108f42, 73151ed8), IR at full macro activity on each; wide figures",GDS and whole sign-off of four levels,26.8,0.0,13.2,"203 edges, 4 and 4 tracks over",0,10177.3,60.1
