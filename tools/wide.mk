@@ -92,9 +92,9 @@ wide-unit-mbist-selftest: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
 wide-unit-cfg: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
 	rm -rf $(WIDE_UNIT_DIR)/cfg
 	mkdir -p $(WIDE_UNIT_DIR)/cfg
-	$(call wide_unit_files,$(WIDE_UNIT_DIR)/cfg,tests/wide_cfg_regs_tb.sv,$(addprefix $(WIDE_SRC)/rtl/,$(WIDE_CFG_UNIT_RTL)))
+	$(call wide_unit_files,$(WIDE_UNIT_DIR)/cfg,tests/cfg_regs_unit_tb.sv,$(addprefix $(WIDE_SRC)/rtl/,$(WIDE_CFG_UNIT_RTL)))
 	for seed in 1 2 3; do \
-	  $(POPPY_UNIT) -f $(WIDE_UNIT_DIR)/cfg/files.f --top wide_cfg_regs_tb --seed $$seed > $(WIDE_UNIT_DIR)/cfg/seed_$$seed.log 2>&1 \
+	  $(POPPY_UNIT) -f $(WIDE_UNIT_DIR)/cfg/files.f --top cfg_regs_unit_tb --seed $$seed > $(WIDE_UNIT_DIR)/cfg/seed_$$seed.log 2>&1 \
 	    || { tail -n 20 $(WIDE_UNIT_DIR)/cfg/seed_$$seed.log; exit 1; }; \
 	  grep 'checks passed' $(WIDE_UNIT_DIR)/cfg/seed_$$seed.log; \
 	done
@@ -109,9 +109,9 @@ wide-unit-cfg-selftest: $(WIDE_SRC)/stamp $(KIT_SEQ_LVT)
 	  > $(WIDE_CFG_SELFTEST_DIR)/cfg_regs.v
 	test $$(diff $(WIDE_SRC)/rtl/cfg_regs.v $(WIDE_CFG_SELFTEST_DIR)/cfg_regs.v | grep -c '^>') -eq 1 \
 	  || { echo 'the register file copy does not differ in one line'; exit 1; }
-	$(call wide_unit_files,$(WIDE_CFG_SELFTEST_DIR),tests/wide_cfg_regs_tb.sv,$(WIDE_CFG_SELFTEST_DIR)/cfg_regs.v \
+	$(call wide_unit_files,$(WIDE_CFG_SELFTEST_DIR),tests/cfg_regs_unit_tb.sv,$(WIDE_CFG_SELFTEST_DIR)/cfg_regs.v \
 	  $(addprefix $(WIDE_SRC)/rtl/,$(filter-out cfg_regs.v,$(WIDE_CFG_UNIT_RTL))))
-	if $(POPPY_UNIT) -f $(WIDE_CFG_SELFTEST_DIR)/files.f --top wide_cfg_regs_tb --seed 1 > $(WIDE_CFG_SELFTEST_DIR)/seed_1.log 2>&1; then \
+	if $(POPPY_UNIT) -f $(WIDE_CFG_SELFTEST_DIR)/files.f --top cfg_regs_unit_tb --seed 1 > $(WIDE_CFG_SELFTEST_DIR)/seed_1.log 2>&1; then \
 	  echo 'the bench passed a BIST_FAIL without bit 9'; exit 1; fi
 	grep -m 1 'BIST_FAIL of macro 9: read 044 gave 00000000, expected 00000200' $(WIDE_CFG_SELFTEST_DIR)/seed_1.log
 	grep 'checks passed' $(WIDE_CFG_SELFTEST_DIR)/seed_1.log
