@@ -74,7 +74,7 @@ test-layout: flow-ci flow-ci-selftest eq eq-selftest early check-floorplan check
 	check-spares check-spares-selftest
 
 # the derivatives' early sign-off runs on their synthesized netlists, since their placements run in make signoff
-test-compact: function-compact compact-early-netlist
+test-compact: function-compact compact-early-netlist eco-unit-cfg eco-unit-cfg-selftest
 
 test-wide: function-wide wide-early-netlist wide-bist-macros wide-stride-fill-selftest wide-unit-mbist wide-unit-mbist-selftest wide-unit-cfg wide-unit-cfg-selftest \
 	wide-ring-fill wide-ring-fill-selftest wide-unit-collar wide-unit-collar-selftest wide-workload-1us wide-workload-no-prefetch \

@@ -306,6 +306,16 @@ with the project's model of ``fakeram_256x128``.
      - a copy with ``~scan_en`` replaced by 1 must fail
        (``wide-unit-collar-selftest``)
      - ``make test``
+   * - ``make eco-unit-cfg``, ``make wide-unit-cfg``
+     - the register file alone against a model of every register, the
+       slave's error responses in every handshake order, both resets and
+       each BIST_FAIL bit on its own, with the level's ID and BIST_FAIL
+       width as bench parameters (ECO level: 0x484D4201, 18 bits; wide:
+       0x484D5701, 10 bits), three seeds
+     - copies that drop BIST_FAIL bit 17 (ECO level) or bit 9 (wide) must
+       fail on that bit (``eco-unit-cfg-selftest``,
+       ``wide-unit-cfg-selftest``)
+     - ``make test``
    * - ``make wide-ring-fill``
      - the ring fill test on the wide RTL: a stride-1 stream taking every
        lookup must keep R acceptance at 15.75 bytes a cycle or more over each

@@ -166,9 +166,12 @@ Open at release 1.7
   script from the specification's index rule.
 * ``make unit-cfg`` of the block fails on the present RTL (2,296 AXI4-Lite
   protocol errors), because its locked bench predates the slave errors of
-  release 1.2.  It is part of neither ``make test`` nor ``make signoff``,
-  and the derivative's copy (``make wide-unit-cfg``) models the responses and
-  passes.
+  release 1.2.  It is part of neither ``make test`` nor ``make signoff``.
+  The project's register unit bench, which models the responses, passes on
+  the ECO level's register file (``make eco-unit-cfg``, releases 1.5 and
+  1.6, added after the release commit) and on the derivative's (``make
+  wide-unit-cfg``), and was not written for release 1.4's, which has no
+  ``NO_PREFETCH`` bit.
 * The port traces were not run on the wide layout.  The 1 us and
   NO_PREFETCH workloads ran on its RTL after the release commit, not in the
   release run.
