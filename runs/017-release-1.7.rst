@@ -192,6 +192,13 @@ or the layouts read.
      - 15.298 bytes a cycle at 1,100 cycles of host latency (at least
        14.32; the block gave 15.303 in run 011); with the bit set 0.0010
        lookups a cycle, 20 line reads, 0 chunk reads
+   * - register unit bench on the ECO level's register file (``make
+       eco-unit-cfg``), the wide bench made parametric in ID and
+       ``BIST_FAIL`` width
+     - b9269bc, ac36ccb
+     - 6,828, 6,838 and 6,840 checks passed over three seeds with ID
+       0x484D4201 and 18 bits; a copy that drops bit 17 fails on that bit,
+       and a run with a wrong ID value failed on every ID read
    * - DRC draws 2 to 5 on the wide layout (``signoff run --only drc
        --seed``)
      - bb8ff3c layout
