@@ -780,7 +780,7 @@ R49 to R52 the layout runs and sign-off runs of the wide derivative (run
        1b47f10 in 573 s (445, 260, 571, 139 and 372 s); run 017: at
        d14f742, with the wide chain's new ring fill phase, workloads and
        pop proof, in 642 s (496, 267, 641, 140 and 501 s) beside the release
-       run's wide sign-off
+       run's wide sign-off, and at fabdd89 on an idle machine in 426 s
 
    * - R52
      - With release 1.2's pin places kept and ``bist_fail[17:10]`` absent,

@@ -215,7 +215,10 @@ floorplan, and now gives the release build's count.
 ``.ci/run`` in a fresh clone with an empty home passed at d14f742 in 642 s,
 with the release run's wide sign-off on the same machine.  The chains took
 496 s (function), 267 s (self-tests), 641 s (layout), 140 s (compact) and
-501 s (wide, 418 s at b4d61df before the new checks).
+501 s (wide, 418 s at b4d61df before the new checks).  At fabdd89, with the
+register unit bench added to the compact chain and the machine otherwise
+idle, it passed in 426 s: 340 s (function), 209 s (self-tests), 424 s
+(layout), 120 s (compact) and 338 s (wide).
 
 Not run or open
 ---------------
