@@ -36,32 +36,42 @@ module page_table (
     input               release_valid,
     input      [3:0]    release_slot,
 
+    input               update_busy,
+    input               update_accept,
+
     output     [15:0]   poison,
-    output              journal_empty
+    output reg          journal_empty
 );
 
     integer i;
 
     wire [15:0] valid;
     wire [15:0] poisoned;
-    wire [15:0] release_pending;
     wire [21:0] page [0:15];
     wire [4:0]  head [0:15];
     wire [5:0]  count [0:15];
     wire [5:0]  issued [0:15];
 
     // page match for the request at stage M
+    // a released slot keeps its page while its writes await B, so that
+    // lookups of the page wait for them, but an update never joins it
+    reg  [15:0] retiring;
     reg  [15:0] match;
+    reg  [15:0] match_read;
     reg  [15:0] full;
     reg  [15:0] eligible;
 
     always @(*) begin
         for (i = 0; i < 16; i = i + 1) begin
+            retiring[i] = !valid[i] && (issued[i] != 6'd0);
             match[i] = valid[i] && (page[i] == query_page);
+            match_read[i] = (valid[i] || retiring[i]) && (page[i] == query_page);
             full[i] = (count[i] == 6'd32);
-            eligible[i] = valid[i] && !poisoned[i] && !release_pending[i] && (count[i] > issued[i]);
+            eligible[i] = valid[i] && !poisoned[i] && (count[i] > issued[i]);
         end
     end
+
+    wire [15:0] match_any = query_lock ? match : match_read;
 
     reg [3:0]  match_slot;
     reg [3:0]  free_slot;
@@ -77,13 +87,17 @@ module page_table (
         for (i = 15; i >= 0; i = i - 1) begin
             if (match[i])
                 match_slot = i[3:0];
-            if (!valid[i]) begin
+            if (!valid[i] && !retiring[i]) begin
                 free_slot = i[3:0];
                 free_any = 1'b1;
                 free_lowest = 16'd1 << i;
             end
         end
     end
+
+    // the answers of the cycle after a release still show the old slot, so
+    // the request at M is held a cycle by a full, unpoisoned answer
+    wire [15:0] release_now;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -95,10 +109,10 @@ module page_table (
             query_free_slot <= 4'd0;
             query_target <= 16'd0;
         end else begin
-            query_has_slot <= |match;
+            query_has_slot <= (|match_any) || (|release_now);
             query_slot <= match_slot;
-            query_poisoned <= |(match & poisoned);
-            query_full <= |(match & full);
+            query_poisoned <= (|(match_any & poisoned)) && !(|release_now);
+            query_full <= (|(match & full)) || (|release_now);
             query_free_valid <= free_any;
             query_free_slot <= free_slot;
             query_target <= (|match) ? match : free_lowest;
@@ -135,7 +149,6 @@ module page_table (
         for (s = 0; s < 16; s = s + 1) begin : g_slot
             reg         valid_q;
             reg         poisoned_q;
-            reg         release_q;
             reg  [21:0] page_q;
             reg  [4:0]  head_q;
             reg  [5:0]  count_q;
@@ -144,14 +157,15 @@ module page_table (
             // the slot of an append is the registered one-hot target of the query
             assign append_here[s] = append_valid && query_target[s];
             assign retire_here[s] = retire_valid && (retire_slot == s);
-            assign retire_ok[s] = retire_here[s] && !retire_error && !poisoned[s];
+            assign retire_ok[s] = retire_here[s] && valid[s] && !retire_error && !poisoned[s];
             assign issue_here[s] = issue_q && (issue_slot_q == s);
             assign release_here[s] = release_valid && (release_slot == s);
+            assign release_now[s] = release_here[s] && valid[s] && poisoned[s];
 
             // an update that has matched the slot holds it until it appends
-            wire free_ready = valid[s] && (issued[s] == 6'd0)
-                              && (release_pending[s] || (!poisoned[s] && (count[s] == 6'd0)));
-            assign free_here[s] = free_ready && !append_here[s] && !(query_lock && match[s]) && !retire_here[s];
+            wire free_ready = valid[s] && (issued[s] == 6'd0) && !poisoned[s] && (count[s] == 6'd0);
+            assign free_here[s] = release_now[s]
+                                  || (free_ready && !append_here[s] && !(query_lock && match[s]) && !retire_here[s]);
 
             assign count_next[s] = count[s] + {5'd0, append_here[s]} - {5'd0, retire_ok[s]};
 
@@ -164,39 +178,33 @@ module page_table (
                 if (rst) begin
                     valid_q <= 1'b0;
                     poisoned_q <= 1'b0;
-                    release_q <= 1'b0;
                     page_q <= 22'd0;
                     head_q <= 5'd0;
                     count_q <= 6'd0;
-                end else if (append_here[s] && append_open) begin
-                    valid_q <= 1'b1;
-                    poisoned_q <= 1'b0;
-                    release_q <= 1'b0;
-                    page_q <= append_lpn[31:10];
-                    head_q <= 5'd0;
-                    count_q <= 6'd1;
                 end else if (free_here[s]) begin
                     valid_q <= 1'b0;
                     poisoned_q <= 1'b0;
-                    release_q <= 1'b0;
                     count_q <= 6'd0;
                     head_q <= 5'd0;
-                end else begin
+                end else if (append_here[s] && append_open) begin
+                    valid_q <= 1'b1;
+                    poisoned_q <= 1'b0;
+                    page_q <= append_lpn[31:10];
+                    head_q <= 5'd0;
+                    count_q <= 6'd1;
+                end else if (valid_q) begin
                     count_q <= count_next[s];
                     if (retire_ok[s])
                         head_q <= head_q + 5'd1;
 
                     if (retire_here[s] && retire_error)
                         poisoned_q <= 1'b1;
-
-                    if (release_here[s] && valid_q && poisoned_q)
-                        release_q <= 1'b1;
                 end
             end
 
             // writes issued and not answered
-            // a slot is opened only while free, and freed only with none issued, so
-            // the count needs no clear of its own
+            // a slot is opened only with none issued, and a released slot keeps
+            // its count until the last B, so the count needs no clear of its own
             always @(posedge slot_clk) begin
                 if (rst)
                     issued_q <= 6'd0;
@@ -208,7 +216,6 @@ module page_table (
 
             assign valid[s] = valid_q;
             assign poisoned[s] = poisoned_q;
-            assign release_pending[s] = release_q;
             assign page[s] = page_q;
             assign head[s] = head_q;
             assign count[s] = count_q;
@@ -237,11 +244,17 @@ module page_table (
         end
     endgenerate
 
-    assign slot_valid = valid;
+    assign slot_valid = valid | retiring;
     assign wb_eligible = eligible;
     assign wb_page = page[wb_slot];
     assign wb_index = head[wb_slot] + issued[wb_slot][4:0];
     assign poison = poisoned;
-    assign journal_empty = !(|valid);
+    // an accepted update holds the flag low until its slot is written back
+    always @(posedge clk) begin
+        if (rst)
+            journal_empty <= 1'b1;
+        else
+            journal_empty <= !(|valid) && !(|retiring) && !update_busy && !update_accept;
+    end
 
 endmodule

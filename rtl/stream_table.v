@@ -100,6 +100,7 @@ module stream_table (
     reg         miss_seen;
     reg  [24:0] miss_seen_chunk;
     reg  [24:0] miss_previous;
+    reg         miss_has_previous;
     reg  [7:0]  history_valid;
     reg  [24:0] history [0:7];
     reg         confirm_q;
@@ -107,6 +108,8 @@ module stream_table (
     reg         start_q;
     reg  [24:0] start_chunk;
     reg         start_inside;
+    reg  [1:0]  waiting;
+    reg  [24:0] wait_chunk [0:2];
 
     // victim choice
     reg  [1:0]  pair_low;
@@ -128,6 +131,14 @@ module stream_table (
 
     wire claim_pending = (claim_state == CLAIM_PENDING);
     wire claim_active = (claim_state != CLAIM_IDLE);
+
+    // the start stage takes the oldest waiting confirmation once the claim
+    // machine is idle, and a confirmation goes straight in when none waits
+    wire        start_take = !start_q || !claim_active;
+    wire        queue_any = (waiting != 2'd0);
+    wire [24:0] next_chunk = queue_any ? wait_chunk[0] : confirm_chunk;
+    wire        next_valid = queue_any || confirm_q;
+    wire [24:0] clash_chunk = start_take ? next_chunk : start_chunk;
 
     // hit event
     // the offset of the hit chunk is taken at stage M, a cycle before the
@@ -221,7 +232,7 @@ module stream_table (
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            start_difference[i] = chunk_offset(confirm_chunk, base[i], base_high_plus[i]);
+            start_difference[i] = chunk_offset(clash_chunk, base[i], base_high_plus[i]);
             pending_difference[i] = chunk_offset(claim_chunk, base[i], base_high_plus[i]);
         end
     end
@@ -804,18 +815,55 @@ module stream_table (
             miss_seen <= 1'b0;
             miss_seen_chunk <= 25'd0;
             miss_previous <= 25'd0;
+            miss_has_previous <= 1'b0;
         end else begin
             miss_seen <= miss_valid;
             miss_seen_chunk <= miss_chunk;
             miss_previous <= miss_chunk - 25'd1;
+            miss_has_previous <= (miss_chunk != 25'd0);
         end
     end
 
     always @(*) begin
         confirm = 1'b0;
         for (i = 0; i < 8; i = i + 1)
-            if (history_valid[i] && (history[i] == miss_seen_chunk || history[i] == miss_previous))
+            if (history_valid[i] && (history[i] == miss_seen_chunk || (miss_has_previous && history[i] == miss_previous)))
                 confirm = 1'b1;
+    end
+
+    // confirmations waiting behind the start stage
+    reg duplicate;
+
+    always @(*) begin
+        duplicate = start_q && (start_chunk == confirm_chunk);
+        for (i = 0; i < 3; i = i + 1)
+            if ((i[1:0] < waiting) && (wait_chunk[i] == confirm_chunk))
+                duplicate = 1'b1;
+    end
+
+    wire       queue_pop = start_take && queue_any;
+    wire       queue_push = confirm_q && !duplicate && !(start_take && !queue_any)
+                            && ((waiting != 2'd3) || queue_pop);
+    wire [1:0] queue_tail = waiting - {1'b0, queue_pop};
+
+    always @(posedge clk) begin
+        if (rst || clear) begin
+            waiting <= 2'd0;
+            for (i = 0; i < 3; i = i + 1)
+                wait_chunk[i] <= 25'd0;
+        end else begin
+            waiting <= waiting + {1'b0, queue_push} - {1'b0, queue_pop};
+            if (queue_push && (queue_tail == 2'd0))
+                wait_chunk[0] <= confirm_chunk;
+            else if (queue_pop)
+                wait_chunk[0] <= wait_chunk[1];
+            if (queue_push && (queue_tail == 2'd1))
+                wait_chunk[1] <= confirm_chunk;
+            else if (queue_pop)
+                wait_chunk[1] <= wait_chunk[2];
+            if (queue_push && (queue_tail == 2'd2))
+                wait_chunk[2] <= confirm_chunk;
+        end
     end
 
     always @(posedge clk) begin
@@ -826,9 +874,11 @@ module stream_table (
             start_inside <= 1'b0;
         end else begin
             confirm_q <= miss_seen && confirm;
-            start_q <= confirm_q;
-            start_chunk <= confirm_chunk;
-            start_inside <= (confirm_chunk < map_chunks);
+            if (start_take) begin
+                start_q <= next_valid;
+                start_chunk <= next_chunk;
+                start_inside <= (next_chunk < map_chunks);
+            end
         end
     end
 

@@ -590,6 +590,8 @@ module orrville_hmb #(
         .retire_error(retire_error),
         .release_valid(cmd_release),
         .release_slot(cmd_release_slot),
+        .update_busy(update_busy),
+        .update_accept(update_accept),
         .poison(poison),
         .journal_empty(journal_empty)
     );
