@@ -48,7 +48,7 @@ bank("read_tracker", "clk", "address_load", "{ar_addr_q, ar_id_q, ar_len_q}", 78
 
 for s in range(16):
     bank("page_table", "clk", f"g_slot[{s}].slot_load",
-         f"{{valid[{s}], poisoned[{s}], release_pending[{s}], page[{s}], head[{s}], count[{s}], issued[{s}]}}", 42)
+         f"{{valid[{s}], poisoned[{s}], page[{s}], head[{s}], count[{s}], issued[{s}]}}", 41)
 
 for s in range(4):
     bank("stream_table", "clk", f"g_window[{s}].base_load",
