@@ -6,7 +6,7 @@ COMPACT_REGIONS = $(COMPACT_DIR)/regions
 
 .PHONY: compact-regions
 
-compact-regions: $(ECO_FLOW)/eco.stamp $(COMPACT_NETLIST)
+compact-regions: eco-finish $(COMPACT_NETLIST)
 	mkdir -p $(COMPACT_REGIONS)
 	for candidate in $(COMPACT_CANDIDATES); do \
 	  IFS=: read name gap channel <<< "$$candidate"; \

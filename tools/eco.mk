@@ -14,57 +14,59 @@ $(ECO_SYNTH_DIR)/orrville_hmb.v: $(ECO_SRC)/stamp $(call content,eco-synth,tools
 	  || { tail -n 30 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR)' $(ECO_SYNTH_DIR)/synth.log || true
 
-# the ECO stage on the routed database of release 1.4: the spares reconnected, the changed nets routed with every
-# other net held, then the final report, GDS and sign-off DEF of the ECO's own variant
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_RESULTS = $(ECO_FLOW)/results/asap7/orrville_hmb/eco2
-ECO_REPORTS = $(ECO_FLOW)/reports/asap7/orrville_hmb/eco2
-ECO_RUN = FLOW_RESULTS=$(CURDIR)/$(ECO_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_WORK=$(CURDIR)/$(ECO_FLOW) \
+# the ECO stage of release 1.5 on the routed database of release 1.4: the spares reconnected, the changed nets
+# routed with every other net held, then the final report, GDS and sign-off DEF of the ECO's own variant. its
+# edits name nets of that database, so it runs at commit 6c3a67d, where rtl/ still builds it; the level's own
+# layout is built by mk/eco_layout.mk, and neither make signoff nor CI runs this stage
+ECO_STAGE := $(ECO_DIR)/stage
+ECO_STAGE_RESULTS = $(ECO_STAGE)/results/asap7/orrville_hmb/eco2
+ECO_STAGE_REPORTS = $(ECO_STAGE)/reports/asap7/orrville_hmb/eco2
+ECO_RUN = FLOW_RESULTS=$(CURDIR)/$(ECO_STAGE_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_WORK=$(CURDIR)/$(ECO_STAGE) \
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit
-ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_FLOW) FLOW_VARIANT=eco2
+ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_STAGE) FLOW_VARIANT=eco2
 ECO_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_PLATFORM=$(FLOW_PLATFORM) \
-	FLOW_WORK=$(CURDIR)/$(ECO_FLOW) openroad -threads $(FLOW_THREADS) -exit
-ECO_FILES = ECO_START=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb ECO_EDITED=$(CURDIR)/$(ECO_FLOW)/edited \
-	ECO_CHANGED=$(CURDIR)/$(ECO_REPORTS)/changed_nets.txt ECO_GUIDES=$(CURDIR)/$(ECO_FLOW)/route.guide \
-	ECO_DRC=$(CURDIR)/$(ECO_REPORTS)/route_drc.rpt ECO_ROUTED=$(CURDIR)/$(ECO_FLOW)/routed_session.def \
-	ECO_SPLICED=$(CURDIR)/$(ECO_FLOW)/spliced.def
+	FLOW_WORK=$(CURDIR)/$(ECO_STAGE) openroad -threads $(FLOW_THREADS) -exit
+ECO_FILES = ECO_START=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb ECO_EDITED=$(CURDIR)/$(ECO_STAGE)/edited \
+	ECO_CHANGED=$(CURDIR)/$(ECO_STAGE_REPORTS)/changed_nets.txt ECO_GUIDES=$(CURDIR)/$(ECO_STAGE)/route.guide \
+	ECO_DRC=$(CURDIR)/$(ECO_STAGE_REPORTS)/route_drc.rpt ECO_ROUTED=$(CURDIR)/$(ECO_STAGE)/routed_session.def \
+	ECO_SPLICED=$(CURDIR)/$(ECO_STAGE)/spliced.def
 
 .PHONY: eco-flow
 
-eco-flow: $(ECO_FLOW)/eco.stamp
+eco-flow: $(ECO_STAGE)/eco.stamp
 
-$(ECO_FLOW)/eco.stamp: $(FLOW_WORK)/finish.stamp \
+$(ECO_STAGE)/eco.stamp: $(FLOW_WORK)/finish.stamp \
   $(call content,eco-flow,scripts/eco_splice.py $(wildcard flow/scripts/eco2_*.tcl) flow/scripts/picture_eco.tcl tools/eco.mk)
-	rm -rf $(ECO_FLOW)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	rm -rf $(ECO_STAGE)
+	mkdir -p $(ECO_STAGE_RESULTS) $(ECO_STAGE_REPORTS)
 	start=$$(date +%s); \
-	$(ECO_FILES) $(ECO_RUN) flow/scripts/eco2_edit.tcl > $(ECO_FLOW)/edit.log 2>&1 \
-	  || { grep -E 'ERROR|FLW-' $(ECO_FLOW)/edit.log | tail -n 5; exit 1; }; \
-	grep -E '^(changed nets|  )' $(ECO_FLOW)/edit.log; \
-	$(ECO_FILES) $(ECO_RUN) flow/scripts/eco2_route.tcl > $(ECO_FLOW)/route.log 2>&1 \
-	  || { grep -E 'ERROR|FLW-' $(ECO_FLOW)/route.log | tail -n 5; exit 1; }; \
-	grep -E '^held nets|GRT-0018|DRT-0199' $(ECO_FLOW)/route.log | tail -n 3; \
-	test ! -s $(ECO_REPORTS)/route_drc.rpt || { echo 'the router left violations'; exit 1; }; \
-	python3 scripts/eco_splice.py --edited $(ECO_FLOW)/edited.def --routed $(ECO_FLOW)/routed_session.def \
-	  --changed $(ECO_REPORTS)/changed_nets.txt --out $(ECO_FLOW)/spliced.def || exit 1; \
-	$(ECO_FILES) $(ECO_RUN) flow/scripts/eco2_write.tcl > $(ECO_FLOW)/write.log 2>&1 \
-	  || { tail -n 5 $(ECO_FLOW)/write.log; exit 1; }; \
-	grep '^instances' $(ECO_FLOW)/write.log; \
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	$(ECO_ORFS) do-6_report do-gds > $(ECO_FLOW)/report_gds.log 2>&1 || { tail -n 20 $(ECO_FLOW)/report_gds.log; exit 1; }; \
-	$(ECO_RUN) flow/scripts/write_final.tcl > $(ECO_FLOW)/write_final.log 2>&1 \
-	  || { tail -n 5 $(ECO_FLOW)/write_final.log; exit 1; }; \
-	tail -n 1 $(ECO_FLOW)/write_final.log; \
-	ECO_CHANGED=$(CURDIR)/$(ECO_REPORTS)/changed_nets.txt $(ECO_VIEW) flow/scripts/picture_eco.tcl > $(ECO_FLOW)/picture_eco.log 2>&1 \
-	  || { tail -n 5 $(ECO_FLOW)/picture_eco.log; exit 1; }; \
-	cat $(ECO_REPORTS)/6_corner_timing.rpt; \
+	$(ECO_FILES) $(ECO_RUN) flow/scripts/eco2_edit.tcl > $(ECO_STAGE)/edit.log 2>&1 \
+	  || { grep -E 'ERROR|FLW-' $(ECO_STAGE)/edit.log | tail -n 5; exit 1; }; \
+	grep -E '^(changed nets|  )' $(ECO_STAGE)/edit.log; \
+	$(ECO_FILES) $(ECO_RUN) flow/scripts/eco2_route.tcl > $(ECO_STAGE)/route.log 2>&1 \
+	  || { grep -E 'ERROR|FLW-' $(ECO_STAGE)/route.log | tail -n 5; exit 1; }; \
+	grep -E '^held nets|GRT-0018|DRT-0199' $(ECO_STAGE)/route.log | tail -n 3; \
+	test ! -s $(ECO_STAGE_REPORTS)/route_drc.rpt || { echo 'the router left violations'; exit 1; }; \
+	python3 scripts/eco_splice.py --edited $(ECO_STAGE)/edited.def --routed $(ECO_STAGE)/routed_session.def \
+	  --changed $(ECO_STAGE_REPORTS)/changed_nets.txt --out $(ECO_STAGE)/spliced.def || exit 1; \
+	$(ECO_FILES) $(ECO_RUN) flow/scripts/eco2_write.tcl > $(ECO_STAGE)/write.log 2>&1 \
+	  || { tail -n 5 $(ECO_STAGE)/write.log; exit 1; }; \
+	grep '^instances' $(ECO_STAGE)/write.log; \
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_STAGE_RESULTS)/6_1_fill.sdc; \
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_STAGE)/report_gds.log 2>&1 || { tail -n 20 $(ECO_STAGE)/report_gds.log; exit 1; }; \
+	$(ECO_RUN) flow/scripts/write_final.tcl > $(ECO_STAGE)/write_final.log 2>&1 \
+	  || { tail -n 5 $(ECO_STAGE)/write_final.log; exit 1; }; \
+	tail -n 1 $(ECO_STAGE)/write_final.log; \
+	ECO_CHANGED=$(CURDIR)/$(ECO_STAGE_REPORTS)/changed_nets.txt $(ECO_VIEW) flow/scripts/picture_eco.tcl > $(ECO_STAGE)/picture_eco.log 2>&1 \
+	  || { tail -n 5 $(ECO_STAGE)/picture_eco.log; exit 1; }; \
+	cat $(ECO_STAGE_REPORTS)/6_corner_timing.rpt; \
 	for corner in slow fast; do \
 	  for layout in start eco; do \
-	    results=$$([ $$layout = start ] && echo $(FLOW_RESULTS) || echo $(ECO_RESULTS)); \
+	    results=$$([ $$layout = start ] && echo $(FLOW_RESULTS) || echo $(ECO_STAGE_RESULTS)); \
 	    $(ECO_FILES) ECO_CORNER=$$corner ECO_LAYOUT=$(CURDIR)/$$results ECO_SDC=$(CURDIR)/flow/constraints/func.sdc \
-	      ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/paths_$${layout}_$$corner.rpt $(ECO_RUN) flow/scripts/eco2_report.tcl \
-	      > $(ECO_FLOW)/paths_$${layout}_$$corner.log 2>&1 || { tail -n 5 $(ECO_FLOW)/paths_$${layout}_$$corner.log; exit 1; }; \
-	    grep '^to ' $(ECO_REPORTS)/paths_$${layout}_$$corner.rpt | sed "s/^/$$layout $$corner: /"; \
+	      ECO_REPORT=$(CURDIR)/$(ECO_STAGE_REPORTS)/paths_$${layout}_$$corner.rpt $(ECO_RUN) flow/scripts/eco2_report.tcl \
+	      > $(ECO_STAGE)/paths_$${layout}_$$corner.log 2>&1 || { tail -n 5 $(ECO_STAGE)/paths_$${layout}_$$corner.log; exit 1; }; \
+	    grep '^to ' $(ECO_STAGE_REPORTS)/paths_$${layout}_$$corner.rpt | sed "s/^/$$layout $$corner: /"; \
 	  done; \
 	done; \
 	echo "ECO stage: $$(( $$(date +%s) - start )) s"
