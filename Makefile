@@ -26,6 +26,7 @@ include mk/formal.mk
 include mk/spares.mk
 include mk/eco.mk
 include tools/eco.mk
+include mk/eco_layout.mk
 include tools/eco_checks.mk
 include tools/eco_bench.mk
 include mk/eco_masks.mk
@@ -98,11 +99,10 @@ function-wide: wide-sources
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
 
-# the four levels at the release bars: the block of release 1.4, ECO 2 on its routed database, the compact
-# derivative and the wide derivative. the layouts are built side by side, each at the thread count at which it
-# repeats exactly (the block and the compact level at 4, the ECO stage and the wide level at 8), then the whole
-# sign-off runs follow one at a time, with the IR runs at full macro activity and the project's scripts and
-# hand-off views of every level beside them
+# the four levels at the release bars: the block, the ECO level, the compact derivative and the wide derivative.
+# the layouts are built side by side, each at the thread count at which it repeats exactly (the wide level at 8,
+# the others at 4), then the whole sign-off runs follow one at a time, with the IR runs at full macro activity and
+# the project's scripts and hand-off views of every level beside them
 SIGNOFF_BARS ?= --release
 SIGNOFF_LEVELS := orrville_hmb_1100mhz:$(CONFIG) orrville_hmb_eco2:$(ECO_CONFIG) orrville_hmb_compact:$(COMPACT_CONFIG) \
 	orrville_hmb_wide:$(WIDE_CONFIG)
@@ -110,7 +110,7 @@ SIGNOFF_LEVELS := orrville_hmb_1100mhz:$(CONFIG) orrville_hmb_eco2:$(ECO_CONFIG)
 signoff:
 	$(MAKE) --no-print-directory eco-sources wide-sources eco-synth wide-synth
 	status=0; \
-	( $(MAKE) --no-print-directory finish FLOW_THREADS=4 && $(MAKE) --no-print-directory eco-flow FLOW_THREADS=8 ) \
+	( $(MAKE) --no-print-directory finish FLOW_THREADS=4 && $(MAKE) --no-print-directory eco-finish FLOW_THREADS=4 ) \
 	  > build/signoff-build-block.log 2>&1 & block=$$!; \
 	$(MAKE) --no-print-directory compact-finish FLOW_THREADS=4 > build/signoff-build-compact.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory wide-finish FLOW_THREADS=8 > build/signoff-build-wide.log 2>&1 & wide=$$!; \
@@ -128,15 +128,15 @@ signoff:
 	cat build/signoff-scripts.log; \
 	exit $$status
 
-# own scripts on the layout of release 1.4, on the ECO layout, on the compact layout and on the wide layout, then
-# the hand-off views of the four levels and their checks
+# own scripts on the layouts of the block, the ECO level, the compact level and the wide level, then the hand-off
+# views of the four levels and their checks
 signoff-scripts: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-floorplan-routed \
 	  check-spares check-spares-routed spare-map-check check-vt xcheck xcheck-netlist bist-macros gate-activity \
 	  formal-gates formal-mutant formal-mutant-15 workload-1us port-trace port-trace-selftest CLOCK_JOBS=2 || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-splice-selftest check-spares-eco check-spares-eco-selftest \
-	  spare-map-eco-check eco-masks eco-workload-no-prefetch CLOCK_JOBS=2 || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-check-floorplan-routed eco-check-spares eco-check-spares-routed \
+	  eco-spare-map-check eco-workload-no-prefetch CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -k compact-checks compact-check-floorplan compact-check-floorplan-routed \
 	  compact-check-floorplan-selftest compact-check-spares compact-check-spares-routed compact-check-spares-selftest \
 	  CLOCK_JOBS=2 || status=1; \

@@ -25,7 +25,7 @@ REGION_TABLE = openroad -python -exit scripts/region_table.py --platform $(FLOW_
 .PHONY: compact-regions-placed
 
 # the same regions on the placed and the routed compact layout, with its own cells
-compact-regions-placed: $(ECO_FLOW)/eco.stamp compact-place
+compact-regions-placed: eco-finish compact-place
 	$(REGION_TABLE) --reference $(ECO_FLOW)/orrville_hmb_routed.def --candidate placed=$(COMPACT_FLOW)/orrville_hmb_placed.def \
 	  $(if $(wildcard $(COMPACT_FLOW)/orrville_hmb_routed.def),--candidate routed=$(COMPACT_FLOW)/orrville_hmb_routed.def) \
 	  --out $(COMPACT_DIR)/regions_placed.csv | grep -v -E '^\[|^OpenROAD|^Features|license|honored'

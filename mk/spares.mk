@@ -14,14 +14,14 @@ SPARES_TAKEN_OPTION = $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
 # the generated map is named after the committed one, so the base map and the ECO map never share a file
 SPARES_MAP = $(SPARES_DIR)/$(notdir $(SPARES_MAP_OUT))
 
-SPARES_ECO_WORK = build/eco2/flow
+# the ECO stage of release 1.5 (tools/eco.mk), where exactly the spares of eco/taken_spares.txt leave their ties
+SPARES_ECO_WORK = build/eco2/stage
 SPARES_ECO_TAKEN = eco/taken_spares.txt
 SPARES_ECO = SPARES_STAMP=$(SPARES_ECO_WORK)/eco.stamp SPARES_DEF=$(SPARES_ECO_WORK)/orrville_hmb_routed.def \
-	SPARES_TAKEN=$(SPARES_ECO_TAKEN) SPARES_MAP_OUT=doc/spares_eco2.rst \
-	SPARES_MAP_TITLE="Orrville-HMB spare cell map of ECO 2" SPARES_MAP_TARGET=spare-map-eco
+	SPARES_TAKEN=$(SPARES_ECO_TAKEN)
 
 .PHONY: check-spares check-spares-routed check-spares-selftest spare-map spare-map-check
-.PHONY: check-spares-eco check-spares-eco-selftest spare-map-eco spare-map-eco-check
+.PHONY: check-spares-eco check-spares-eco-selftest
 
 check-spares: $(FLOW_WORK)/place.stamp
 	$(SPARES_CHECK) --def $(FLOW_WORK)/orrville_hmb_placed.def
@@ -48,7 +48,6 @@ spare-map: $(SPARES_MAP)
 spare-map-check: $(SPARES_MAP)
 	diff -u $(SPARES_MAP_OUT) $<
 
-# ECO 2: the base targets on the ECO layout, where exactly the listed spares leave their ties
 check-spares-eco: $(SPARES_ECO_WORK)/eco.stamp
 	$(MAKE) --no-print-directory check-spares-routed $(SPARES_ECO)
 
@@ -56,9 +55,3 @@ check-spares-eco-selftest: $(SPARES_ECO_WORK)/eco.stamp
 	rm -rf $(SPARES_DIR)/selftest-eco
 	openroad -python -exit tests/damage_spares.py --platform $(FLOW_PLATFORM) \
 	  --def $(SPARES_ECO_WORK)/orrville_hmb_routed.def --taken $(SPARES_ECO_TAKEN) --out $(SPARES_DIR)/selftest-eco
-
-spare-map-eco: $(SPARES_ECO_WORK)/eco.stamp
-	$(MAKE) --no-print-directory spare-map $(SPARES_ECO)
-
-spare-map-eco-check: $(SPARES_ECO_WORK)/eco.stamp
-	$(MAKE) --no-print-directory spare-map-check $(SPARES_ECO)

@@ -7,10 +7,10 @@ WIDE_VARS = FLOW_WORK=$(WIDE_FLOW) FLOW_CONFIG=$(WIDE_SETTINGS) FLOW_CONTENT=flo
 WIDE = $(MAKE) --no-print-directory $(WIDE_VARS)
 WIDE_CHECKS = $(WIDE_DIR)/checks
 
-# the routed layout of release 1.5, whose cells fill the region tables. WIDE_REGION_LAYOUT points at another copy
-# of it, and WIDE_REGION_STAMP= then leaves the ECO stage out
+# the routed layout of the ECO level, whose cells fill the region tables. WIDE_REGION_LAYOUT points at another
+# copy of it, and WIDE_REGION_STAMP= then leaves that layout's build out
 WIDE_REGION_LAYOUT ?= $(ECO_FLOW)/orrville_hmb_routed.def
-WIDE_REGION_STAMP ?= $(ECO_FLOW)/eco.stamp
+WIDE_REGION_STAMP ?= $(ECO_FLOW)/finish.stamp
 WIDE_REGIONS = $(WIDE_DIR)/regions
 
 .PHONY: wide-floorplan wide-place wide-grt wide-finish wide-picture wide-early
