@@ -243,7 +243,7 @@ Release 1.5 (ECO 2)
 Release 1.5 adds ``CONFIG.NO_PREFETCH`` (bit 1 of ``CONFIG``), which stops
 prefetch while the engine stays enabled (*Orrville-HMB interface*, Streams
 and prefetch).  Firmware that does not write the bit sees release 1.4, apart
-from bit 1 of a ``CONFIG`` read, which now returns what was written.  The
+from bit 1 of a ``CONFIG`` read, which returns what was written.  The
 change is made in the metal layers of release 1.4 with ten of its spare
 cells (doc/spares_eco2.rst marks them), so the base masks of release 1.4
 serve both releases.
@@ -479,10 +479,11 @@ Scan
 
 The block has 26 scan chains, ``scan_in[25:0]`` to ``scan_out[25:0]``, each of
 at most 500 flops, shifted at 100 MHz while ``scan_en`` is high.  From release
-1.4 the chains also hold the 79 spare flops, which hold 0 after a capture.  While
-``scan_en`` is high the macros are not enabled, so they are not covered by
-scan and are tested by BIST.  ``scan_en`` must be low in functional use.  The chains are stitched by
-location in the layout, so their order is read from the hand-off netlist.
+1.4 the chains also hold the 79 spare flops, which hold 0 after a capture.
+While ``scan_en`` is high the macros are not enabled, so they are not covered
+by scan and are tested by BIST.  ``scan_en`` must be low in functional use and
+while BIST runs.  The chains are stitched by location in the layout, so their
+order is read from the hand-off netlist.
 
 BIST
 ----

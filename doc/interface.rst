@@ -156,8 +156,10 @@ read when any beat of that read returns SLVERR or DECERR.
 
 Latency is counted from the edge that accepts the request to the edge after
 which the response is presented (``lkup_rsp_valid`` high).  A lookup whose
-chunk is resident in a window is presented at edge 4, when the response port
-has been ready and no request ahead of it waits.  The bound is 5.  A lookup
+chunk is resident in a window is presented at edge 4 when every response
+ahead of it has been accepted by edge 4 and no request ahead of it waits.  The
+bound is 5.  A lookup at or beyond ``MAP_SIZE`` is presented at edge 4, and one
+of a poisoned page at edge 5, under the conditions of a hit.  A lookup
 that needs a read waits for that read, and every later lookup and update waits
 behind it.
 
@@ -194,15 +196,18 @@ Update port
 An update sets entry ``L`` to the new PPA.  It is written through to a copy
 of the entry held in a window, appended to the journal, and written to host
 memory later by write-back.  An update with ``L`` not below ``MAP_SIZE`` is
-dropped and counted in ``DROPPED_UPDATES``.  Updates have no response.
+dropped without waiting for a journal slot and is counted in
+``DROPPED_UPDATES``.  Updates have no response.
 
-Lookups and updates enter one in-order pipeline.  When both ports wait, the
-lookup is taken, but an update is taken in at least one cycle of every four.
-After an update is accepted, ``upd_req_ready`` and ``lkup_req_ready`` stay low
-until its write is done, about five cycles when its chunk is resident.  An
-update also waits while its chunk is being fetched, while its page has no
-journal slot and all 16 are in use, and while its slot holds 32 deltas.
-While ``CONFIG.DRAIN`` is set, ``upd_req_ready`` is low.
+Lookups and updates enter one in-order pipeline.  ``upd_req_ready`` does not
+depend on the lookup port, so an update is taken whenever no other update is
+in the pipeline.  After an update is accepted, ``upd_req_ready`` and
+``lkup_req_ready`` stay low until its write is done, about five cycles when its
+chunk is resident.  An update also waits while its chunk is being fetched,
+while its page has no journal slot and all 16 are in use, and while its slot
+holds 32 deltas.
+While ``CONFIG.DRAIN`` is set, ``upd_req_ready`` is low.  No update is accepted
+after edge W+1 of the write W that sets DRAIN (see Registers).
 
 Ordering
 --------
@@ -237,9 +242,9 @@ resource.  Where this section names no outcome, the order is free.
        and the page holds its slot until the B response of its last write.  A
        read of the page waits until then.
    * - update during write-back of its page
-     - The delta joins the slot.  The slot is freed only when every delta
-       appended to it has been written and answered; otherwise write-back
-       drains it again.
+     - The delta joins the slot.  Unless it is released, the slot is freed
+       only when every delta appended to it has been written and answered;
+       otherwise write-back drains it again.
    * - two streams near one chunk
      - Windows never overlap.  A chunk is held or fetched by at most one
        window, and a stream's prefetch stops below the first chunk of the next
@@ -247,6 +252,18 @@ resource.  Where this section names no outcome, the order is free.
    * - lookups of a failed chunk
      - Every lookup waiting on the failed read answers with the error.  The
        chunk is then empty, and a later lookup in it issues a read of its own.
+       Whether a lookup accepted after the failed read's last beat answers
+       with the error or reads its line is free.
+   * - release of a poisoned slot and traffic of its page
+     - At the edge that takes ``RELEASE`` the slot is freed.  Its deltas are
+       discarded, its ``POISON`` bit clears, and lookups of the page stop
+       answering with the error.  Writes of the slot still awaiting B retire
+       without touching anything accepted after the ``RELEASE``, so a late
+       SLVERR among them poisons nothing.  The slot is not reused, and a read
+       of the page waits, until those writes are answered.  Updates of the
+       page accepted after the ``RELEASE``, and an update that was waiting at
+       stage M for room in the released slot, open a slot of their own and
+       are written back.
    * - BIST and traffic
      - BIST starts only while the engine is disabled and idle, and enable is
        refused while BIST runs (see Registers).
@@ -269,29 +286,33 @@ eight misses.  A miss in the same chunk as a recorded miss, or in the chunk
 after one, confirms a stream.  A stream is then claimed for a window starting
 at the missed chunk, if a stream is free or one has had no hit for
 ``CLAIM_AGE`` cycles (the least recently hit first).  A claim waits until the
-reads of the stream it replaces have returned.  Enabling the engine empties
-every window, every chunk and the miss history.
+reads of the stream it replaces have returned.  A pending claim ends the window
+below it before the claimed chunk.  A chunk of that window whose read is in
+flight then leaves it.  Its data is dropped, a lookup in it misses and reads
+its line, and the claiming window reads the chunk again.  Enabling the engine
+empties every window, every chunk and the miss history.
 
 A stream's window starts at the chunk of its latest hit and ends 16 chunks
-later, at the first chunk of another window above it, or at the end of the
-map, whichever comes first.  Chunks below the start are released.  The stream
-prefetches each empty chunk of its window in rising order, as a 512-byte read
-(ARLEN 31), whenever the read tracker has a free entry and the chunk's map page
-may be read.
+later, at the first chunk of another window above it, or after the last chunk
+that lies wholly below ``MAP_SIZE``, whichever comes first.  A lookup in a
+partial last chunk is served by a line read.  Chunks below the start are
+released.  The stream prefetches each empty chunk of its window in rising
+order, as a 512-byte read (ARLEN 31), whenever the read tracker has a free
+entry and the chunk's map page may be read.  A failed chunk is not prefetched
+again while its window holds it.
 
 A lookup in a window whose chunk is being fetched waits for it.  A lookup in
 a window whose chunk is empty is served like a miss, by a line read.
 
 From release 1.5, ``CONFIG.NO_PREFETCH`` stops prefetch while the engine stays
 enabled.  While it is set, no stream is claimed and no chunk read is
-committed.  A claim already under way completes, chunk reads already
-committed are issued and fill their chunks, and resident chunks go on serving
-hits.  Every other lookup is served by a line read, as a lookup in an empty
-chunk is.  Lookup answers are the same entries; only their latency and the
-AXI4 traffic change.  Counted in ``clk`` edges from the edge W at which the
-write that sets or clears the bit is performed (the ``cfg_clk`` edge that
-raises ``s_axil_bvalid``, which is also a ``clk`` edge), the bit takes effect
-as follows.
+committed.  Misses while the bit is set still enter the miss history.  A claim
+already under way completes, chunk reads already committed are issued and fill
+their chunks, and resident chunks go on serving hits.  Every other lookup is
+served by a line read, as a lookup in an empty chunk is.  Lookup answers are
+the same entries; only their latency and the AXI4 traffic change.  Counted
+from the edge W of the write that sets or clears the bit (see Registers), the
+bit takes effect as follows.
 
 .. list-table::
    :header-rows: 1
@@ -390,10 +411,12 @@ Registers
 
 A command written to ``CTRL`` or ``RELEASE`` is taken by the engine exactly
 once, within four ``clk`` cycles after the write's B response is presented.
+In a ``CTRL`` or ``RELEASE`` write, a byte whose strobe is clear counts as 0.
 A command that reaches the core domain while the core reset is applied is
-lost, and CLEAR in the same write as a refused command leaves the refused bit
-clear.
-Status reads give the level at the edge that accepts the read.
+lost.  Edge W of a register write is the ``cfg_clk`` edge that performs it and
+raises ``s_axil_bvalid``, which is also a ``clk`` edge, and W+n counts ``clk``
+edges from it.  Status reads give the level at the edge that accepts the
+read.
 
 .. list-table::
    :header-rows: 1
@@ -441,12 +464,12 @@ Status reads give the level at the edge that accepts the read.
      - ``MAP_SIZE``
      - RW
      - 0
-     - entries in the map; ``L`` must be below it
+     - [31:0] entries in the map; ``L`` must be below it
    * - 0x01C
      - ``CLAIM_AGE``
      - RW
      - 256
-     - cycles without a hit after which a stream may be claimed again
+     - [31:0] cycles without a hit after which a stream may be claimed again
    * - 0x020
      - ``POISON``
      - RO
@@ -456,8 +479,9 @@ Status reads give the level at the edge that accepts the read.
      - ``RELEASE``
      - WO, reads 0
      - 0
-     - [3:0] slot, [8] GO: discard the poisoned slot's deltas and free it;
-       the page's entries are then undefined until written again
+     - [3:0] slot, [8] GO: discard the poisoned slot's deltas and free it
+       (see Ordering); the page's entries are then undefined until written
+       again; a slot that is not poisoned is ignored
    * - 0x028
      - ``DROPPED_UPDATES``
      - RO
@@ -491,21 +515,37 @@ Status reads give the level at the edge that accepts the read.
 
 ``STATUS``, ``POISON``, the counters and the BIST registers belong to the core
 domain and are reset by ``rst_n``; the others by ``cfg_rst_n``.  ``IDLE`` means
-no read or write is outstanding, the fill buffers and the pipeline are empty.
-``JOURNAL_EMPTY`` means no delta is held.
+no read or write is outstanding and the fill buffers and the pipeline are
+empty.  A response not yet accepted keeps ``IDLE`` low.  While the engine is
+enabled and ``NO_PREFETCH`` is clear, a window can commit a chunk read with no
+request at the ports, so ``IDLE`` settles only once the engine is disabled or
+``NO_PREFETCH`` is set.
+
+``JOURNAL_EMPTY`` is low from the edge that accepts an update until the update
+has been dropped as beyond ``MAP_SIZE``, its delta has been written to host
+memory and the write answered, or its slot has been released.  It is also low
+while a released slot still has writes awaiting their B responses.  It is
+registered and rises one ``clk`` cycle after the last of these ends.
 
 ENABLE is taken only while the engine is disabled, idle, the journal is empty
-and BIST is not running, and not in a write that also sets BIST_START;
-otherwise it is refused and sets ``ENABLE_REFUSED``.  Taking it copies ``MAP_BASE``, ``MAP_SIZE`` and
-``CLAIM_AGE`` into the engine, and empties every window, chunk and the miss
-history.  DISABLE stops the ports from accepting requests; requests already
-accepted complete, and write-back goes on until the journal is empty.
-BIST_START is taken only while the engine is disabled, idle, its journal
-empty and BIST is not running; otherwise it is refused and sets
-``BIST_REFUSED``.  CLEAR clears both
-refused bits.  Writes to the configuration registers while the engine is
-enabled take effect at the next ENABLE, except ``CONFIG.DRAIN`` and
-``CONFIG.NO_PREFETCH``, which act at once and are not copied at ENABLE.
+and BIST is not running, and not in a write that also sets BIST_START.
+Otherwise it is refused and sets ``ENABLE_REFUSED``.  Taking it copies
+``MAP_BASE``, ``MAP_SIZE`` and ``CLAIM_AGE`` into the engine, and empties every
+window, chunk and the miss history.  A request can be accepted from the edge
+after the one that takes ENABLE, and none after the edge that takes DISABLE.
+DISABLE also stops stream claims and chunk reads.  None is committed after the
+edge that takes it, and at most 2 committed before are accepted on AR
+afterwards.  Requests already accepted complete, and write-back goes on until
+the journal is empty.  BIST_START is taken only while the engine is disabled,
+idle, its journal empty and BIST is not running.  Otherwise it is refused and
+sets ``BIST_REFUSED``.  CLEAR clears both refused bits.  Writes to the
+configuration registers while the engine is enabled take effect at the next
+ENABLE, except ``CONFIG.DRAIN`` and ``CONFIG.NO_PREFETCH``, which act at once
+and are not copied at ENABLE.
+
+Every bit of one ``CTRL`` write is judged against the state before it, so a
+DISABLE written with an ENABLE that is taken has no effect.  CLEAR in the same
+write as a refused command leaves the refused bit clear.
 
 Responses
 ~~~~~~~~~
@@ -678,7 +718,8 @@ Scan
      - 26
      - chain outputs
 
-While ``scan_en`` is high no macro is enabled.  The chains are inserted in the layout and are low in the RTL.
+While ``scan_en`` is high no macro is enabled.  ``scan_en`` must be low while
+BIST runs.  The chains are inserted in the layout and are low in the RTL.
 
 Release 1.3
 -----------

@@ -142,7 +142,7 @@ all 16 are in use, and while its slot holds 32 deltas.  It then appends in one
 cycle, opening a slot if needed.  If the status is RES it also starts the
 read, merge and write of the 64-bit ring word, and it leaves M with the
 ``up_done`` of the ring four cycles later.  While the update sits at M the
-page table keeps its matched slot from being freed.
+page table keeps its matched slot from being freed, except by ``RELEASE``.
 
 Stream table
 ------------
@@ -224,23 +224,35 @@ Claims
 A miss event is registered once in the stream table, together with the chunk
 before it, and then enters an eight-entry history of chunks.  A miss whose
 chunk, or the chunk before it, is in the history confirms a stream three
-cycles after the miss event.  The victim is a free stream, else the stream
-with the most cycles since its last hit if that is at least ``CLAIM_AGE``.
-The ages, their compare with ``CLAIM_AGE`` and with each other are registered
-in steps, so the victim lags the ages by a few cycles.  Each age counts in two
-16-bit halves and saturates.  The claim is refused when the chunk lies in a
-window or at or beyond the map end.  A pending claim clips every window below
-it through the scan, and it is applied once two full scans have ended, the
-victim has no slot in flight or draining, no other ring is still draining the
-chunk, the victim has no prefetch candidate and no update is in the pipeline.
-A hit on the victim while the claim is pending cancels it.  The apply sets
-base, span (from a scan of its own around the claimed chunk), head, age and a
-new generation, and empties the victim's slots.  The claimed chunk stays in
-the scans for two more scans.  The check that the victim has no slot in flight
-is registered, which is safe because no prefetch of the victim is taken while
-its claim is pending.  A claim is never applied to a chunk that another window
-holds or has in flight, since the chunk is checked against every other window
-at the miss and again before the apply.
+cycles after the miss event.  Chunk 0 has no chunk before it
+(``miss_has_previous``), so it never pairs with the top chunk 0x1FFFFFF.
+
+A confirmation is judged in a start stage (``start_q``, ``start_chunk``).  The
+stage takes the next confirmation whenever it is empty or the claim machine is
+idle, so a confirmation that comes while a claim is pending or settling waits
+behind it in a queue of three (``waiting``, ``wait_chunk``) in order of
+arrival.  A confirmation of a chunk that is in the start stage or the queue is
+not added, and one that finds the queue full is dropped.  Every confirmation
+is thus judged against an idle claim machine, and one that is refused is
+replaced by the next in the following cycle.
+
+The victim is a free stream, else the stream with the most cycles since its
+last hit if that is at least ``CLAIM_AGE``.  The ages, their compare with
+``CLAIM_AGE`` and with each other are registered in steps, so the victim lags
+the ages by a few cycles.  Each age counts in two 16-bit halves and saturates.
+The claim is refused when the chunk lies in a window or at or beyond the map
+end.  A pending claim clips every window below it through the scan, and it is
+applied once two full scans have ended, the victim has no slot in flight or
+draining, no other ring is still draining the chunk, the victim has no
+prefetch candidate and no update is in the pipeline.  A hit on the victim
+while the claim is pending cancels it.  The apply sets base, span (from a scan
+of its own around the claimed chunk), head, age and a new generation, and
+empties the victim's slots.  The claimed chunk stays in the scans for two more
+scans.  The check that the victim has no slot in flight is registered, which
+is safe because no prefetch of the victim is taken while its claim is pending.
+A claim is never applied to a chunk that another window holds or has in
+flight, since the chunk is checked against every other window in the start stage
+and again before the apply.
 
 A chunk in flight can still leave its window through a claim.  The rule
 that a scan started before a claim became pending does not load covers only
@@ -366,8 +378,8 @@ Page table and journal
    * - slot field
      - bits
      - use
-   * - valid, poisoned, release pending
-     - 3
+   * - valid, poisoned
+     - 2
      - slot state
    * - page
      - 22
@@ -389,8 +401,22 @@ a cycle after write-back's journal read is granted, and write-back reads it
 again only after the delta has returned.  A slot is freed when it holds no
 delta and none is issued, unless an update at M has matched it.  A B error
 marks the slot poisoned and keeps its deltas, and later answers for that slot
-only lower ``issued``.  ``RELEASE`` of a poisoned slot frees it once
-``issued`` is zero.  ``JOURNAL_EMPTY`` is high when no slot is valid.
+only lower ``issued``.
+
+``RELEASE`` of a poisoned slot clears its valid and poisoned bits and its
+count at the edge that takes it, whatever its issued count.  A released slot
+with writes still issued is retiring.  It keeps its page and ``issued`` until
+the last B, is not offered as a free slot, and still matches the page for a
+lookup's query, so a read of the page waits.  The query of an update at M
+matches valid slots alone, so an update of the page opens a slot of its own.
+The answers of the cycle after a release still show the old slot, so in that
+cycle the query reports the page as holding a full, unpoisoned slot, which
+holds an update at M for one more cycle.  A B of a retiring slot only lowers
+``issued``, and its error poisons nothing.
+
+``JOURNAL_EMPTY`` is a register, loaded high when no slot is valid or
+retiring, no update is in the hold register or at I or M and none is being
+accepted.
 
 The journal has one port register set shared by its two collars.  Appends win
 the port, a granted read returns its word three cycles later, and since an
@@ -400,24 +426,23 @@ read never overtakes the write of its word.
 Write-back
 ----------
 
-Write-back picks the next eligible slot (valid, not poisoned, not being
-released, more deltas than issued) round-robin, asks the tracker about the
-slot's page (three cycles), and drains the slot one delta at a time while it
-stays eligible: journal read, delta register with its page sum, then AW and
-W registers with AWID 0, AWLEN 0, ``MAP_BASE + 16*line`` and the PPA in lane
-``L[1:0]``.  A FIFO of eight slot
-numbers pairs each B with its slot, which bounds the writes outstanding to
-eight.  ``m_axi_bready`` is high out of reset, and a B with a nonzero BID or
-with nothing outstanding is ignored.  From release 1.3 each B handshake is
-taken into three registers (valid, BID equal to 0, error), and the count,
-the slot FIFO and the retire act on them at the next edge, so a write
-retires one cycle after its B (*Orrville-HMB interface*, Release 1.3).
+Write-back picks the next eligible slot (valid, not poisoned, more deltas than
+issued) round-robin, asks the tracker about the slot's page (three cycles),
+and drains the slot one delta at a time while it stays eligible: journal read,
+delta register with its page sum, then AW and W registers with AWID 0, AWLEN
+0, ``MAP_BASE + 16*line`` and the PPA in lane ``L[1:0]``.  A FIFO of eight
+slot numbers pairs each B with its slot, which bounds the writes outstanding
+to eight.  ``m_axi_bready`` is high out of reset, and a B with a nonzero BID
+or with nothing outstanding is ignored.  From release 1.3 each B handshake is
+taken into three registers (valid, BID equal to 0, error), and the count, the
+slot FIFO and the retire act on them at the next edge, so a write retires one
+cycle after its B (*Orrville-HMB interface*, Release 1.3).
 
 A B error poisons the slot, which stops it being eligible, so no further
 write of that slot is issued.  Writes of the slot already issued complete
 normally.  Their B responses are taken and counted, an error among them is
 counted in ``WRITE_ERRORS``, and each only lowers the issued count of the
-poisoned slot.
+poisoned or released slot.
 
 Engine control
 --------------

@@ -252,9 +252,9 @@ are derived under Reset lengths.
 Pipeline
 --------
 
-Lookups and updates enter one in-order pipeline.  When both ports wait, the
-lookup is taken, but an update is taken in at least one cycle of every four.
-Edges are counted from the edge that accepts the request.
+Lookups and updates enter one in-order pipeline, with the port rules of
+*Orrville-HMB interface*, Update port.  Edges are counted from the edge that
+accepts the request.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +283,8 @@ presented at edge 4, and responses leave through a response queue whose
 credit drives ``lkup_req_ready`` from a register.  There is no register of
 read words, and each lookup reads its macro.
 
-An update is accepted only when no other update is in the pipeline, and no
-request is accepted behind it until its write is done (about five cycles).
-A read of a ring word therefore never meets an older write to the same word.
+Because no request is accepted behind an update until its write is done, a
+read of a ring word never meets an older write to the same word.
 At stage M the update finds or opens its page slot and appends its delta to
 the journal.  When its chunk is resident it writes the new PPA through by a
 read, merge and write of the 64-bit macro word.
@@ -374,10 +373,10 @@ results are given in runs/.
 
 2. Write-back of a map page starts only when no read of that page is in
    flight.  The page stays dirty until the B response of its last write.  A
-   slot is freed only when every delta appended to it has been written and
-   answered.  A delta appended while write-back runs is drained in a further
-   pass.  Every write uses one AWID, which keeps writes to one entry in the
-   order of their updates.
+   slot that is not released (rule 6) is freed only when every delta appended
+   to it has been written and answered.  A delta appended while write-back
+   runs is drained in a further pass.  Every write uses one AWID, which keeps
+   writes to one entry in the order of their updates.
 
 3. An update whose chunk is in flight waits at stage M until the chunk is no
    longer in flight.  If the chunk is then resident, the update writes it
@@ -387,34 +386,32 @@ results are given in runs/.
    an update are accepted at the same edge, the lookup comes first.
 
 5. A read that ends in an AXI4 error marks its chunk failed, and every lookup
-   waiting on it answers with ``lkup_rsp_err``.  Once those lookups have been
-   answered the chunk is marked empty.  A later lookup in it is then served
-   by a line read under rule 1, like a lookup in any empty chunk of a window.
-   The block does not reissue the failed read.
+   waiting on it answers with ``lkup_rsp_err``.  The chunk is then empty, and
+   a later lookup in it is served by a line read under rule 1, like a lookup
+   in any empty chunk of a window.  A failed chunk is not prefetched again
+   while its window holds it.  Which lookups still count as waiting is given
+   in *Orrville-HMB interface*, Ordering.
 
 6. A write that ends in an AXI4 error keeps the slot's deltas and poisons the
    map page.  A lookup that needs a read of a poisoned page answers with the
-   error at once, until firmware releases the slot (``RELEASE``).  Release
-   discards the deltas, so host memory holds the older entries of that page
-   while a ring may still hold a discarded update.  Those entries are
-   undefined until firmware writes them again, by updates or in host memory
-   with the engine disabled.
+   error without a read, until firmware releases the slot (``RELEASE``, see
+   *Orrville-HMB interface*, Ordering).  Release discards the deltas, so host
+   memory holds the older entries of that page while a ring may still hold a
+   discarded update.  Those entries are undefined until firmware writes them
+   again, by updates or in host memory with the engine disabled.
 
 7. A lookup at or beyond ``MAP_SIZE`` answers with the error and issues no
-   read.  An update beyond it is dropped and counted in
-   ``DROPPED_UPDATES``.
+   read, and an update beyond it is dropped (*Orrville-HMB interface*, Lookup
+   port and Update port).
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
 
-ENABLE is taken only while the engine is disabled and idle, the journal is
-empty, no read or write is outstanding and BIST is not running.  Otherwise it
-is refused and ``ENABLE_REFUSED`` is set.  Taking it copies ``MAP_BASE``,
-``MAP_SIZE`` and ``CLAIM_AGE`` into the engine and empties every stream
-window, chunk state and the miss history.  No ring keeps an entry of an
-earlier map, so firmware may move or rewrite the map in host memory while the
-engine is disabled.  DISABLE stops the ports from accepting requests.  Requests
-already accepted complete, and write-back goes on until the journal is empty.
+The conditions and effects of ENABLE and DISABLE are given in
+*Orrville-HMB interface*, Registers.  ENABLE empties every stream window,
+chunk state and the miss history, and no ring keeps an entry of an earlier
+map, so firmware may move or rewrite the map in host memory while the engine
+is disabled.
 
 Streams and prefetch
 --------------------
@@ -427,23 +424,28 @@ a ring.  A lookup in a window whose chunk is empty is served the same way.
 
 Each missed chunk enters a history of the last eight misses.  A second miss
 in the same chunk as a recorded miss, or in the chunk after it, confirms a
-stream.  Only then is a stream claimed for a window that starts at the missed
-chunk, either a free stream or one that has had no hit for ``CLAIM_AGE``
-cycles, the least recently hit first.  A claim waits until the reads of the
-stream it replaces have returned, to avoid marking a slot resident with the
-old window's data.  Isolated random lookups therefore cost one line read each
-and do not evict a stream.
+stream (chunk 0 does not follow the top chunk, 0x1FFFFFF).  Only then is a
+stream claimed for a window that starts at the missed chunk, either a free
+stream or one that has had no hit for ``CLAIM_AGE`` cycles, the least recently
+hit first.  A claim waits until the reads of the stream it replaces have
+returned, to avoid marking a slot resident with the old window's data.
+Isolated random lookups therefore cost one line read each and do not evict a
+stream.
 
-A window starts at the chunk of the stream's latest hit and ends 16 chunks
-later, at the first chunk of another window above it, or at the last chunk
-of the map, whichever comes first.  Chunks below the start are released.  A
-hit never moves the start past a chunk of its window that is still in
-flight, because a released chunk in flight could otherwise be claimed and
-fetched by another stream.
-Windows do not overlap, and a chunk is held or fetched by at most one ring.  A
-stream prefetches the empty chunks of its window in rising order, each as a
-512-byte read (ARLEN 31, ARID = tracker entry), whenever the tracker has a
-free entry and rule 1 allows a read of the chunk's map page.
+A confirmation that comes while another claim is pending or settling waits,
+in order of arrival, and is judged once the claim machine is idle, exactly
+as one that found it idle.  Up to four wait, one being judged and three
+behind it.  A confirmation of a chunk that is already waiting is not added
+again, and a further one is dropped while four wait.
+
+The window of a stream and its prefetch are given in *Orrville-HMB
+interface*, Streams and prefetch.  A hit never moves the start past a chunk
+of its window that is still in flight, because a released chunk in flight
+could otherwise be claimed and fetched by another stream.  Only a pending
+claim can end a window short of a chunk in flight, and that claim is applied
+only once the chunk's read has returned.  Windows do not overlap, and a chunk
+is held or fetched by at most one ring.  Each chunk read is committed under
+rule 1.
 
 The tracker steers each returning beat by RID into the fill write buffer of
 its ring, or for a line read to the waiting lookup.
