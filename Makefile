@@ -13,6 +13,7 @@ content = $(shell mkdir -p build/content; sum=$$(cat $(2) | sha1sum); \
 	[ "$$(cat build/content/$(1).sha 2>/dev/null)" = "$$sum" ] || echo "$$sum" > build/content/$(1).sha; \
 	echo build/content/$(1).sha)
 
+include mk/cases.mk
 include tools/sim.mk
 include tools/trace.mk
 include tools/synth.mk
@@ -48,7 +49,7 @@ include mk/ir.mk
 # models that several of them read are in place. each chain's log ends with its exit code and time
 TEST_CHAINS := function selftests layout compact wide
 
-test: eco-sources wide-sources $(KIT_SEQ_LVT)
+test: base-sources eco-sources wide-sources $(KIT_SEQ_LVT)
 	start=$$(date +%s); \
 	for chain in $(TEST_CHAINS); do \
 	  ( begin=$$(date +%s); $(MAKE) --no-print-directory test-$$chain > build/test-$$chain.log 2>&1; code=$$?; \
@@ -80,7 +81,7 @@ test-wide: function-wide wide-early-netlist wide-bist-macros wide-stride-fill-se
 	wide-ring-fill wide-ring-fill-selftest wide-unit-collar wide-unit-collar-selftest wide-workload-1us wide-workload-no-prefetch \
 	wide-formal-pop wide-formal-pop-selftest
 
-function:
+function: base-sources
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # the ECO level's lock, design and bench on the patched copies
@@ -95,7 +96,7 @@ function-compact: eco-sources
 function-wide: wide-sources
 	signoff run $(WIDE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function-wide
 
-early: place
+early: place base-sources
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_WORK)/orrville_hmb_placed.def --out build/signoff-early
 
 # the four levels at the release bars: the block of release 1.4, ECO 2 on its routed database, the compact
@@ -108,7 +109,7 @@ SIGNOFF_LEVELS := orrville_hmb_1100mhz:$(CONFIG) orrville_hmb_eco2:$(ECO_CONFIG)
 	orrville_hmb_wide:$(WIDE_CONFIG)
 
 signoff:
-	$(MAKE) --no-print-directory eco-sources wide-sources eco-synth wide-synth
+	$(MAKE) --no-print-directory base-sources eco-sources wide-sources eco-synth wide-synth
 	status=0; \
 	( $(MAKE) --no-print-directory finish FLOW_THREADS=4 && $(MAKE) --no-print-directory eco-flow FLOW_THREADS=8 ) \
 	  > build/signoff-build-block.log 2>&1 & block=$$!; \

@@ -46,13 +46,13 @@
   "bench": {
     "top": "orrville_hmb_tb",
     "files": [
-      "tb/hmb_bench_pkg.sv",
-      "tb/hmb_host.sv",
-      "tb/hmb_model.sv",
-      "tb/orrville_hmb_tb.sv"
+      "build/base/src/tb/hmb_bench_pkg.sv",
+      "build/base/src/tb/hmb_host.sv",
+      "build/base/src/tb/hmb_model.sv",
+      "build/base/src/tb/orrville_hmb_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/base/src/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -60,19 +60,19 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=hazards",
-      "+test=errors",
+      "+test=hazards+journal_drain",
+      "+test=errors+release_slot",
       "+test=resets",
       "+test=bist",
       "+test=bist +sram_stuck=u_ring1.u_collar_b0h1",
       "+test=bist +sram_stuck0=u_journal.u_collar_1",
-      "+test=streams",
+      "+test=streams+stream_claims",
       "+test=registers",
       "+test=slave_errors"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/hmb_model.sv",
+  "model": "build/base/src/tb/hmb_model.sv",
   "macros": [
     "fakeram_256x64"
   ],

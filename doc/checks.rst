@@ -22,12 +22,14 @@ Main builds three levels, each with the top module ``orrville_hmb``.
      - 1.4
      - signoff/orrville_hmb_1100mhz.toml
      - signoff/orrville_hmb_1100mhz.limits.toml
-     - the locked bench in tb/
+     - the locked bench in tb/ with tests/run_chain.patch and
+       tests/port_cases.patch, in build/base/src
    * - ``orrville_hmb_eco2``
      - 1.5
      - signoff/orrville_hmb_eco2.toml
      - signoff/orrville_hmb_eco2.limits.toml
-     - the patched bench (tb/ with eco/bench.patch)
+     - the patched bench (tb/ with eco/bench.patch and
+       tests/port_cases.patch)
    * - ``orrville_hmb_compact``
      - 1.6
      - signoff/orrville_hmb_compact.toml
@@ -38,6 +40,13 @@ Main builds three levels, each with the top module ``orrville_hmb``.
      - signoff/orrville_hmb_wide.toml
      - signoff/orrville_hmb_wide.limits.toml
      - the patched bench with wide/bench.patch after it
+
+The port cases (runs ``journal_drain``, ``release_slot`` and
+``stream_claims``, chained onto ``hazards``, ``errors`` and ``streams``)
+check ``JOURNAL_EMPTY`` while an accepted update waits for its chunk and
+through the drain, RELEASE of a slot with writes waiting for B and of a full
+slot, and stream confirmations at the top chunk and during another claim.
+Every level takes them, the wide level through the ECO copy of the bench.
 
 The limits of the earlier levels stay in signoff/ as copies.  Only SIGNOFF
 PASS is signed off.  ``make signoff`` builds the four layouts side by side

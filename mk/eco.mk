@@ -4,7 +4,7 @@
 
 ECO_DIR := build/eco2
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch) tests/port_cases.patch
 ECO_CONFIG := signoff/orrville_hmb_eco2.toml
 
 .PHONY: eco-sources

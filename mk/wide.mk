@@ -1,5 +1,6 @@
 # level orrville_hmb_wide: release 1.5's patched rtl and bench in $(ECO_SRC), with the derivative's own rtl files
-# taking the place of the base's and its bench patch applied after eco/bench.patch, in a build folder of its own
+# taking the place of the base's and its bench patch applied after eco/bench.patch and the port cases, which come
+# with that copy, in a build folder of its own
 WIDE_DIR := build/wide
 WIDE_SRC := $(WIDE_DIR)/src
 WIDE_RTL := $(sort $(wildcard wide/rtl/*.v))
