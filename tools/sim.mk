@@ -67,6 +67,14 @@ BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=hazards t
   test=streams test=registers test=slave_errors
 POPPY_BENCH := poppy sim --threads 1 --timescale 1ns/1ps -Itb
 
+# bench and bench-verilator run the sign-off's run list, with the port cases chained in, on the patched copy of
+# tb/ that mk/cases.mk makes; the other runs below keep the locked bench
+CASES_SOURCES := $(addprefix $(BASE_SRC)/,$(BENCH_TB)) $(BENCH_RTL) tb/fakeram_256x64.v
+CASES_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=hazards+journal_drain test=errors+release_slot \
+  test=resets test=bist test=bist,sram_stuck=u_ring1.u_collar_b0h1 test=bist,sram_stuck0=u_journal.u_collar_1 \
+  test=streams+stream_claims test=registers test=slave_errors
+CASES_POPPY := poppy sim --threads 1 --timescale 1ns/1ps -I$(BASE_SRC)/tb
+
 # one run: plusargs from the run name, log named after it; passes on a last
 # line of BENCH PASS with no BENCH FAIL
 BENCH_RUN_ONE = run=$$0; log=$$1/$$(echo $$run | tr ,=./ ____).log; \
@@ -78,25 +86,25 @@ BENCH_RUN_ONE = run=$$0; log=$$1/$$(echo $$run | tr ,=./ ____).log; \
 
 .PHONY: bench bench-verilator xcheck xcheck-selftest
 
-bench: $(KIT_SEQ_LVT)
+bench: $(BASE_SRC)/stamp $(KIT_SEQ_LVT)
 	rm -rf $(BENCH_DIR)/sim
 	mkdir -p $(BENCH_DIR)/sim
-	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_DIR)/sim/files.f
+	printf '%s\n' $(CASES_SOURCES) > $(BENCH_DIR)/sim/files.f
 	printf -- '-v %s\n' $(BENCH_KIT) >> $(BENCH_DIR)/sim/files.f
-	printf '%s\n' $(BENCH_RUNS) | xargs -P $(BENCH_THREADS) -I RUN sh -c '$(BENCH_RUN_ONE)' RUN \
-	  $(BENCH_DIR)/sim $(POPPY_BENCH) -f $(BENCH_DIR)/sim/files.f --top orrville_hmb_tb
+	printf '%s\n' $(CASES_RUNS) | xargs -P $(BENCH_THREADS) -I RUN sh -c '$(BENCH_RUN_ONE)' RUN \
+	  $(BENCH_DIR)/sim $(CASES_POPPY) -f $(BENCH_DIR)/sim/files.f --top orrville_hmb_tb
 
-$(BENCH_DIR)/verilator/Vorrville_hmb_tb: $(BENCH_SOURCES) $(wildcard tb/*.svh) $(KIT_SEQ_LVT)
+$(BENCH_DIR)/verilator/Vorrville_hmb_tb: $(BASE_SRC)/stamp $(BENCH_RTL) tb/fakeram_256x64.v $(KIT_SEQ_LVT)
 	rm -rf $(BENCH_DIR)/verilator
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -I$(BASE_SRC)/tb \
 	  --top-module orrville_hmb_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator \
-	  $(BENCH_SOURCES) $(addprefix -v ,$(BENCH_KIT)) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  $(CASES_SOURCES) $(addprefix -v ,$(BENCH_KIT)) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { grep -m 20 Error $(BENCH_DIR)/verilator/build.log; exit 1; }
 
 bench-verilator: $(BENCH_DIR)/verilator/Vorrville_hmb_tb
 	start=$$(date +%s); \
-	printf '%s\n' $(BENCH_RUNS) | xargs -I RUN sh -c '$(BENCH_RUN_ONE)' RUN \
+	printf '%s\n' $(CASES_RUNS) | xargs -I RUN sh -c '$(BENCH_RUN_ONE)' RUN \
 	  $(BENCH_DIR)/verilator $(BENCH_DIR)/verilator/Vorrville_hmb_tb; status=$$?; \
 	echo "all runs in $$(( $$(date +%s) - start )) s"; exit $$status
 
