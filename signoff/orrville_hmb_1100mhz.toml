@@ -64,3 +64,21 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/write_error_on_w_handshake.patch"
 fails = "bench"
+
+# the four faults of the page and stream tables that the port cases of tests/port_cases.patch must catch; the
+# units are the same at every level
+[[fault]]
+patch = "tests/faults/journal_empty_slots_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_waits_for_writes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/chunk_zero_after_top.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/confirmation_lost_in_claim.patch"
+fails = "bench"
