@@ -82,7 +82,8 @@ reset by ``cfg_rst_n``.  Bits not listed read 0 and ignore writes.
      - [2]
      - RO
      - 1
-     - the journal holds no delta
+     - no accepted update awaits its write-back (see *Orrville-HMB
+       interface*, section Registers)
    * - 0x00C
      - ``STATUS``
      - BIST_RUNNING

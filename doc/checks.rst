@@ -8,7 +8,8 @@ that damages a copy of their input and must see the check fail on it.
 Sign-off
 --------
 
-Main builds three levels, each with the top module ``orrville_hmb``.
+Main builds four levels, each with the top module ``orrville_hmb`` and each laid
+out by its own run of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -19,24 +20,24 @@ Main builds three levels, each with the top module ``orrville_hmb``.
      - locked limits
      - bench
    * - ``orrville_hmb_1100mhz``
-     - 1.4
+     - 1.8 (function of 1.4)
      - signoff/orrville_hmb_1100mhz.toml
      - signoff/orrville_hmb_1100mhz.limits.toml
      - the locked bench in tb/ with tests/run_chain.patch and
        tests/port_cases.patch, in build/base/src
    * - ``orrville_hmb_eco2``
-     - 1.5
+     - 1.8 (function of 1.5)
      - signoff/orrville_hmb_eco2.toml
      - signoff/orrville_hmb_eco2.limits.toml
      - the patched bench (tb/ with eco/bench.patch and
        tests/port_cases.patch)
    * - ``orrville_hmb_compact``
-     - 1.6
+     - 1.8 (function of 1.5, compact)
      - signoff/orrville_hmb_compact.toml
      - signoff/orrville_hmb_compact.limits.toml
      - the patched bench, as at the ECO level
    * - ``orrville_hmb_wide``
-     - 1.7
+     - 1.8 (function of 1.5, wide)
      - signoff/orrville_hmb_wide.toml
      - signoff/orrville_hmb_wide.limits.toml
      - the patched bench with wide/bench.patch after it
@@ -59,15 +60,17 @@ the hand-off views of every level beside the runs.
 
 Timing, the bench on the RTL and on the netlists, coverage, mutants,
 equivalence, clocks, power, static IR drop, DRC and LVS are the command's.
-The ECO level adds its frozen check against the routed layout of release 1.4
-and the ECO's own goals (cells added, removed, moved and resized, and nets
-rerouted).  Deliberate faults are planted in every sign-off run, and each must
-fail the bench.  At the base level these are the two faults of the write
-response (finding R23 of the design review), and at the ECO level the two
-faults of ECO 2 (the bit read back but not applied, and the bit applied to
-line reads as well), which the compact level plants too.  The patches are in tests/faults/.  A miss that is not
-yet met stands in signoff/pending or tb/pending with its figure, and at
-release 1.6 neither file exists.
+No level has a frozen table.  Deliberate faults are planted in every
+sign-off run, and each must fail the bench.  At the base level these are the
+two faults of the write response (finding R23 of the design review) and four
+faults of the page and stream tables (``JOURNAL_EMPTY`` from the page slots
+alone, a RELEASE not taken while writes of its slot await B, chunk 0 taken as
+the chunk after the top chunk, and the start stage taking every new
+confirmation), at the ECO level the two faults of ECO 2 (the bit read back
+but not applied, and the bit applied to line reads as well), which the
+compact level plants too.  The patches are in tests/faults/.  A miss that is
+not yet met stands in signoff/pending or tb/pending with its figure, and at
+release 1.8 neither file exists.
 
 The project's own checks
 ------------------------
@@ -193,7 +196,8 @@ run does not show that check failing on its damaged input.
        (``make model-faults``)
      - by hand, outside CI
 
-The ECO level has its own checks on the ECO layout and the patched sources.
+The ECO level has its own checks on its layout (build/eco2/flow, the block's
+settings) and the patched sources.
 
 .. list-table::
    :header-rows: 1
@@ -203,30 +207,20 @@ The ECO level has its own checks on the ECO layout and the patched sources.
      - self-test
      - run by
    * - ``make eco-checks``
-     - scan shift, the reset checks on the patched RTL and the ECO netlist,
-       BIST once for each macro, the clock report, the floorplan check and
-       the SLVT share, on the ECO layout
-     - those of the base checks
+     - scan shift, the reset checks on the patched RTL and the level's
+       netlist, BIST once for each macro, the clock report, the floorplan
+       check and the SLVT share, on the level's layout
+     - those of the base checks, with the same settings
      - ``make signoff``
-   * - ``make check-spares-eco``
-     - the spare rules with the list of taken spares (eco/taken_spares.txt),
-       reach over the groups that keep an unused cell of every kind
-     - the ECO layout and the list damaged six ways
-       (``check-spares-eco-selftest``)
+   * - ``make eco-check-floorplan-routed``, ``make eco-check-spares``,
+       ``make eco-check-spares-routed``
+     - the floorplan rules on the routed layout, the spare rules on the
+       placed and routed layout
+     - those of the base checks, with the same settings
      - ``make signoff``
-   * - ``make spare-map-eco-check``
-     - doc/spares_eco2.rst equals the map generated from the ECO layout
+   * - ``make eco-spare-map-check``
+     - doc/spares_eco2.rst equals the map generated from the level's layout
      - none, the check is a comparison
-     - ``make signoff``
-   * - ``make eco-masks``
-     - the GDS layers that differ from release 1.4 are exactly V1 to M7
-     - the GDS of release 1.4 compared with itself, which must fail the same
-       test (``eco-masks-selftest``)
-     - ``make signoff``, self-test by hand
-   * - splice of the ECO stage
-     - the routed nets spliced into the edited layout
-     - a session with a changed net left unrouted and one with other vias,
-       both refused (``eco-splice-selftest``)
      - ``make signoff``
    * - ``make eco-workload-no-prefetch``
      - the workload with ``CONFIG.NO_PREFETCH`` set before ENABLE, giving
@@ -420,11 +414,7 @@ checks named here.
      - ``make check-floorplan``, ``make check-floorplan-routed``
    * - spare cells and reach
      - ``make check-spares``, ``make check-spares-routed``, ``make
-       check-spares-eco``
-   * - metal-only change
-     - the sign-off's frozen and goals checks, ``make eco-masks``
-   * - new paths of the change
-     - ``make eco-flow`` (flow parasitics, ``func``)
+       eco-check-spares-routed``
    * - equivalence
      - the sign-off's equiv and rtl checks
    * - AXI4-Lite responses
@@ -477,8 +467,8 @@ Make targets
        stride-1 case's self-test, its unit checks and the ring fill test with
        its stride-1 and held bank phases)
    * - ``make signoff``
-     - the flow to GDS, the ECO stage, the compact and wide layouts built
-       side by side at fixed thread counts, the whole sign-off run of the four
+     - the flow to GDS of the block, the ECO level after it, the compact
+       and wide layouts built side by side at fixed thread counts, the whole sign-off run of the four
        levels at the release bars one after another, and beside them the IR
        check at full macro activity on the four layouts, the project's own
        scripts on the four layouts and the hand-off views of every level with
@@ -493,10 +483,14 @@ Make targets
      - the wide level's own checks, views, pin table and spare map
        (``WIDE_FLOW`` with an empty ``WIDE_LAYOUT`` points them at another
        routed copy of the level without running the flow)
-   * - ``make eco-flow``, ``make eco-checks``, ``make check-spares-eco``,
-       ``make eco-masks``, ``make eco-handoff``
-     - the ECO stage on the routed layout of release 1.4, and the ECO
-       level's own checks, spare check, mask comparison and views
+   * - ``make eco-finish``, ``make eco-checks``, ``make eco-handoff``,
+       ``make eco-spare-map``, ``make eco-pictures``
+     - the ECO level's layout, its own checks, views, spare map and picture
+   * - ``make eco-flow``, ``make check-spares-eco``, ``make eco-masks``,
+       ``make eco-splice-selftest``
+     - the ECO stage of release 1.5 on the routed layout of release 1.4 and
+       its checks, which run at commit 6c3a67d and are outside ``make
+       signoff`` and CI
    * - ``make timing-classes``
      - the failing setup endpoints of a routed layout sorted by class
        (``CLASSES_LAYOUT``, ``CLASSES_PARASITICS`` and ``CLASSES_SLACK`` point

@@ -561,7 +561,7 @@ the 256x128 views, one ring row, the macro types, the mouth keep-outs, the
 empty pin places, a setup repair on the legal placement, the clock tree's
 45 ps slew target and the spare counts.  The floorplan, spare and clock tree
 scripts find the macros by type and take these figures from the level's
-settings, and the base and compact layouts rebuild byte for byte with them.
+settings, which left the base and compact layouts unchanged (run 017).
 Every figure in this section comes from the layout that ``make wide-finish``
 builds (run 016) unless another run is named.
 

@@ -1464,11 +1464,11 @@ cells added, removed, moved or resized and at most 20 nets rerouted.  Its
 Build
 ~~~~~
 
-``rtl/``, the locked testbench and the flow of ``orrville_hmb_1100mhz`` stay
-as they are, so make rebuilds the routed layout of release 1.4 byte for byte
-as the ECO's start.  The RTL and testbench changes are patches in eco/,
-which make applies with no fuzz to copies under the build folder.  The ECO
-stage (``make eco-flow``) runs on the routed database of release 1.4:
+The RTL and testbench changes are patches in eco/, which make applies with no
+fuzz to copies under the build folder.  At release 1.5 ``rtl/``, the locked
+testbench and the flow of ``orrville_hmb_1100mhz`` were those of release 1.4,
+so make rebuilt the routed layout of release 1.4 byte for byte as the ECO's
+start.  The ECO stage (``make eco-flow``) ran on that routed database:
 
 1. The spare pins and the logic pins that move are joined by name to the
    nets of named pins of the start layout, each checked first to sit on its
@@ -1488,6 +1488,16 @@ stage (``make eco-flow``) runs on the routed database of release 1.4:
 No cell is created, moved, resized or removed, and no filler is touched.  A
 hold miss would be mended with the spare hold buffers alone; none was found.
 
+Release 1.8 changes the page table and the stream table of every level, and
+the stage's edits name nets of the release 1.4 database, so the level is laid
+out again from the synthesized patched RTL by the block's flow with the
+block's settings (``make eco-finish``, build/eco2/flow), as the compact
+derivative is.  Its configuration then has no frozen table and none of the
+ECO's own goals.  The stage's scripts, its splice self-test, the mask
+comparison and the taken-spare checks stay in the tree and run at commit
+6c3a67d, where ``rtl/`` still builds the release 1.4 database.  Neither
+``make signoff`` nor CI runs them.
+
 Compact derivative
 ------------------
 
@@ -1495,8 +1505,7 @@ The controller's next floorplan wants the block smaller.  Release 1.6 is the
 function of release 1.5, the RTL with ECO 2 applied, laid out again from its
 synthesized netlist in a 3:2 outline at 62% starting utilization instead of
 54%.  The 62% target belongs to this derivative alone.  The block's own
-outline stays the 54% outline of releases 1.0 to 1.5, and those levels keep
-rebuilding byte for byte.
+outline stays the 54% outline of releases 1.0 to 1.5.
 
 The derivative keeps the units, macros, function, ports, clocks (909 and
 1,818 ps), modes, port budgets, scan, BIST, spare cell mix and every limit of
