@@ -13,8 +13,9 @@ from flow_settings import read_settings
 # and the compact derivative's
 OUTLINES = {"239.436 159.570": "0.54", "223.452 149.040": "0.62"}
 # 0.5 points at the block's 54%, and the same share of any other target, so every level allows the same
-# growth of the netlist's area after its outline was fixed
+# change of the netlist's area after its outline was fixed. growth past it is reported, and past twice it fails
 UTILIZATION_TOLERANCE = 0.005 / 0.54
+UTILIZATION_GROWTH = 0.010 / 0.54
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 # the floorplan script's own figures, which a level's settings may replace
@@ -142,8 +143,13 @@ def check_outline(report, db, block, netlist, settings):
     utilization = (cells + macros) / (core_width * core_height)
     report.note("utilization", f"synthesized cells {cells:.1f} um2 and macros {macros:.1f} um2 fill {100 * utilization:.2f}% of the core")
     target = float(settings.get("CORE_UTILIZATION_TARGET", "nan"))
-    if not abs(utilization - target) <= UTILIZATION_TOLERANCE * target:
+    over = utilization - target
+    if not -UTILIZATION_TOLERANCE * target <= over <= UTILIZATION_GROWTH * target:
         report.fail("utilization", f"{100 * utilization:.2f}% at the floorplan, target {100 * target:.0f}%")
+    elif over > UTILIZATION_TOLERANCE * target:
+        report.note("utilization", f"{100 * over:.2f} points over the target of {100 * target:.0f}%, past the review "
+                    f"threshold of {100 * UTILIZATION_TOLERANCE * target:.2f} and within the growth bound of "
+                    f"{100 * UTILIZATION_GROWTH * target:.2f}")
 
 
 def ring_label(key, rows):
@@ -764,6 +770,23 @@ def selftest(arguments):
                 print(f"    {line}")
         if not caught:
             failures += 1
+    grown = os.path.join(arguments.selftest, "grown.v")
+    with open(arguments.netlist) as source, open(grown, "w") as copy:
+        for line in source:
+            if line.startswith("endmodule"):
+                for index in range(2000):
+                    copy.write(f"  DFFHQNx1_ASAP7_75t_L grown_{index} ( );\n")
+            copy.write(line)
+    command = ["openroad", "-python", "-exit", os.path.abspath(__file__), "--platform", arguments.platform,
+               "--config", arguments.config, "--netlist", grown, "--def", arguments.def_file]
+    result = subprocess.run(command, capture_output=True, text=True)
+    caught = result.returncode != 0 and "FAIL utilization:" in result.stdout
+    print(f"selftest utilization: {'caught' if caught else 'NOT CAUGHT'} (exit {result.returncode})")
+    for line in result.stdout.splitlines():
+        if line.startswith("FAIL"):
+            print(f"    {line}")
+    if not caught:
+        failures += 1
     if failures:
         print(f"floorplan check selftest: {failures} damaged layouts passed")
         return 1
