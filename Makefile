@@ -135,7 +135,7 @@ signoff-scripts: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-report clock-report-selftest check-floorplan check-floorplan-routed \
 	  check-spares check-spares-routed spare-map-check check-vt xcheck xcheck-netlist bist-macros gate-activity \
-	  formal-gates formal-mutant formal-mutant-15 workload-1us port-trace port-trace-selftest CLOCK_JOBS=2 || status=1; \
+	  formal-gates formal-mutant formal-mutant-15 workload-1us CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks eco-check-floorplan-routed eco-check-spares eco-check-spares-routed \
 	  eco-spare-map-check eco-workload-no-prefetch CLOCK_JOBS=2 || status=1; \
 	$(MAKE) --no-print-directory -k compact-checks compact-check-floorplan compact-check-floorplan-routed \

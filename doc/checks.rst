@@ -169,7 +169,8 @@ run does not show that check failing on its damaged input.
      - the port traces of release 1.3 against release 1.2
      - a copy of release 1.3 with its B register bypassed, where only the
        comparison with B one cycle later may fail (``port-trace-selftest``)
-     - ``make signoff``
+     - by hand at commit 6c3a67d, since it needs ``rtl/`` to be release 1.2's
+       but for the write-back, which release 1.8 changes
    * - ``make gate-activity``
      - each gated bank's flops and activity on the workload run
      - none, a measurement
