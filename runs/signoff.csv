@@ -72,13 +72,13 @@ orrville_hmb_eco2,core_area_um2,38206.8
 orrville_hmb_eco2,die_area_um2,41372.4
 orrville_hmb_eco2,excepted_endpoints,0
 orrville_hmb_eco2,exceptions,4
-orrville_hmb_eco2,hold_slack_ns,0.009209
+orrville_hmb_eco2,hold_slack_ns,0.012071
 orrville_hmb_eco2,period_ns,0.909
 orrville_hmb_eco2,power_mw,22.4849
-orrville_hmb_eco2,setup_slack_ns,0.038363
+orrville_hmb_eco2,setup_slack_ns,0.057874
 orrville_hmb_eco2,synth_cells,59431
 orrville_hmb_eco2,timed_endpoints,88626
-orrville_hmb_eco2,wire_length_um,671204
+orrville_hmb_eco2,wire_length_um,697953
 orrville_hmb_wide,bench_bist_cycles,5123
 orrville_hmb_wide,bench_hit_latency_max_cycles,4
 orrville_hmb_wide,bench_hit_lookups_per_cycle,1
