@@ -46,7 +46,7 @@ orrville_hmb_compact,power_mw,22.7242
 orrville_hmb_compact,setup_slack_ns,0.046348
 orrville_hmb_compact,synth_cells,59431
 orrville_hmb_compact,timed_endpoints,88602
-orrville_hmb_compact,wire_length_um,673724
+orrville_hmb_compact,wire_length_um,695464
 orrville_hmb_eco1,bench_bist_cycles,5123
 orrville_hmb_eco1,bench_hit_latency_max_cycles,4
 orrville_hmb_eco1,bench_hit_lookups_per_cycle,1
