@@ -245,8 +245,8 @@ prefetch while the engine stays enabled (*Orrville-HMB interface*, Streams
 and prefetch).  Firmware that does not write the bit sees release 1.4, apart
 from bit 1 of a ``CONFIG`` read, which returns what was written.  The
 change is made in the metal layers of release 1.4 with ten of its spare
-cells (doc/spares_eco2.rst marks them), so the base masks of release 1.4
-serve both releases.
+cells (eco/taken_spares.txt lists them), so the base masks of release 1.4
+served both releases.  From release 1.8 the ECO level is a layout of its own.
 
 A layer-by-layer comparison of the GDS of the two releases (``make
 eco-masks``, run 014) finds these drawing layers changed: V1 (21/0), M2
@@ -363,18 +363,34 @@ and the spare groups in *Orrville-HMB spare cell map of the wide derivative*
 (doc/spares_wide.rst), named as in the block with ``cr<s>s`` and ``cr<s>n``
 for the two groups of ring channel ``s``.
 
+Release 1.8
+-----------
+
+Release 1.8 changes the page table and the stream table of every level.
+Firmware sees ``JOURNAL_EMPTY`` low from the acceptance of an update until
+its write has been answered, a RELEASE that frees its poisoned slot within
+four cycles whatever the slot's writes and updates are doing, and the stream
+detector claiming each confirmed stream (*Orrville-HMB interface*, Registers,
+Ordering, and Streams and prefetch).  The steps of the drain before a core reset
+stay as they are, and they hold for an update accepted just before ``DRAIN``
+is set.  Ports, registers, pins, pin order, outlines, macro places, clocks and
+port budgets of the four levels are those of releases 1.4 to 1.7.  Every
+level is laid out again, so every mask of every level changes, and the ECO
+level has masks of its own.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff/ from the final
 layout, and ``make signoff`` builds them after the sign-off run and checks
-them.  ``make eco-handoff`` writes those of release 1.5 into
-build/handoff-eco2/ from the ECO layout, ``make compact-handoff`` those of
-release 1.6 into build/handoff-compact/ from the compact layout, and ``make
-wide-handoff`` those of release 1.7 into build/handoff-wide/ from the wide
-layout.  The views of releases 1.4 to 1.7 come from the release run of release
-1.7 (run 017), which rebuilt the layouts of releases 1.4 to 1.6 byte for byte.
-Earlier, those of release 1.6 came from its release run (run 015), those of
+them.  ``make eco-handoff`` writes those of the ECO level into
+build/handoff-eco2/ from its layout, ``make compact-handoff`` those of the
+compact level into build/handoff-compact/ from the compact layout, and ``make
+wide-handoff`` those of the wide level into build/handoff-wide/ from the wide
+layout.  The views of the four levels of release 1.8 come from its release
+run (run 018), where each hand-off check reported 0 failures.  Those of
+releases 1.4 to 1.7 came from run 017, those of release 1.6 from its release
+run (run 015), those of
 release 1.5 from run 014, of release 1.4 from run 013, of release 1.3 from run
 012, of release 1.2 from run 010, of release 1.1 from run 009 and of release
 1.0 from run 008.  The pins, their order and the outline are the same in the

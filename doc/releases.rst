@@ -74,12 +74,30 @@ empty build folder, with the sign-off command at its release bars
        (40 groups).  Pins keep their edges, layers and order.  Units,
        function, ports, clocks, modes, limits and the patched testbench are
        those of 1.5, and releases 1.4 and 1.5 rebuild byte for byte.
+   * - 1.7
+     - bb8ff3c
+     - run 017
+     - The function of 1.5 with each ring bank in one ``fakeram_256x128``
+       (ten macros), the level ``orrville_hmb_wide``, in the block's outline
+       and pin places with ``bist_fail`` 10 bits wide.  IR at full macro
+       activity is checked on every level.
+   * - 1.8
+     - 0b1e416
+     - run 018
+     - ``JOURNAL_EMPTY`` stays low from an update's acceptance until its
+       write is answered, RELEASE frees a poisoned slot at the edge that
+       takes it, a miss in chunk 0 is not paired with the top chunk, and a
+       stream confirmation waits while another claim is pending.  The page
+       and stream tables of every level change, so all four levels are laid
+       out again, the ECO level by the block's flow from its patched RTL.
+       Ports, registers, outlines, pins, pin order, macro places, clocks and
+       limits are those of 1.4 to 1.7, and the testbench of every level takes
+       the port cases as a patch.
 
 Each release rebuilds from its own commit with ``make signoff`` from an empty
-build folder.  Releases 1.0, 1.1, 1.2 (both of its levels, with ECO 1), 1.3
-(commit 4701d67, without spare cells) and 1.4 (commit 4e22f02) are built from
-theirs.  Release 1.5 is built from main, which builds the layout of release
-1.4 byte for byte as the ECO's start and then the ECO level.
+build folder.  Releases 1.0 to 1.7 are built from theirs (release 1.5, the
+ECO stage on the layout of 1.4, last at commit 6c3a67d), and release 1.8
+from main.
 
 RTL freeze
 ----------
@@ -94,6 +112,78 @@ release 1.2 changed it only by ECO 1.  Release 1.3 folds ECO 1 into the RTL
 froze its RTL at commit d87ae5c, the B register, once placed timing at SS
 with scan, gates, OCV and uncertainty met 909 ps (run 011).  Release 1.4
 keeps that RTL, and release 1.5 changes it only by ECO 2 (eco/rtl.patch).
+Release 1.8 changes the page table and the stream table, and the top only by
+the two signals that the page table takes (commit 5bbf35a).
+
+Release 1.8
+-----------
+
+Release 1.8 is commit 0b1e416.  It mends three faults of the page table and
+the stream table, which every level shares: ``JOURNAL_EMPTY`` set while an
+accepted update had no slot yet, RELEASE
+deferred until its slot's writes were answered or hung behind an update
+waiting for room, and the stream detector pairing chunk 0 with the top chunk
+and losing a confirmation that came during another claim.  All four levels
+are laid out again by their own flows (the ECO level by the block's flow from
+its patched RTL), and each rebuilt byte for byte in a fresh clone (routed DEF
+sha1 1901abd9, c2b839c3, c863c2f7 and 52b92f3c).
+
+Its release run (run 018) is ``make signoff`` at commit 0b1e416 in a fresh
+clone with an empty build folder.  The make run was given ``--release
+--record``, which the command refuses, so its sign-off loop stopped at once
+while its builds, its IR runs and the project's scripts went on to the end.
+The four whole sign-offs were then run in the same clone one after another at
+the release bars (``--release``).  ``orrville_hmb_1100mhz`` and
+``orrville_hmb_wide`` ended SIGNOFF PASS with 30 checks passed, the base level
+with its six planted faults, each of which failed the bench.  The ECO and
+compact levels failed the record check alone, since their new layouts move
+figures by more than 2% of the rows of release 1.7 (ECO level: setup slack
+and wire length, compact level: wire length).  Their rows were renewed by
+runs of their own on the same layouts (``--only routing,slack --record`` and
+``--only routing --record``).  Run again at the release bars, the ECO level
+ended SIGNOFF PASS with 30 checks, and the compact level's second run was not
+completed, so the compact level is not signed off at release 1.8.  The IR
+check at full macro activity read 0.586%, 0.646%, 0.604% and 0.607% on the
+four layouts.  signoff/pending and tb/pending do not exist.
+
+The project's scripts passed on the four layouts but for the floorplan
+checks, which failed on utilization (54.65% at the block, 54.58% at the ECO
+level and 62.62% at the compact level, past the 0.5 points of growth that the
+check allowed), and the port traces of release 1.3, whose sources check
+needs ``rtl/`` to be release 1.2's but for the write-back.  The floorplan
+check reports such growth for review and fails past 1 point from commit
+2ac49db, and the traces left ``make signoff`` at commit 571de5f.  Run with the
+check of commit 2ac49db on the same layouts, the floorplan checks and their
+self-tests passed.
+
+What was not run: DRC on the windows that no draw read, the port traces,
+macro timing beyond a typical-only view, LVS with device extraction, ATPG,
+and timing models of ``mbist``.
+
+Open at release 1.8
+-------------------
+
+* The compact level's whole sign-off at the release bars after its record
+  was renewed (see above).
+* The netlists of release 1.8 fill the fixed outlines 0.65 points (block),
+  0.58 points (ECO level) and 0.62 points (compact level) over the
+  utilization that the outlines were derived at.  The floorplan check
+  reports it past its review threshold of 0.5 points, and the four layouts
+  of run 018 are the review.  The outlines cannot grow under the locked die
+  limits and the pins of release 1.2.
+* Three checks of the port cases have not been seen to fail: the entry lost
+  by a core reset after the drain (the write-back ends before the reset in
+  that case), both readies low behind a waiting update, and the window of
+  the first stream in the claim case.  The locked model drops, at RELEASE,
+  an update of the page that still waits for room, which the case puts back.
+* The compact level's worst clock pin slew at SS is 49.3 ps, 0.7 ps under
+  the limit, with the tree built to 45 ps.
+* The ECO stage of release 1.5, its mask comparison and its taken-spare
+  checks, and the port traces of release 1.3, run at commit 6c3a67d only.
+* The items open at release 1.7 stand, apart from the port traces of the
+  wide layout, which no level runs now.  The wide level's mutant 109 of
+  release 1.7 (a write-through term in a clock gate enable) is mutant 108 of
+  this draw, and with mutant 12 it survives again (27 of 30, 16 of 20).
 
 Release 1.7
 -----------

@@ -23,3 +23,7 @@ run,commit or description,stage reached,WNS setup ps,TNS setup ps,worst hold ps,
 016-5,"as 016-4 with a held buffer feeding each ring macro clock gate at its channel's north end",detailed route,44.5,0.0,7.9,"230 edges, 4 and 4 tracks over",0,,
 016,"commit d50cbc8: wide derivative on main (netlist c6632944 with the 256x128 derate), settings of 016-5, whole sign-off --release (all but record) and --record SIGNOFF PASS",GDS and whole sign-off of the wide level,26.8,0.0,13.2,"203 edges, 4 and 4 tracks over",0,10177.3,60.1
 017,"commit bb8ff3c: release 1.7 run, make signoff from an empty build folder, four levels --release (routed DEF 52f9da24, 3e446543, e0108f42, 73151ed8), IR at full macro activity on each; wide figures",GDS and whole sign-off of four levels,26.8,0.0,13.2,"203 edges, 4 and 4 tracks over",0,10177.3,60.1
+018,"commit 0b1e416: release 1.8 run, make signoff in a fresh clone from an empty build folder (builds, IR, scripts), the four whole sign-offs --release in that clone (routed DEF 1901abd9, c2b839c3, c863c2f7, 52b92f3c); block figures, SIGNOFF PASS",GDS and whole sign-off of four levels,33.9,0.0,12.7,"169 edges, 3 and 4 tracks over",0,10562.4,61.1
+018-eco2,"run 018: the ECO level laid out by the block's flow from its patched netlist (DEF c2b839c3); record renewed by --only routing,slack --record",GDS and whole sign-off,57.9,0.0,12.1,"126 edges, 3 and 4 tracks over",0,10578.4,61.2
+018-compact,"run 018: the compact level laid out again from the patched netlist (DEF c863c2f7); record renewed by --only routing --record",GDS and whole sign-off,53.7,0.0,9.1,"260 edges, 4 and 5 tracks over",0,10695.1,70.5
+018-wide,"run 018: the wide level laid out again from its mended RTL (DEF 52b92f3c), SIGNOFF PASS",GDS and whole sign-off,44.9,0.0,6.7,"250 edges, 5 and 4 tracks over",0,10248.7,60.3
