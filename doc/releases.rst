@@ -141,8 +141,8 @@ figures by more than 2% of the rows of release 1.7 (ECO level: setup slack
 and wire length, compact level: wire length).  Their rows were renewed by
 runs of their own on the same layouts (``--only routing,slack --record`` and
 ``--only routing --record``).  Run again at the release bars, the ECO level
-ended SIGNOFF PASS with 30 checks, and the compact level's second run was not
-completed, so the compact level is not signed off at release 1.8.  The IR
+ended SIGNOFF PASS with 30 checks, and the compact level's second run was
+stopped unfinished, so the compact level is not signed off at release 1.8.  The IR
 check at full macro activity read 0.586%, 0.646%, 0.604% and 0.607% on the
 four layouts.  signoff/pending and tb/pending do not exist.
 

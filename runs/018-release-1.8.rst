@@ -123,7 +123,9 @@ The ECO level's second run:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS orrville_hmb_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The compact level's second run was not completed before this record.
+The compact level's second run was started and stopped unfinished, about
+100 s in, since it would have ended past the time set for this work, so the
+compact level's whole sign-off with its renewed row is open.
 
 The IR check at full macro activity (``make signoff-ir``) read 0.586%,
 0.646%, 0.604% and 0.607% on the four layouts.  The project's scripts passed
