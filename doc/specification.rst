@@ -874,7 +874,7 @@ release 1.2, which the grade passes unchanged.  Every other limit of release
 1.2 is kept: the die area of the fixed outline, static IR drop, the routing
 layers and reserved M7 tracks, the clock slew limits, the SLVT share, scan
 chain length, BIST of all 18 macros in one run and workload power of at most
-55 mW at TT, which now applies at 1.1 GHz.
+55 mW at TT, which applies at 1.1 GHz as well.
 
 Clocks of the two grades
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1350,14 +1350,14 @@ and the bounds below count it.  The long wire from the corner then ends on a
 register's D pin with a whole ``clk`` period (909 ps), and the stream table's
 existing paths from ``enabled`` gain one gate.
 
-Counted from the edge W that performs the write, chunk reads stop being
-committed from edge W+2 and may start again from edge W+2 after the bit is
-cleared: ``u_cfg.no_prefetch_q`` loads at W, ``no_prefetch_q`` at W+1, and the
-tracker's commit (``pf_take``) at W+2 sees the low enable.  A committed read
-waits in the first address stage and the AR register, so at most two chunk
-reads committed by W+1 are accepted on AR after W+2.  After a clear at C, a
-claim can start at C+2, and the prefetch candidate's pipeline gives the
-first chunk commit at C+5 and its AR handshake at C+7 at the earliest.
+The bounds of the bit are those of *Orrville-HMB interface*, Streams and
+prefetch.  They follow from the registers: ``u_cfg.no_prefetch_q`` loads at
+the write's edge W, ``no_prefetch_q`` at W+1, and the tracker's commit
+(``pf_take``) at W+2 sees the enable.  The two chunk reads that may still be
+accepted on AR are those in the first address stage and the AR register.
+After a clear at C, a claim can start at C+2, and the prefetch candidate's
+pipeline gives the first chunk commit at C+5 and its AR handshake at C+7 at
+the earliest.
 
 Spares taken
 ~~~~~~~~~~~~
