@@ -325,3 +325,30 @@ mutant-tests-selftest: $(KIT_SEQ_LVT)
 	if [ "$$(cat $(MUTANT_27_DIR)/ring_fill.status)" = 0 ]; then echo 'ring_fill_tb passed on mutant 27'; exit 1; fi
 	grep -m 3 'BENCH FAIL at cycle [0-9]*: lookup of .*: answered [0-9a-f]*, expected' $(MUTANT_27_DIR)/ring_fill.log
 	grep -x 'BENCH FAIL [0-9]* checks failed' $(MUTANT_27_DIR)/ring_fill.log
+
+# three checks of the port cases on copies of the patched bench whose stimulus is damaged: the drain skips its
+# wait for JOURNAL_EMPTY and IDLE, the poisoned slot gets 31 updates so none waits for room, and stream A's
+# second lookup falls two chunks on. each run must reach the bench's end, fail, and name its check
+PORT_CASES_DAMAGE_DIR ?= $(BENCH_DIR)/port-cases-damage
+PORT_CASES_DAMAGE := drain_skipped:journal_drain:'journal_drain: update [0-9a-f]* of [0-9a-f]* accepted at edge [0-9]* lost by the drain' \
+  slot_not_full:release_slot:'release_slot: a ready is high behind an update waiting for room in the poisoned slot' \
+  stream_a_unconfirmed:stream_claims:'stream_claims: no chunk read for the stream confirmed at chunk'
+
+.PHONY: port-cases-selftest
+
+port-cases-selftest: $(BASE_SRC)/stamp $(KIT_SEQ_LVT)
+	rm -rf $(PORT_CASES_DAMAGE_DIR)
+	status=0; \
+	for entry in $(PORT_CASES_DAMAGE); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; pattern=$${rest#*:}; dir=$(PORT_CASES_DAMAGE_DIR)/$$name; \
+	  mkdir -p $$dir; cp -r $(BASE_SRC)/tb $$dir/; \
+	  patch -p1 -F 0 -N --no-backup-if-mismatch -r - -d $$dir < tests/port_cases_damage/$$name.patch > /dev/null \
+	    || { echo "$$name: tests/port_cases_damage/$$name.patch does not apply"; status=1; continue; }; \
+	  printf '%s\n' $(addprefix $$dir/,$(BENCH_TB)) $(BENCH_RTL) tb/fakeram_256x64.v > $$dir/files.f; \
+	  printf -- '-v %s\n' $(BENCH_KIT) >> $$dir/files.f; \
+	  poppy sim --threads 1 --timescale 1ns/1ps -I$$dir/tb -f $$dir/files.f --top orrville_hmb_tb +test=$$test +period_ns=1 \
+	    > $$dir/sim.log 2>&1 && { echo "$$name: $$test passed on the damaged bench"; status=1; continue; }; \
+	  grep -q -x 'BENCH FAIL [0-9]* checks failed' $$dir/sim.log \
+	    || { echo "$$name: $$test did not reach the bench's end"; tail -n 5 $$dir/sim.log; status=1; continue; }; \
+	  grep -m 1 -e "$$pattern" $$dir/sim.log || { echo "$$name: $$test failed without the check's message"; status=1; }; \
+	done; exit $$status
