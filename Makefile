@@ -69,7 +69,7 @@ test-function: function function-eco
 # own checks and their self-tests that need no layout
 test-selftests: sram-model-test sram-model-test-stock xcheck xcheck-selftest bist-macros bist-macros-selftest \
 	formal-drain formal-drain-selftest formal-gates formal-gates-selftest workload-1us-selftest mutant-tests \
-	mutant-tests-selftest
+	mutant-tests-selftest port-cases-selftest
 
 # the block's synthesis and placement, with the checks on them and their self-tests
 test-layout: flow-ci flow-ci-selftest eq eq-selftest early check-floorplan check-floorplan-selftest check-vt-selftest \

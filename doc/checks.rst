@@ -48,6 +48,14 @@ check ``JOURNAL_EMPTY`` while an accepted update waits for its chunk and
 through the drain, RELEASE of a slot with writes waiting for B and of a full
 slot, and stream confirmations at the top chunk and during another claim.
 Every level takes them, the wide level through the ECO copy of the bench.
+``make port-cases-selftest`` runs three of their checks on copies of the
+base level's bench whose stimulus is damaged by a patch in
+tests/port_cases_damage: the drain skips its wait for ``JOURNAL_EMPTY`` and
+``IDLE`` before the core reset, the poisoned slot gets 31 updates so that
+none waits for room, and stream A's second lookup falls two chunks on.  Each
+run must reach the bench's end and fail with its own check's message (the
+entry lost by the drain, a ready high behind a waiting update, no chunk read
+for stream A).
 
 The limits of the earlier levels stay in signoff/ as copies.  Only SIGNOFF
 PASS is signed off.  ``make signoff`` builds the four layouts side by side
@@ -122,6 +130,11 @@ run does not show that check failing on its damaged input.
      - the ring fill test, which catches mutant 27 of release 1.3
      - a copy with mutant 27 made by hand, where the test must fail on wrong
        entries (``mutant-tests-selftest``)
+     - ``make test``
+   * - ``make port-cases-selftest``
+     - three checks of the port cases that no planted fault reaches
+     - three copies of the bench with damaged stimulus, where each run must
+       fail with its own check's message
      - ``make test``
    * - ``make check-floorplan``, ``make check-floorplan-routed``
      - the flow's settings, outline, macro places and orientations,

@@ -171,11 +171,14 @@ Open at release 1.8
   reports it past its review threshold of 0.5 points, and the four layouts
   of run 018 are the review.  The outlines cannot grow under the locked die
   limits and the pins of release 1.2.
-* Three checks of the port cases have not been seen to fail: the entry lost
-  by a core reset after the drain (the write-back ends before the reset in
-  that case), both readies low behind a waiting update, and the window of
-  the first stream in the claim case.  The locked model drops, at RELEASE,
-  an update of the page that still waits for room, which the case puts back.
+* Three checks of the port cases were not seen to fail in run 018: the
+  entry lost by a core reset after the drain (the write-back ends before the
+  reset in that case), both readies low behind a waiting update, and the
+  window of the first stream in the claim case.  Since then ``make
+  port-cases-selftest`` (in ``make test``) sees each fail on a copy of the
+  bench with damaged stimulus; no RTL fault that reaches them is planted.
+  The locked model drops, at RELEASE, an update of the page that still
+  waits for room, which the case puts back.
 * The compact level's worst clock pin slew at SS is 49.3 ps, 0.7 ps under
   the limit, with the tree built to 45 ps.
 * The ECO stage of release 1.5, its mask comparison and its taken-spare
