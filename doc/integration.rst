@@ -388,7 +388,8 @@ build/handoff-eco2/ from its layout, ``make compact-handoff`` those of the
 compact level into build/handoff-compact/ from the compact layout, and ``make
 wide-handoff`` those of the wide level into build/handoff-wide/ from the wide
 layout.  The views of the four levels of release 1.8 come from its release
-run (run 018), where each hand-off check reported 0 failures.  Those of
+run (run 018), where each hand-off check reported 0 failures, and run 019
+rebuilt them equal file for file but the GDS, with the checks passing.  Those of
 releases 1.4 to 1.7 came from run 017, those of release 1.6 from its release
 run (run 015), those of
 release 1.5 from run 014, of release 1.4 from run 013, of release 1.3 from run

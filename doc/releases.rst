@@ -118,7 +118,7 @@ the two signals that the page table takes (commit 5bbf35a).
 Release 1.8
 -----------
 
-Release 1.8 is commit 0b1e416.  It mends three faults of the page table and
+Release 1.8 is commit ba2c18e (its first release run was at 0b1e416).  It mends three faults of the page table and
 the stream table, which every level shares: ``JOURNAL_EMPTY`` set while an
 accepted update had no slot yet, RELEASE
 deferred until its slot's writes were answered or hung behind an update
@@ -146,6 +146,12 @@ stopped unfinished, so the compact level is not signed off at release 1.8.  The 
 check at full macro activity read 0.586%, 0.646%, 0.604% and 0.607% on the
 four layouts.  signoff/pending and tb/pending do not exist.
 
+Run 019 is ``make signoff`` at commit ba2c18e (the same layouts, with the
+renewed rows, the floorplan check of commit 2ac49db and ``--release`` alone)
+in a fresh clone with an empty build folder.  It exited 0 after 3 h 11 min 46
+s, with all four levels SIGNOFF PASS, 30 checks each, and the same figures as
+run 018.  Release 1.8 is therefore signed off at commit ba2c18e.
+
 The project's scripts passed on the four layouts but for the floorplan
 checks, which failed on utilization (54.65% at the block, 54.58% at the ECO
 level and 62.62% at the compact level, past the 0.5 points of growth that the
@@ -163,8 +169,6 @@ and timing models of ``mbist``.
 Open at release 1.8
 -------------------
 
-* The compact level's whole sign-off at the release bars after its record
-  was renewed (see above).
 * The netlists of release 1.8 fill the fixed outlines 0.65 points (block),
   0.58 points (ECO level) and 0.62 points (compact level) over the
   utilization that the outlines were derived at.  The floorplan check

@@ -125,7 +125,8 @@ The ECO level's second run:
 
 The compact level's second run was started and stopped unfinished, about
 100 s in, since it would have ended past the time set for this work, so the
-compact level's whole sign-off with its renewed row is open.
+compact level's whole sign-off with its renewed row was left open here.  It
+passed in run 019.
 
 The IR check at full macro activity (``make signoff-ir``) read 0.586%,
 0.646%, 0.604% and 0.607% on the four layouts.  The project's scripts passed

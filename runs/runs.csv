@@ -27,3 +27,4 @@ run,commit or description,stage reached,WNS setup ps,TNS setup ps,worst hold ps,
 018-eco2,"run 018: the ECO level laid out by the block's flow from its patched netlist (DEF c2b839c3); record renewed by --only routing,slack --record",GDS and whole sign-off,57.9,0.0,12.1,"126 edges, 3 and 4 tracks over",0,10578.4,61.2
 018-compact,"run 018: the compact level laid out again from the patched netlist (DEF c863c2f7); record renewed by --only routing --record",GDS and whole sign-off,53.7,0.0,9.1,"260 edges, 4 and 5 tracks over",0,10695.1,70.5
 018-wide,"run 018: the wide level laid out again from its mended RTL (DEF 52b92f3c), SIGNOFF PASS",GDS and whole sign-off,44.9,0.0,6.7,"250 edges, 5 and 4 tracks over",0,10248.7,60.3
+019,"commit ba2c18e: release 1.8 run, make signoff in a fresh clone from an empty build folder, exit 0 in 11,506 s, four levels SIGNOFF PASS --release (routed DEF 1901abd9, c2b839c3, c863c2f7, 52b92f3c, as run 018); block figures",GDS and whole sign-off of four levels,33.9,0.0,12.7,"169 edges, 3 and 4 tracks over",0,10562.4,61.1
