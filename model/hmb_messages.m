@@ -5,6 +5,8 @@ const
   FAULT_KEEP_WINDOWS_ON_ENABLE: false;
   FAULT_UPDATE_UNSEEN_BY_READ: false;
   FAULT_PREFETCH_INTO_NEXT_WINDOW: false;
+  FAULT_REUSE_RELEASED_SLOT: false;
+  FAULT_LATE_ERROR_POISONS: false;
 
 -- sizes
 const
@@ -82,6 +84,8 @@ type
     answered: delta_count_t;
     drain_end: delta_count_t;
     poisoned: boolean;
+    -- released with writes still awaiting B: the page is kept for reads
+    retiring: boolean;
   end;
 
   write_rec_t: record
@@ -90,6 +94,8 @@ type
     value: value_t;
     answered: boolean;
     failed: boolean;
+    -- its slot was released after the write was issued
+    released: boolean;
   end;
 
 var
@@ -162,10 +168,32 @@ begin
   return false;
 end;
 
+-- a released slot keeps its page for reads until its writes are answered
+function page_held(p: page_t): boolean;
+begin
+  for i: slot_t do
+    if (slots[i].used | slots[i].retiring) & slots[i].page = p then return true; endif;
+  endfor;
+  return false;
+end;
+
+function slot_free(i: slot_t): boolean;
+begin
+  return !slots[i].used & (FAULT_REUSE_RELEASED_SLOT | !slots[i].retiring);
+end;
+
 function free_slot_exists(): boolean;
 begin
   for i: slot_t do
-    if !slots[i].used then return true; endif;
+    if slot_free(i) then return true; endif;
+  endfor;
+  return false;
+end;
+
+function slot_writes_outstanding(i: slot_t): boolean;
+begin
+  for w: write_t do
+    if w < write_count & writes[w].slot = i then return true; endif;
   endfor;
   return false;
 end;
@@ -191,7 +219,7 @@ end;
 -- rule 1, decided at the same point as the update's own decision
 function page_readable(p: page_t): boolean;
 begin
-  if page_has_slot(p) then return false; endif;
+  if page_held(p) then return false; endif;
   if !FAULT_UPDATE_UNSEEN_BY_READ & update_at_m(p) then return false; endif;
   if FAULT_UPDATE_BLOCKS_AT_I & update_at_i(p) then return false; endif;
   return true;
@@ -249,7 +277,7 @@ end;
 function journal_empty(): boolean;
 begin
   for i: slot_t do
-    if slots[i].used then return false; endif;
+    if slots[i].used | slots[i].retiring then return false; endif;
   endfor;
   return true;
 end;
@@ -270,6 +298,8 @@ procedure clear_slot(i: slot_t);
 begin
   undefine slots[i];
   slots[i].used := false;
+  slots[i].poisoned := false;
+  slots[i].retiring := false;
 end;
 
 procedure pop_request();
@@ -545,7 +575,7 @@ begin
   if !page_has_slot(p) then
     found := false;
     for j: slot_t do
-      if !found & !slots[j].used then
+      if !found & slot_free(j) then
         i := j;
         found := true;
       endif;
@@ -557,6 +587,7 @@ begin
     slots[i].written := 0;
     slots[i].answered := 0;
     slots[i].poisoned := false;
+    slots[i].retiring := false;
   endif;
   i := slot_of_page(p);
   assert slots[i].count < SLOT_DELTAS "slot filled between decision and commit";
@@ -663,6 +694,7 @@ begin
   writes[write_count].value := slots[i].deltas[slots[i].written].value;
   writes[write_count].answered := false;
   undefine writes[write_count].failed;
+  writes[write_count].released := false;
   write_count := write_count + 1;
   slots[i].written := slots[i].written + 1;
 end;
@@ -688,20 +720,17 @@ ruleset err: boolean do
   end;
 endruleset;
 
+-- a B response acts on the slot that its write was issued for, by number
 rule "B response"
   write_count > 0 & writes[0].answered
 ==>
 var i: slot_t;
+var released: boolean;
+var failed: boolean;
 begin
   i := writes[0].slot;
-  if !slots[i].used | !writeback_busy | writeback_slot != i then
-    error "B response for a slot that is not being written back";
-  endif;
-  if writes[0].failed then
-    slots[i].poisoned := true;
-  endif;
-  slots[i].answered := slots[i].answered + 1;
-
+  released := writes[0].released;
+  failed := writes[0].failed;
   for w: write_t do
     if w + 1 < write_count then
       writes[w] := writes[w + 1];
@@ -710,26 +739,61 @@ begin
   write_count := write_count - 1;
   undefine writes[write_count];
 
-  if slots[i].poisoned then
-    if slots[i].answered = slots[i].written then
-      writeback_busy := false;
-      undefine writeback_slot;
+  if released then
+    -- a write of a released slot retires on the issue count alone
+    if slots[i].used then
+      error "a write of a released slot acts on a slot opened after the release";
     endif;
-  elsif slots[i].answered = writeback_limit(i) then
-    if FAULT_FREE_AT_DRAIN_END | slots[i].answered = slots[i].count then
-      clear_slot(i);
-      writeback_busy := false;
-      undefine writeback_slot;
+    if !slots[i].retiring then
+      error "B response for a released slot that is not retiring";
+    endif;
+    if FAULT_LATE_ERROR_POISONS & failed then
+      slots[i].poisoned := true;
+    endif;
+    if !slot_writes_outstanding(i) then
+      slots[i].retiring := false;
+      undefine slots[i].page;
+    endif;
+  else
+    if !slots[i].used | !writeback_busy | writeback_slot != i then
+      error "B response for a slot that is not being written back";
+    endif;
+    if failed then
+      slots[i].poisoned := true;
+    endif;
+    slots[i].answered := slots[i].answered + 1;
+
+    if slots[i].poisoned then
+      if slots[i].answered = slots[i].written then
+        writeback_busy := false;
+        undefine writeback_slot;
+      endif;
+    elsif slots[i].answered = writeback_limit(i) then
+      if FAULT_FREE_AT_DRAIN_END | slots[i].answered = slots[i].count then
+        clear_slot(i);
+        writeback_busy := false;
+        undefine writeback_slot;
+      endif;
     endif;
   endif;
 end;
 
 -- firmware
 
+-- RELEASE frees the slot at once; an update that has decided on the slot
+-- appends at the same edge in the RTL, so a release between its decision and
+-- its append is the release of the edge after the append
+function update_decided_on(p: page_t): boolean;
+begin
+  return queue[0].kind = request_update & page_of(chunk_of(queue[0].entry)) = p
+         & (queue[0].phase = phase_write_through | queue[0].phase = phase_append);
+end;
+
 ruleset i: slot_t do
   rule "release poisoned slot"
-    slots[i].used & slots[i].poisoned & !(writeback_busy & writeback_slot = i)
+    slots[i].used & slots[i].poisoned & !update_decided_on(slots[i].page)
   ==>
+  var p: page_t;
   begin
     for d: delta_t do
       if d < slots[i].count then
@@ -741,7 +805,21 @@ ruleset i: slot_t do
         endfor;
       endif;
     endfor;
+    for w: write_t do
+      if w < write_count & writes[w].slot = i then
+        writes[w].released := true;
+      endif;
+    endfor;
+    if writeback_busy & writeback_slot = i then
+      writeback_busy := false;
+      undefine writeback_slot;
+    endif;
+    p := slots[i].page;
     clear_slot(i);
+    if slot_writes_outstanding(i) then
+      slots[i].retiring := true;
+      slots[i].page := p;
+    endif;
   end;
 endruleset;
 
@@ -810,6 +888,9 @@ invariant "ring copies match the map"
         endforall
     endforall
   endforall;
+
+invariant "POISON shows only slots in use"
+  forall i: slot_t do slots[i].used | !slots[i].poisoned endforall;
 
 invariant "host memory equals the map after drain"
   !(journal_empty() & write_count = 0 & !queue_has_update())
