@@ -82,3 +82,18 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/confirmation_lost_in_claim.patch"
 fails = "bench"
+
+# three faults of a release with writes of its slot awaiting B, which the release_slot port case must catch: the
+# slot opened again and a late error poisoning it, which the message model's release variants show, and a read of
+# the page let through, which no model sees
+[[fault]]
+patch = "tests/faults/released_slot_reused.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_error_poisons_released.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_during_retire.patch"
+fails = "bench"
