@@ -70,11 +70,13 @@ Timing, the bench on the RTL and on the netlists, coverage, mutants,
 equivalence, clocks, power, static IR drop, DRC and LVS are the command's.
 No level has a frozen table.  Deliberate faults are planted in every
 sign-off run, and each must fail the bench.  At the base level these are the
-two faults of the write response (finding R23 of the design review) and four
+two faults of the write response (finding R23 of the design review) and seven
 faults of the page and stream tables (``JOURNAL_EMPTY`` from the page slots
 alone, a RELEASE not taken while writes of its slot await B, chunk 0 taken as
-the chunk after the top chunk, and the start stage taking every new
-confirmation), at the ECO level the two faults of ECO 2 (the bit read back
+the chunk after the top chunk, the start stage taking every new
+confirmation, and, while a released slot's writes await B, the slot opened
+again, a late error on one of them setting ``POISON``, and a read of the page
+committed), at the ECO level the two faults of ECO 2 (the bit read back
 but not applied, and the bit applied to line reads as well), which the
 compact level plants too.  The patches are in tests/faults/.  A miss that is
 not yet met stands in signoff/pending or tb/pending with its figure, and at
@@ -206,7 +208,7 @@ run does not show that check failing on its damaged input.
      - ``make test``
    * - ``make model``
      - the ordering models (see *Ordering models*)
-     - seven broken variants, each failing with its own counterexample
+     - nine broken variants, each failing with its own counterexample
        (``make model-faults``)
      - by hand, outside CI
 

@@ -20,25 +20,47 @@ AXI4 errors on reads and writes, poisoning and release, and enable and
 disable.  Every R and B message is checked against the state that must expect
 it, and a message that no state expects is an error.
 
+RELEASE is taken whenever its slot is poisoned, also while writes of the slot
+await B.  It discards the slot's deltas and frees the slot at once.  Each
+write of the slot still outstanding is marked as released, and its B
+response, OKAY or an error, retires it on the slot's count of issued writes
+without touching any slot state.  Until the last of these responses the slot
+keeps its page, so no read of the page is committed, and the slot cannot be
+opened again.
+
+``make model`` checks the message model at two sizes.  ``hmb_messages`` is
+the model as written.  ``hmb_messages_reuse`` is the same source with one
+stream and one more map value, generated in build/model, so that an update can
+open a slot after a release while the released slot's writes still await B,
+and a third update can wait for room in a full poisoned slot.
+
 .. list-table::
    :header-rows: 1
 
    * - item
-     - size
+     - ``hmb_messages``
+     - ``hmb_messages_reuse``
    * - map pages
+     - 2, of 2 chunks each
      - 2, of 2 chunks each
    * - entries
      - 1 a chunk, 4 in all
+     - 1 a chunk, 4 in all
    * - streams
      - 2, windows of 2 chunks
+     - 1, window of 2 chunks
    * - read tracker entries
+     - 2
      - 2
    * - journal slots
      - 1, of 2 deltas
+     - 1, of 2 deltas
    * - writes outstanding
+     - 2, one AWID
      - 2, one AWID
    * - map values
      - 3 (the reset value and 2 updates or firmware writes)
+     - 4 (the reset value and 3 updates or firmware writes)
 
 The checks are the following.
 
@@ -50,6 +72,9 @@ The checks are the following.
   in the pipeline.
 * Drain: with the journal empty, no write outstanding and no update in the
   pipeline, host memory equals the map.
+* Release: the B response of a released slot's write never finds its slot
+  opened again, and ``POISON`` shows only slots in use, so a late error
+  poisons nothing.
 * Deadlock: no state is left without an enabled rule.  Because new requests
   and DISABLE are rules too, a request that can never be answered ends in such
   a state.
@@ -76,8 +101,9 @@ and that from every state the pipeline can drain (Rumur's liveness).
 Results
 -------
 
-The figures below come from ``make model`` on this machine with 4 threads,
-the verifiers compiled with ``gcc -O2 -mcx16``.
+The figures below come from ``make model`` at commit 9c2dfbc on this machine
+with 4 threads, the verifiers compiled with ``gcc -O2 -mcx16``.  The whole
+run took 6 min 41 s.
 
 .. list-table::
    :header-rows: 1
@@ -88,14 +114,19 @@ the verifiers compiled with ``gcc -O2 -mcx16``.
      - run time
      - result
    * - hmb_messages
-     - 19,963,666
-     - 96,783,768
-     - 234 s
+     - 20,609,086
+     - 100,701,398
+     - 257 s
+     - no error
+   * - hmb_messages_reuse
+     - 13,602,607
+     - 62,167,926
+     - 90 s
      - no error
    * - hmb_pipeline
      - 1,531,341
      - 5,776,068
-     - 36 s
+     - 37 s
      - no error, liveness proved
 
 The message model runs close to the five-minute limit of ``make model``, so a
@@ -105,7 +136,12 @@ Broken variants
 ---------------
 
 Each variant sets one switch at the top of its model.  ``make model-faults``
-passes only when every variant fails with the error listed here.
+passes only when every variant fails with the error listed here.  The trace
+lengths are those of ``make model-faults`` at commit 9c2dfbc; with several
+threads the trace found can differ from run to run.  The last column names
+the bench run aimed at the same fault in the RTL.  The RTL forms of the two
+release variants are planted in the base level's sign-off (see *Orrville-HMB
+checks*) and fail that run; the others are not planted.
 
 .. list-table::
    :header-rows: 1
@@ -131,36 +167,50 @@ passes only when every variant fails with the error listed here.
      - enable keeps windows and chunk states
      - a resident copy differs from the map after firmware rewrote host
        memory while the engine was disabled
-     - 9 steps
+     - 8 steps
      - ``+test=resets``
    * - ``FAULT_UPDATE_UNSEEN_BY_READ``
      - a read checks the journal only, not an update at M
      - a prefetch commits between the update's decision and its append, and
        the fill brings the old entry
-     - 10 steps
+     - 11 steps
      - ``+test=hazards``
    * - ``FAULT_PREFETCH_INTO_NEXT_WINDOW``
      - a stream prefetches past the base of the next window
      - two windows hold one chunk
-     - 16 steps
+     - 8 steps
      - ``+test=streams``
+   * - ``FAULT_LATE_ERROR_POISONS``
+     - an error on a released slot's write poisons the slot
+     - ``POISON`` shows a slot out of use after a release with a write of
+       the slot in flight
+     - 18 steps
+     - ``+test=errors+release_slot``, last step
+   * - ``FAULT_REUSE_RELEASED_SLOT`` (``hmb_messages_reuse``)
+     - a released slot can be opened while its writes await B
+     - a B response of a write issued before the release acts on the slot
+       opened after it
+     - 26 steps
+     - ``+test=errors+release_slot``, last step
    * - ``FAULT_NO_UPDATE_HOLD``
      - the ports stay open behind an update
      - a lookup or second update reads the word before the first update
        writes it
-     - 17 steps
+     - 9 steps
      - ``+test=hazards``
    * - ``FAULT_UPDATE_FIRST``
      - the update goes first when both are accepted at one edge
      - the lookup returns the new value
-     - 16 steps
+     - 10 steps
      - ``+test=hazards``
 
 AXI4 errors are covered in the fixed message model rather than by a variant:
 a failed fill with a waiting lookup, a failed fill with a waiting update, a
-failed line read, and a failed write followed by a lookup of the poisoned page
-and a release.  The bench run ``+test=errors`` should repeat each of these
-with SLVERR and DECERR.
+failed line read, a failed write followed by a lookup of the poisoned page
+and a release, and a release while writes of the slot await B, with errors
+among them and an update that opens a slot before they are answered.  The
+bench run ``+test=errors`` should repeat each of these with SLVERR and
+DECERR.
 
 Decisions
 ---------
@@ -200,13 +250,30 @@ What is left out
 * A read is answered by host memory and its data taken in one step, so a
   change of host memory between the two is not explored.  The ordering rules
   forbid such a change.
+* With four map values ``make model`` has one stream, so two windows are
+  not explored together with an update that opens a slot after a release.
+  The source at two streams and four map values ran once outside ``make
+  model`` at commit 9c2dfbc, on 8 threads, with no error in 185,505,560
+  states and 1,132 s.
+* A release between an update's decision and its append is not explored,
+  since the RTL takes both at one edge.
+* The model's write-back stays with a poisoned slot until its writes are
+  answered or the slot is released, while the RTL's picks another slot at
+  once.  With one slot the two are alike, and writes of several slots in
+  flight together are not explored.
+* The wait of reads for a released slot's writes is modelled but not checked.
+  With reads of the page let through while those writes retire, both sizes
+  still passed in a hand run at commit 9c2dfbc (22,272,550 and 14,450,519
+  states), because the writes carry
+  only discarded entries, which the model leaves undefined.  The port case
+  ``release_slot`` checks the wait at the AR port instead.
 * The miss history and ``CLAIM_AGE`` are not modelled.  Any lookup that
   misses every window may claim any stream whose reads have returned.
 * ``MAP_SIZE`` and out-of-range requests, DRAIN, BIST and the resets are not
   modelled.
 * The pipeline model has one window at a fixed base, and fill beats, fill
-  halves, the arbitration of one update in four and the per-ring address
-  registers are abstracted to one word a chunk.
+  halves and the per-ring address registers are abstracted to one word a
+  chunk.
 * The model sizes are far below the design's (34 read tracker entries, 16
   slots of 32 deltas, four streams of 16 chunks).  A fault that needs more
   entries or slots to show is not found.
